@@ -369,6 +369,87 @@ through them.
        (2 ns, and 0 for hold), and both exceptions are gone. The ECO's
        ``shift`` session buffered the path.
      - sign-off's ``shift`` hold at FF, run signoff-6
+   * - R36. The plan did not say which registers the ID term enters.
+     - Read as the ``axi_clk`` read data register, the ID term would be
+       ORed in while a read of 0x0018 waits for the core (0x0000_0002 of a
+       finished STATUS read becoming 0xD3A1_0013), and the RTL's registers
+       would not match the netlist's.
+     - serious
+     - The specification, section Identification, names the two ``clk``
+       reply registers, which load the register file's answer only in the
+       request cycle, the same point at which the RTL change acts. The
+       added logic reads the same request, address and reset taps as the
+       RTL.
+     - sign-off equiv and rtl of release 1.1 (run signoff-7)
+   * - R37. A read held through ``rst_n`` could change its response.
+     - A read of 0x0018 answered SLVERR at the early tap and held by a low
+       RREADY through the reset would take OKAY and the ID once the taps
+       clear, if the decode followed the held address.
+     - none
+     - No fix. The decode is gated by the request, which lasts one ``clk``
+       cycle and is cancelled by either reset, and the ``axi_clk`` response
+       registers are not touched, so a held response cannot change. The
+       added logic is proved equal to the RTL, which keeps the response.
+     - sign-off equiv (run signoff-7), reset runs of the bench
+   * - R38. A write to ID and a read of ID in the same cycle.
+     - Release 1.0 answers a write to 0x0018 with SLVERR. If the decode
+       took any held address, a write to 0x001C going first under the
+       write-first rule, with a read of 0x0018 held, would be answered OKAY.
+     - serious
+     - The decode takes the address of the request presented to the core,
+       the write address for a write and the read address for a read, as
+       the RTL does. A write to ID is answered OKAY and changes nothing.
+     - sign-off equiv (run signoff-7), bench run ``settings`` (writes to ID
+       and to 0x001C)
+   * - R39. The post-route ECO could move a release 1.0 cell.
+     - An upsized buffer that no longer fits between fixed neighbours is
+       moved by legalization, against the frozen placement.
+     - lesser
+     - The specification, section Functional ECO, allows a resize and states
+       that a move fails the frozen check, which keeps placement. In release
+       1.1 neither session had anything to repair.
+     - sign-off frozen (run signoff-7)
+   * - R40. The fill statements contradicted each other.
+     - The plan removed all fill and placed it again, yet spoke of
+       replacing fill around the new cells, and the frozen check counts
+       removed cells.
+     - lesser
+     - All fill is removed and placed again after the ECO, as the
+       specification now states. The frozen check's result on fill is in
+       the run record.
+     - sign-off frozen (run signoff-7)
+   * - R41. The layer statement did not fit the kit.
+     - 38 of 212 masters in each Vt draw V1 and M2 shapes of their own (every
+       flip-flop, latch and clock gate, and a few gates). SDFHx1 has D, SE
+       and SI on M2, so a check built from "base layers and the cells' M1"
+       would pass a change to a cell's own V1 or M2.
+     - lesser
+     - A metal-only change keeps the base layers and every shape of the cell
+       masters, and redraws only the router's wiring. The tie cells' pins
+       are on M1 alone.
+     - specification, section Identification
+   * - R42. Nothing bounded the number of spares.
+     - A 14 um grid also meets "at most 28 um" and gives about 125 clusters,
+       2,000 cells and 5.7% of the placed cells.
+     - lesser
+     - The specification states 39 clusters of 16 cells (1.7%), and the ECO
+       script stops outside 1.5 to 2%.
+     - functional ECO log of run signoff-7
+   * - R43. The scan test became blind to an unstitched flop.
+     - Counting only the stitch record, a netlist with one functional flop
+       left out of the chains beside the spares would still pass.
+     - lesser
+     - The floorplan check takes a flop as a spare only if it is named
+       ``spare_*`` and tie cells drive all its inputs, and requires every
+       other flop on a chain. The scan test leaves out ``spare_*`` alone.
+     - floorplan check on the routed block (run signoff-7), and its test
+       with an untied spare flop
+   * - R44. The spare flip-flop's output is not fixed.
+     - SDFHx1 has no reset and, with its clock tied low, never captures,
+       so its QN is undefined.
+     - lesser
+     - The specification says so. Its output is open and no check reads it.
+     - specification, section Spare cells
 
 Cases of the same review that held: ``scan_en`` falling before the first
 capture edge (5,000 - 2,000 - 27 = 2,973 ps, of which the tree takes about
@@ -383,3 +464,16 @@ share, the port skew and the pin order; and the corrected size against the
 floorplan figures. A capture cycle may write the memories with shifted
 values, so they must be loaded again after a scan test; the specification
 claims only that a shift keeps them.
+
+R36 to R44 come from the review of release 1.1, which read the requirements
+and the changed specifications alone. Cases that held: a read of 0x001C
+still answers SLVERR; the ID value and the eight tie pairs; the revision flip
+is metal-only (the tie pins are M1 shapes, 0.162 um cells); tie fanout (26
+inputs a cluster against four ties of eight); cluster spacing (26.2 by
+23.6 um in the band, 28 um in the channels, 25.8 um from a channel to the
+band, more only across a macro); the SLVT share (under 20% even with every
+new cell in SLVT); the decode's timing against the 888.889 ps crossing (about
+0.2 to 0.45 ns of logic against 800 ps); scan mode and shift (the new gates
+are on data inputs only, and no spare is on a chain, a clock tree or the
+``scan_en`` tree); release 1.0 staying buildable; and the macro row against
+the LEF sizes.

@@ -404,6 +404,24 @@ memory while it is locked, returns SLVERR (read data 0) and has no effect.
      - RO
      - N
      - the number of gray nodes
+   * - 0x0018
+     - ``ID``
+     - 31:16 ``PRODUCT``
+     - RO
+     - 0xD3A1
+     - product code of Albula-DMR
+   * -
+     -
+     - 7:4 ``MAJOR``
+     - RO
+     - 1
+     - major revision
+   * -
+     -
+     - 3:0 ``MINOR``
+     - RO
+     - 1
+     - minor revision
    * - 0x0020 + 4n
      - ``GRAY_NODE[n]``
      - 9:0
@@ -416,6 +434,13 @@ memory while it is locked, returns SLVERR (read data 0) and has no effect.
      - RW, shadowed
      - see below
      - reciprocal of interval k, k = 0 to N - 2
+
+``ID`` reads 0xD3A1_0011 in release 1.1. Release 1.0 has no ``ID`` and
+answers a read of 0x0018 with SLVERR, so firmware can tell the two apart.
+``MAJOR`` and ``MINOR`` are set by tie cells that a change of the metal
+layers alone can rewire (Albula-DMR specification, section Identification), so
+a corrected die reads a new revision. A write to ``ID`` is answered OKAY and
+has no effect, as for ``CONFIG``.
 
 The nodes reset to round(1023 n / (N - 1)) and the reciprocals to
 round(65536 / (G[k+1] - G[k])) of those nodes. For N = 5 these are 0, 256,

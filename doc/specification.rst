@@ -57,7 +57,8 @@ are instantiated only through their wrappers.
    * - register file
      - ``dmr_regfile``
      - control, status, frame width and height, exception count, gray nodes
-       and reciprocals, with write clamping
+       and reciprocals, with write clamping, and the identification register
+       (release 1.1)
    * - memory access
      - ``dmr_mem_access``
      - 128-bit staging word committed by the lane-3 write, lock while the
@@ -105,6 +106,10 @@ are instantiated only through their wrappers.
    * - clock gate
      - ``dmr_clock_gate``
      - ASAP7 ICG cell with its test enable
+   * - metal tie
+     - ``dmr_metal_tie``
+     - a tie-high and a tie-low cell side by side, the output joined to one
+       of them (release 1.1)
    * - SRAM wrappers
      - ``dmr_sram_256x128``, ``dmr_sram_64x256``
      - one macro each, chip enable held off while ``scan_en`` is high
@@ -249,8 +254,18 @@ for setup and hold at SS and FF. The tester has 2 ns of the 5 ns cycle on
 the pin, as for the other scan inputs, and the tree has the rest. The capture
 cycles of a stuck-at test, with ``scan_en`` low, are then timed at 200 MHz in
 the same mode. ``scan_mode`` is static during a test, so it keeps its case
-analysis. In ``func`` both are held at 0. The worst ``scan_en`` slack in run
-signoff-6 is given in its run record.
+analysis. In ``func`` both are held at 0.
+
+The ``scan_en`` budget is timed twice, by the sign-off command on its own
+extraction and by the project's scan enable check on the SPEF of the hand-off
+views, which the layout tool extracts. Both use the same shift constraints,
+derates and uncertainty. The layout tool's extraction gives the nets of the
+``scan_en`` tree 4 to 12% more capacitance, so the own check reads the setup
+slack about 35 ps lower than sign-off on the same path (+1,590.6 against
++1,626.1 ps at SS, at ``u_vertical_eval.rounded_q[2]``, run signoff-6). With
+sign-off's SPEF the own check reads +1,625.6 ps. Sign-off's figure is the one
+of record. The own check stays on the views' SPEF, because the top level
+times the block with it.
 
 With ``scan_mode`` high the reset synchronizers are bypassed, and the reset
 pins act on the registers in the capture cycles like any other test input.
@@ -376,6 +391,138 @@ and routes only the nets whose pins changed. The scripted registers are
 fixed and the clock nets are not repaired, so the slots, the pin order and
 the port register skew stay as the tree left them. With nothing to repair
 the database is left unchanged.
+
+Release 1.1
+-----------
+
+Release 1.0 is the design as frozen at RTL freeze and routed. Release 1.1
+adds an identification register and spare cells to it by a functional ECO on
+the routed database of release 1.0. The RTL of release 1.0 and the scripts
+that build its database are kept unchanged, so that make still builds
+release 1.0. The RTL, model and testbench changes of release 1.1 are one patch,
+which make applies to a copy of the sources.
+
+Identification
+~~~~~~~~~~~~~~
+
+The register ``ID`` at 0x0018 gives the product code and the revision, as
+stated in the Albula-DMR interface specification, section Registers. The
+product code is a constant of the RTL. Each of the eight revision bits comes
+from a ``dmr_metal_tie``, which holds a ``TIEHIx1`` and a ``TIELOx1`` cell
+side by side, with the bit's net joined to the one that gives the
+revision of the release. The other cell stays in the layout with its output
+open, so that a later change of the metal layers alone can move the net to
+it and give a new revision.
+
+In this kit the base layers are the wells, fins, active, gates, select and
+threshold-voltage implants, the local interconnect (LISD and LIG) and V0. A
+metal-only change keeps them and every shape that a cell master draws itself,
+which is M1 in most masters and also V1 and M2 in the flip-flops, latches,
+clock gates and a few others (SDFHx1 has its D, SE and SI pins on M2). It may
+redraw the router's wiring on M1 to M7 and V1 to V6. The router reaches the
+pins on M1 through V1, with no M1 wire of its own, and routes signals on M2 to
+M7, within the M1 to M7 that the layer limit allows. The pins of ``TIEHIx1``
+and ``TIELOx1`` are on M1 alone, so moving a revision net from one tie cell to
+the other changes one V1 and a short M2 wire. M8, M9 and the supply straps
+belong to the chip grid and are not changed.
+
+The ID read path enters the release 1.0 netlist in front of the data inputs
+of the two ``clk`` registers of the AXI interface that take the register
+file's answer, the reply data and the reply error registers. They load in the
+single ``clk`` cycle in which a request is presented to the core, whose
+address is the held write address or the held read address, as the request
+takes. In that cycle, for address 0x0018, each reply data register takes its
+release 1.0 data input ORed with its ID bit, and the reply error register is
+cleared. The release 1.0 data inputs give 0 for that address, since no other
+register is hit. The decode reads the request registers and the reset taps,
+with the ``scan_mode`` bypass of the taps, so that the added logic has the
+same function as the RTL in every mode. A write to 0x0018 is therefore
+answered OKAY and changes nothing, as in the RTL, and the added logic is
+proved equal to it. No release 1.0 cell is removed, moved or renamed.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells stand over the standard-cell area, so that a later
+logic fix can be made in the metal layers alone. Cluster centres lie on a grid
+of at most 28 um in x and y within each free area, which are the datapath
+band above the macro row, the channels between macro pairs, the strip west
+of the line buffer and the area above it. Neighbouring clusters are therefore
+at most 30 um apart, except across a macro. The cells of a cluster are
+placed in the free sites nearest its centre, after the release 1.0 cells are
+fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+   * - inverter
+     - 2
+   * - buffer
+     - 2
+   * - NAND2
+     - 2
+   * - NOR2
+     - 2
+   * - AOI21
+     - 1
+   * - OAI21
+     - 1
+   * - OAI22, a 2:1 mux with one of the inverters, since the kit has no mux
+       cell
+     - 1
+   * - scan flip-flop
+     - 1
+   * - tie-low cells for the inputs, at most 8 inputs each
+     - 4
+
+Each function takes the master, drive strength and threshold voltage that the
+release 1.0 netlist uses most for it, counted by the ECO script. All inputs
+are tied low, the flip-flop's clock, scan enable and scan input included, so
+that no spare joins a clock tree or a scan chain. The gates' outputs then stay
+at fixed values. The flip-flop has no reset and never captures, so its output
+is undefined, and every output is left open. The layout of the block gives 39
+clusters of 16 cells, 624 cells in all, which is 1.7% of the placed cells.
+The ECO script stops if the spares fall outside 1.5 to 2% of the placed
+cells. Spare instances are named
+``spare_<cluster>_<cell>``. The integration notes list the clusters, and a
+spare-cell list goes with the hand-off views.
+
+The project's own checks treat the spares as follows. The threshold-voltage
+share and the cell count include them, since they are placed cells that leak.
+The floorplan check takes a flip-flop as a spare only if it is named
+``spare_*`` and a tie cell drives each of its inputs, and requires every other
+flip-flop to be on a chain. The scan test leaves the ``spare_*`` flip-flops
+out of the scan flop count that it compares with the stitch record. The slot
+check reads the scripted registers alone. The clock check reads the clock
+pins that a clock reaches, which the tied spare flip-flops are not.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+The ECO runs as stages of the flow in a folder of its own, on the routed
+database of release 1.0, which make builds first:
+
+#. The changed RTL is synthesized. This netlist is the reference for the
+   equivalence checks of release 1.1.
+#. The ID read path and its ties, and then the spare clusters, are entered
+   into the release 1.0 database. The release 1.0 cells are locked, the fill
+   is removed, and the new cells are placed in the free sites nearest their
+   loads or their cluster centre.
+#. Only the new nets and those whose pins changed are routed again.
+#. The post-route ECO stage runs in ``func`` and then in ``shift``, as in
+   section Closure, and the fill is placed again.
+
+The clock tree, the ports, the pin shapes and order, the outline and the
+names and places of every release 1.0 cell stay as they were. The sign-off
+command's frozen check compares the final layout with the release 1.0
+database on these items and gives the cells added, removed, resized and
+moved and the nets routed again. A repair of the post-route ECO may resize a
+release 1.0 cell, and legalizes only the new and resized cells. Where a
+resized cell had to move, the frozen check fails. In the release 1.1 layout
+neither session found anything to repair. The fill is removed as a whole and
+placed again around the new cells, since it carries no function.
 
 Budgets
 -------

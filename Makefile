@@ -22,18 +22,18 @@ flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) ROUTE_TH
 
 # A stage runs again only when the content of its inputs changes. NAME.inputs
 # holds their hashes and is rewritten only when these differ, so dates alone
-# never start a run.
-# $(call flow_stage,NAME,SCRIPT,INPUTS,OUTPUT)
+# never start a run. A stage of release 1.1 names its own folder.
+# $(call flow_stage,NAME,SCRIPT,INPUTS,OUTPUT[,FOLDER])
 define flow_stage
-$(FLOW_DIR)/$(1).inputs: $(2) $(3) FORCE
-	@mkdir -p $(FLOW_DIR)
+$(or $(5),$(FLOW_DIR))/$(1).inputs: $(2) $(3) FORCE
+	@mkdir -p $(or $(5),$(FLOW_DIR))
 	@sha256sum $(2) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(4): $(FLOW_DIR)/$(1).inputs
-	@echo "layout: $(1)"
-	@$$(flow_env) $$(call run_pnr,$(2),$(FLOW_DIR)/$(1).log) > /dev/null \
-	  || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
+$(4): $(or $(5),$(FLOW_DIR))/$(1).inputs
+	@echo "layout: $(if $(5),release 1.1 )$(1)"
+	@$$(flow_env) FLOW_DIR=$(or $(5),$(FLOW_DIR)) $$(call run_pnr,$(2),$(or $(5),$(FLOW_DIR))/$(1).log) > /dev/null \
+	  || { tail -n 20 $(or $(5),$(FLOW_DIR))/$(1).log; exit 1; }
 endef
 
 flow_odb = $(FLOW_DIR)/$(1).odb
@@ -70,16 +70,72 @@ $(call flow_odb,15_detail_route): private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/$(FLOW_DESIGN).final.def $(FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call flow_odb,18_finish)
 	@test -s $@
 
-# gds from the final def and the cells' own layouts
-$(FLOW_DIR)/stream.inputs: flow/stream.py $(FLOW_DIR)/$(FLOW_DESIGN).final.def FORCE
+# Release 1.1: the release 1.0 sources with the patch in eco/ applied, in a
+# copy, and a functional eco on the routed database of release 1.0. The
+# stages after it are those of release 1.0, in a folder of their own.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_PATCH := eco/id_register.patch
+ECO_REGFILE := $(ECO_SOURCE)/rtl/dmr_regfile.sv
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+eco_odb = $(ECO_FLOW_DIR)/$(1).odb
+
+# the copy's design file names its files from the project's root
+eco_paths = import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+  design["files"] = [prefix + name for name in design["files"]]; \
+  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+  design["model"] = prefix + design["model"]; print(json.dumps(design, indent=2))
+
+$(ECO_DIR)/source.inputs: $(ECO_PATCH) design.json $(shell find rtl tb model -type f -not -name '*.pyc') FORCE
+	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/$(FLOW_DESIGN).final.gds: $(FLOW_DIR)/stream.inputs
+$(ECO_DESIGN): $(ECO_DIR)/source.inputs
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb model design.json $(ECO_SOURCE)/
+	@cd $(ECO_SOURCE) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@python3 -c '$(eco_paths)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
+	@echo "release 1.1: sources patched in $(ECO_SOURCE)"
+
+$(ECO_REGFILE): $(ECO_DESIGN)
+	@test -s $@
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+
+# the changed rtl, synthesized as release 1.0 was
+eco-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+$(eval $(call flow_stage,15_functional_eco,flow/functional_eco.tcl,$(FLOW_COMMON) $(call flow_odb,18_finish) $(ECO_REGFILE),$(call eco_odb,15_functional_eco),$(ECO_FLOW_DIR)))
+$(eval $(call flow_stage,16_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,15_functional_eco),$(call eco_odb,16_eco),$(ECO_FLOW_DIR)))
+$(eval $(call flow_stage,17_eco_shift,flow/eco.tcl,$(FLOW_COMMON) constraints/shift.sdc $(call eco_odb,16_eco),$(call eco_odb,17_eco_shift),$(ECO_FLOW_DIR)))
+$(eval $(call flow_stage,18_finish,flow/finish.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,17_eco_shift),$(call eco_odb,18_finish),$(ECO_FLOW_DIR)))
+
+$(call eco_odb,15_functional_eco): private ECO_ENV = ECO_START=$(call flow_odb,18_finish) ECO_REGFILE=$(ECO_REGFILE)
+$(call eco_odb,16_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=15_functional_eco ECO_STAGE=16_eco
+$(call eco_odb,17_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=16_eco ECO_STAGE=17_eco_shift
+$(call eco_odb,17_eco_shift): private FLOW_SDC = constraints/shift.sdc
+
+$(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.def $(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call eco_odb,18_finish)
+	@test -s $@
+
+# the released layout, from which the gds, the pictures and the views come
+FINAL_DIR := $(ECO_FLOW_DIR)
+
+# gds from the final def and the cells' own layouts
+$(FINAL_DIR)/stream.inputs: flow/stream.py $(FINAL_DIR)/$(FLOW_DESIGN).final.def FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FINAL_DIR)/$(FLOW_DESIGN).final.gds: $(FINAL_DIR)/stream.inputs
 	@echo "layout: gds"
 	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	  -rd def_file=$(FLOW_DIR)/$(FLOW_DESIGN).final.def -rd gds=$@ > $(FLOW_DIR)/stream.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/stream.log; exit 1; }
+	  -rd def_file=$(FINAL_DIR)/$(FLOW_DESIGN).final.def -rd gds=$@ > $(FINAL_DIR)/stream.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
 	@test -s $@
 
 # pictures of the placed and the routed layout, cells coloured by unit
@@ -98,14 +154,18 @@ $(FLOW_DIR)/$(FLOW_DESIGN).$(1).png: $(FLOW_DIR)/$(1)_picture.inputs
 endef
 
 $(eval $(call flow_picture,placed,$(FLOW_DIR)/$(FLOW_DESIGN).placed.def,-rd small=$(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png))
-$(eval $(call flow_picture,routed,$(FLOW_DIR)/$(FLOW_DESIGN).final.def))
+$(eval $(call flow_picture,routed,$(FINAL_DIR)/$(FLOW_DESIGN).final.def))
+$(eval $(call flow_picture,release,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,-rd small=$(FLOW_DIR)/$(FLOW_DESIGN).release.small.png))
 
-# the small placed picture, for the readme, comes with the full one
+# the small pictures, the release one for the readme, come with the full ones
 $(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).placed.png
 	@test -s $@
 
+$(FLOW_DIR)/$(FLOW_DESIGN).release.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).release.png
+	@test -s $@
+
 .PHONY: floorplan macros pins pdn scan-swap slices global-place scan-stitch repair-design repair-timing detail-place place
-.PHONY: clock-tree tree-repair global-route detail-route eco finish route gds
+.PHONY: clock-tree tree-repair global-route detail-route eco finish functional-eco release-finish route gds
 floorplan: $(call flow_odb,1_floorplan)
 macros: $(call flow_odb,2_macros)
 pins: $(call flow_odb,3_pins)
@@ -124,8 +184,11 @@ global-route: $(call flow_odb,14_global_route)
 detail-route: $(call flow_odb,15_detail_route)
 eco: $(call flow_odb,17_eco_shift)
 finish: $(call flow_odb,18_finish)
-gds: $(FLOW_DIR)/$(FLOW_DESIGN).final.gds
-route: $(FLOW_DIR)/$(FLOW_DESIGN).final.def $(FLOW_DIR)/$(FLOW_DESIGN).final.v gds $(FLOW_DIR)/$(FLOW_DESIGN).routed.png
+functional-eco: $(call eco_odb,15_functional_eco)
+release-finish: $(call eco_odb,18_finish)
+gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
+route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FLOW_DIR)/$(FLOW_DESIGN).routed.png \
+  $(FLOW_DIR)/$(FLOW_DESIGN).release.png $(FLOW_DIR)/$(FLOW_DESIGN).release.small.png
 
 # placement check for ci: constraints, macros and supplies after global placement
 .PHONY: ci-place
@@ -144,12 +207,16 @@ clean-flow:
 # four-state reset check: no control output unknown after reset
 XCHECK_DIR := build/xcheck
 XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# the rtl of release 1.1
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: xcheck
-xcheck:
+xcheck: $(ECO_DESIGN)
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(RTL_FILES) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	@$(call run_sim,$(XCHECK_DIR)/files.f,reset_xcheck_tb,1) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|unknown' $(XCHECK_DIR)/xcheck.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status; exit 1
@@ -159,13 +226,13 @@ SIGNOFF_CONFIG := signoff/albula_dmr.toml
 SIGNOFF_CORES ?= 4
 
 .PHONY: bench mutants early
-bench:
+bench: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-mutants:
+mutants: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
-early: $(FLOW_DIR)/7_global_place.odb
+early: $(FLOW_DIR)/7_global_place.odb $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # own checks
@@ -204,21 +271,21 @@ ci: $(CI_STEPS)
 
 # hand-off views of the routed block
 VIEWS_DIR := build/views
-VIEWS_DB := $(call flow_odb,18_finish)
+VIEWS_DB := $(call eco_odb,18_finish)
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl
-views_env = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
+views_env = FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 views_spef = $(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).spef
-VIEWS := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .v .lef) \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .v .lef .spares.tsv) \
   $(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)) $(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(FLOW_DESIGN).$(mode).sdc)
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FLOW_DIR)/$(FLOW_DESIGN).final.gds
+$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).v: $(FLOW_DIR)/$(FLOW_DESIGN).final.v
+$(VIEWS_DIR)/$(FLOW_DESIGN).v: $(FINAL_DIR)/$(FLOW_DESIGN).final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -226,6 +293,11 @@ $(VIEWS_DIR)/$(FLOW_DESIGN).lef: flow/views_lef.tcl $(VIEWS_SCRIPTS) $(VIEWS_DB)
 	@echo "views: lef"
 	@mkdir -p $(VIEWS_DIR)
 	@$(views_env) $(call run_pnr,$<,$(VIEWS_DIR)/lef.log) > /dev/null || { tail -n 20 $(VIEWS_DIR)/lef.log; exit 1; }
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).spares.tsv: flow/views_spares.tcl $(VIEWS_SCRIPTS) $(VIEWS_DB)
+	@echo "views: spare cells"
+	@mkdir -p $(VIEWS_DIR)
+	@$(views_env) $(call run_pnr,$<,$(VIEWS_DIR)/spares.log) > /dev/null || { tail -n 20 $(VIEWS_DIR)/spares.log; exit 1; }
 
 $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: flow/views_spef.tcl $(VIEWS_SCRIPTS) $(VIEWS_DB)
 	@echo "views: spef $*"
@@ -323,7 +395,7 @@ check-scan-enable: $(call as_built,$(VIEWS_DB) $(foreach corner,$(VIEWS_CORNERS)
 	done; exit $$status
 
 # own checks on the routed block
-FINAL_DEF := $(FLOW_DIR)/$(FLOW_DESIGN).final.def
+FINAL_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).final.def
 
 .PHONY: check-floorplan-routed check-slots-routed check-vt-routed check-feed-points scan-routed
 check-floorplan-routed: $(call as_built,$(FINAL_DEF))
@@ -340,8 +412,8 @@ check-feed-points: $(call as_built,$(FINAL_DEF))
 
 SCAN_ROUTED_DIR ?= build/signoff_setup/scan
 
-scan-routed: $(call as_built,$(FLOW_DIR)/$(FLOW_DESIGN).final.v)
-	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FLOW_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR)
+scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR)
 
 # Sign-off from a clean checkout: every stage to gds and the views, then the
 # sign-off command and the own checks. Each check runs even when one before
@@ -353,7 +425,7 @@ SIGNOFF_STEPS := signoff-run check-feed-points check-floorplan-routed check-slot
   xcheck scan-routed check-clocks check-scan-enable check-views
 
 .PHONY: signoff signoff-build signoff-run
-signoff-build: synth route views
+signoff-build: synth eco-synth route views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -402,7 +474,7 @@ define scan_shift
 	@python3 tb/models/scan_record.py $(SCAN_RECORD) $(1) $(SCAN_RVT_MODELS) > $(2)/scan_record.sv \
 	  || { echo 'SCAN FAIL'; exit 1; }
 	@printf '%s\n' $(SCAN_CELLS) $(SCAN_MODELS) $(1) $(2)/scan_record.sv tb/scan_shift_tb.sv \
-	  "+scan_flops=$$(grep -c '^ *SDFH' $(1))" "+memories=$$(grep -c '^ *fakeram' $(1))" > $(2)/files.f
+	  "+scan_flops=$$(grep '^ *SDFH' $(1) | grep -vc ' spare_')" "+memories=$$(grep -c '^ *fakeram' $(1))" > $(2)/files.f
 	@$(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SCAN_SEED),tb/scan_shift.sdf) > $(2)/scan.log 2>&1; status=$$?; \
 	  grep -E '^(chain|memor|scan)' $(2)/scan.log; \
 	  if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(2)/scan.log; then echo 'SCAN PASS'; else echo 'SCAN FAIL'; exit 1; fi

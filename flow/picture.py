@@ -18,6 +18,7 @@ units = [
     ("exception unit", 0xe15759, ("u_pixel_pipe.u_exception_unit.",)),
     ("gray interpolator", 0xedc948, ("u_pixel_pipe.u_gray_interp.",)),
     ("output stage", 0x76d7d2, ("u_pixel_pipe.u_output_stage.",)),
+    ("spare cells", 0xff00ff, ("spare_",)),
     ("clock tree", 0xffffff, ()),
     ("unassigned", 0x707070, ()),
 ]

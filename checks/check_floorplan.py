@@ -245,8 +245,24 @@ def check_chains(report, layout, nets, settings):
                     queue.append(pin_net[(inst, "Y")])
         return found
 
+    # Spare flip-flops are in no chain. A flop counts as a spare only if its
+    # name says so and each of its inputs, the clock included, is driven by a
+    # tie cell alone.
+    def tied(inst):
+        for pin in ("D", "CLK", "SE", "SI"):
+            drivers = [(other, other_pin) for other, other_pin in loads.get(pin_net.get((inst, pin)), [])
+                       if components.get(other, {}).get("master", "").startswith("TIE")]
+            if not drivers:
+                return False
+        return True
+
     count = int(settings["scan_chains"])
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    spares = {name for name in flops if name.startswith("spare_")}
+    loose = sorted(name for name in spares if not tied(name))
+    report.item(not loose, "spare flops tied off",
+                f"{len(spares)} spare flops" + (f", not tied: {', '.join(loose[:3])}" if loose else ""))
+    scan_flops = flops - spares
     plain_flops = sorted(name for name, c in components.items() if re.match(r"^(ASYNC_)?DFF", c["master"]))
     lengths, seen, problems = [], set(), []
     for chain in range(count):

@@ -37,6 +37,7 @@ TESTS = [
     (FLOORPLAN + [case("chains_unbalanced.def")], 1, "FAIL 8 scan chains balanced"),
     (FLOORPLAN + [case("chains_unstitched.def")], 1, "FAIL 8 scan chains balanced"),
     (FLOORPLAN + [case("nonscan_flop.def")], 1, "FAIL every flop on a chain"),
+    (FLOORPLAN + [case("spare_untied.def")], 1, "FAIL spare flops tied off"),
     (FLOORPLAN + [case("signal_on_m8.def")], 1, "FAIL signal wires and pins on M1 to M7"),
     (["check_floorplan.py", "--settings", case("routing_m9.tcl"), "--pins-script", case("pins.tcl"), case("good.def")],
      1, "FAIL routing layer settings"),

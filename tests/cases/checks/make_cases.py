@@ -189,6 +189,10 @@ def main(folder):
     with open(os.path.join(folder, "routing_m9.tcl"), "w") as handle:
         handle.write(SETTINGS.replace("routing_signal M2-M7", "routing_signal M2-M9"))
     good = design()
+    # a spare flop, every input tied low
+    good["components"]["spare_00_tie_0"] = ["TIELOx1_ASAP7_75t_R", 130000, 110000, "N", "PLACED"]
+    good["components"]["spare_00_flop_0"] = [FLOP, 131000, 110000, "N", "PLACED"]
+    good["nets"]["spare_00_low_0"] = [("spare_00_tie_0", "L")] + [("spare_00_flop_0", pin) for pin in ("D", "CLK", "SE", "SI")]
     cases = {"good": good}
 
     def variant(name):
@@ -214,6 +218,9 @@ def main(folder):
     unstitched = variant("chains_unstitched")["nets"]
     for net in unstitched.values():
         net[:] = [c for c in net if c[1] != "SI"]
+    untied = variant("spare_untied")["nets"]
+    untied["spare_00_low_0"] = [c for c in untied["spare_00_low_0"] if c[1] != "CLK"]
+    untied["spare_00_clock"] = [("PIN", "clk"), ("spare_00_flop_0", "CLK")]
     variant("nonscan_flop")["components"]["u_axi.plain_q"] = ["DFFHQNx1_ASAP7_75t_R", 120000, 110000, "N", "PLACED"]
     variant("signal_on_m8")["wiring"]["pix_in_data[7]"] = " + ROUTED M2 ( 0 100000 ) ( 3000 * ) VIA78 NEW M8 ( 3000 100000 ) ( 4000 * )"
     variant("routed_m2")["wiring"]["pix_in_data[7]"] = " + ROUTED M2 ( 0 100000 ) ( 3000 * ) VIA23 NEW M3 ( 3000 100000 ) ( 3000 101000 )"

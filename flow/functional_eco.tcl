@@ -221,14 +221,96 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
+# Each tie pair goes into the nearest free gap of a row that takes both
+# cells side by side, with a free site on either side, and stays there.
+proc row_gaps {row fixed} {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set taken {}
+  foreach inst $fixed {
+    set cell [$inst getBBox]
+    if {[$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set gaps {}
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span from to
+    if {$from > $x} {
+      lappend gaps [list $x $from]
+    }
+    set x [expr {max($x, $to)}]
+  }
+  if {[$box xMax] > $x} {
+    lappend gaps [list $x [$box xMax]]
+  }
+  return $gaps
+}
+
+proc place_pair {cells x y search} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width 0
+  foreach cell $cells {
+    incr width [[$cell getMaster] getWidth]
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {abs([$box yMin] - $y) < $search && abs([$box xMin] - $x) < $search} {
+        lappend fixed $inst
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend fixed $inst
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {abs($row_y - $y) > $search} {
+      continue
+    }
+    foreach gap [row_gaps $row $fixed] {
+      lassign $gap from to
+      set left [expr {$from + $site}]
+      if {$to - $site - $left < $width} {
+        continue
+      }
+      set at [expr {min(max($x, $left), $to - $site - $width)}]
+      set origin [[$row getBBox] xMin]
+      set at [expr {$origin + (($at - $origin + $site - 1) / $site) * $site}]
+      if {$at + $width > $to - $site} {
+        continue
+      }
+      set distance [expr {abs($at - $x) + abs($row_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $at $row_y [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "functional eco: no free gap for [[lindex $cells 0] getName]"
+  }
+  lassign $best distance at row_y orient
+  foreach cell $cells {
+    $cell setOrient $orient
+    $cell setLocation $at $row_y
+    $cell setPlacementStatus LOCKED
+    incr at [[$cell getMaster] getWidth]
+  }
+}
+
 for {set bit 0} {$bit < 8} {incr bit} {
   set gate [$block findInst id_reply_data_${bit}_gate]
   lassign [$gate getLocation] x y
-  foreach side {high low} {
-    set tie [$block findInst "u_regfile.g_revision\[$bit\].u_tie.u_$side"]
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-  }
+  set pair [lmap side {high low} {$block findInst "u_regfile.g_revision\[$bit\].u_tie.u_$side"}]
+  place_pair $pair $x $y [um 10]
 }
 
 # Spare masters: for each function, the master that release 1.0 uses most.

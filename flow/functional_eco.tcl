@@ -68,6 +68,7 @@ proc split_data_input {register name} {
   $iterm connect $new
   dict set ::touched_nets [$old getName] $old
   dict set ::touched_nets [$new getName] $new
+  puts "functional eco: $register/D moved from [$old getName] to $name"
   return [list $old $new]
 }
 
@@ -170,7 +171,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     set value [expr {($revision >> $bit) & 1}]
     set high [add_cell TIEHIx1_ASAP7_75t_R "u_regfile.g_revision\[$bit\].u_tie.u_high" {}]
     set low [add_cell TIELOx1_ASAP7_75t_R "u_regfile.g_revision\[$bit\].u_tie.u_low" {}]
-    set tie_net [eco_net "u_regfile.revision\[$bit\]"]
+    set tie_net [eco_net id_revision_$bit]
     [[expr {$value ? $high : $low}] findITerm [expr {$value ? "H" : "L"}]] connect $tie_net
     dict set touched_nets [$tie_net getName] $tie_net
     lassign [split_data_input $register id_reply_data_$bit] old new

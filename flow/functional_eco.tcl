@@ -113,9 +113,12 @@ set eco_and2 AND2x2_ASAP7_75t_$logic_vt
 set eco_and4 AND4x1_ASAP7_75t_$logic_vt
 set eco_nor2 NOR2x1_ASAP7_75t_$logic_vt
 set eco_xor2 XOR2x1_ASAP7_75t_$logic_vt
-set eco_or2 OR2x2_ASAP7_75t_$logic_vt
-set eco_ao21 AO21x1_ASAP7_75t_$logic_vt
 set eco_ao22 AO22x1_ASAP7_75t_$logic_vt
+set eco_buf BUFx2_ASAP7_75t_$logic_vt
+# The gates in front of the reply registers sit on release 1.0 paths with
+# about 130 ps of setup slack, so they take the faster LVT cells.
+set eco_or2 OR2x2_ASAP7_75t_L
+set eco_ao21 AO21x2_ASAP7_75t_L
 
 # Every scan flop has QN only, and the registers store the rtl's value, so a
 # register's value is the complement of its QN net.
@@ -124,7 +127,10 @@ proc register_qn {name} {
 }
 
 # request address, inverted: busy_write_q selects the write address
-set busy_qn [pin_net {u_axi.busy_write_q$_DFFE_PP_} QN]
+# busy_write_q already drives 33 loads on the reply path, so the decode
+# takes it through one buffer.
+add_cell $eco_buf id_busy_write_n_gate [list A [pin_net {u_axi.busy_write_q$_DFFE_PP_} QN] Y [eco_net id_busy_write_n]]
+set busy_qn [eco_net id_busy_write_n]
 add_cell $eco_inv id_busy_write_gate [list A $busy_qn Y [eco_net id_busy_write]]
 for {set bit 2} {$bit < 16} {incr bit} {
   add_cell $eco_ao22 id_address_n_${bit}_gate [list \
@@ -169,8 +175,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
     add_cell $eco_or2 id_reply_data_${bit}_gate [list A $old B [eco_net id_take] Y $new]
   } elseif {$bit < 8} {
     set value [expr {($revision >> $bit) & 1}]
-    set high [add_cell TIEHIx1_ASAP7_75t_R "u_regfile.g_revision\[$bit\].u_tie.u_high" {}]
-    set low [add_cell TIELOx1_ASAP7_75t_R "u_regfile.g_revision\[$bit\].u_tie.u_low" {}]
+    set high [add_cell TIEHIx1_ASAP7_75t_R id_revision_${bit}_high {}]
+    set low [add_cell TIELOx1_ASAP7_75t_R id_revision_${bit}_low {}]
     set tie_net [eco_net id_revision_$bit]
     [[expr {$value ? $high : $low}] findITerm [expr {$value ? "H" : "L"}]] connect $tie_net
     dict set touched_nets [$tie_net getName] $tie_net
@@ -310,7 +316,7 @@ proc place_pair {cells x y search} {
 for {set bit 0} {$bit < 8} {incr bit} {
   set gate [$block findInst id_reply_data_${bit}_gate]
   lassign [$gate getLocation] x y
-  set pair [lmap side {high low} {$block findInst "u_regfile.g_revision\[$bit\].u_tie.u_$side"}]
+  set pair [lmap side {high low} {$block findInst id_revision_${bit}_$side}]
   place_pair $pair $x $y [um 10]
 }
 

@@ -346,6 +346,17 @@ define check_views
 	if [ $$status -eq 0 ]; then echo "views check: PASS"; else echo "views check: FAIL"; exit 1; fi
 endef
 
+# The worst arcs of each port group in the Liberty models, read at the small
+# top, one corner a session, for the integration notes.
+.PHONY: report-port-arcs
+report-port-arcs: $(call as_built,$(VIEWS))
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  FLOW_DIR=$(FINAL_DIR) ARCS_VIEWS=$(VIEWS_DIR) ARCS_CORNER=$$corner ARCS_REPORT=$(VIEWS_CHECK_DIR)/arcs_$$corner.rpt \
+	    $(call run_pnr,checks/report_port_arcs.tcl,$(VIEWS_CHECK_DIR)/arcs_$$corner.log) > /dev/null || status=1; \
+	  cat $(VIEWS_CHECK_DIR)/arcs_$$corner.rpt 2>/dev/null || { echo "port arcs $$corner: no report"; status=1; }; \
+	done; exit $$status
+
 .PHONY: check-views check-views-fault
 check-views: $(call as_built,$(VIEWS))
 	$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))

@@ -8,14 +8,14 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-Every figure below names the run that made it. Runs signoff-4 and views-1
-took them from the same routed database, the one signed off in run
-signoff-4. The released database of release 1.0 (runs signoff-6 and
-release-1.0) differs from it by the ECO's 48 hold buffers and two resized
-cells on the path from ``axi_rst_n`` to its synchronizer (run eco-2). It
-passed the same views check, and its clock trees, pins and the figures below
-are otherwise unchanged; the port slack tables were not measured on it
-again.
+This is release 1.1, a functional ECO on the routed database of release 1.0.
+It adds the identification register ``ID`` and spare cells, and keeps every
+release 1.0 cell, wire of an untouched net, pin and the clock tree as they
+were (section Release 1.1 below). Every figure below names the run that made
+it. The port timing was measured on the release 1.1 database in run views-2.
+The pins, the abstract and the clock trees are those of release 1.0, measured
+in runs signoff-4 and views-1, and the frozen check of run signoff-7 shows
+them unchanged.
 
 Hand-off views
 --------------
@@ -58,6 +58,11 @@ without their input driving cell.
      - ``albula_dmr.func.sdc``, ``albula_dmr.shift.sdc``
      - ``func``, ``shift``
      - the block's constraints as read on the routed database
+   * - spare cells
+     - ``albula_dmr.spares.tsv``
+     -
+     - every spare cell with its cluster, master, place, orientation and the
+       tie nets on its inputs
 
 The kit has one set of extraction rules, so the two SPEF files are equal. They
 carry no via resistance. Sign-off extracts with via resistance, and the port
@@ -208,8 +213,8 @@ Every input is driven through a BUFx4 cell and every output drives 5 fF. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 
 The Liberty models give the following slack at these budgets, read at the
-small top of ``make check-views`` (run views-1). The flat timing of the
-routed database agrees with each figure within 1.0 ps.
+small top of ``make check-views`` on the release 1.1 database (run views-2).
+The flat timing of the routed database agrees with each figure within 1.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -220,44 +225,50 @@ routed database agrees with each figure within 1.0 ps.
      - Setup, FF
      - Hold, FF
    * - pixel inputs
-     - +284.0 ps
-     - +73.3 ps
-     - +404.7 ps
-     - +21.5 ps
+     - +282.4 ps
+     - +71.8 ps
+     - +404.8 ps
+     - +21.7 ps
    * - pixel outputs
-     - +280.1 ps
-     - +63.7 ps
-     - +370.3 ps
-     - +25.7 ps
+     - +278.6 ps
+     - +62.1 ps
+     - +370.5 ps
+     - +25.8 ps
    * - AXI inputs
-     - +367.4 ps
-     - +33.0 ps
+     - +367.3 ps
+     - +35.3 ps
      - +563.8 ps
-     - +8.7 ps
+     - +9.7 ps
    * - AXI outputs
      - +489.8 ps
      - +104.9 ps
-     - +643.2 ps
+     - +643.3 ps
      - +43.5 ps
    * - resets
-     - +728.2 ps
+     - +682.5 ps
      - no check
-     - +793.2 ps
+     - +773.2 ps
      - no check
    * - scan inputs (``func``)
-     - +210.3 ps
-     - +55.0 ps
-     - +314.3 ps
-     - +18.0 ps
+     - +208.7 ps
+     - +52.9 ps
+     - +314.4 ps
+     - +17.9 ps
    * - scan outputs (``func``)
-     - +125.4 ps
-     - +82.3 ps
-     - +252.4 ps
-     - +34.7 ps
+     - +123.8 ps
+     - +84.2 ps
+     - +252.6 ps
+     - +36.3 ps
+
+Against run views-1 (release 1.0 before its ECO) the reset setup slack is
+46 ps lower at SS and 20 ps lower at FF, from the 48 hold buffers that the
+ECO of release 1.0 put on the path from ``axi_rst_n`` (run eco-2) and the
+load that the ECO of release 1.1 adds on the ``rst_n`` net. Every other group
+moved by 2.3 ps or less.
 
 The worst arcs of each group in the models are listed below, at the clock
-pin's slew of that top (29 ps at SS, 14 ps at FF), 5 fF of load and the top's
-5% derates (run views-1). Setup and hold count from the edge at the block's
+pin's slew of that top (27 to 29 ps at SS, 13 to 14 ps at FF), 5 fF of load
+and the top's 5% derates (run views-2). Setup and hold count from the edge at the block's
 ``clk`` or ``axi_clk`` pin, and a negative figure means that the internal
 clock latency exceeds the data path.
 
@@ -271,23 +282,23 @@ clock latency exceeds the data path.
      - 31.7 ps, 76.9 ps
      - -11.2 ps, 64.1 ps
    * - AXI inputs, setup and hold
-     - 202.6 ps, 132.0 ps
-     - 90.6 ps, 84.3 ps
+     - 202.6 ps, 129.9 ps
+     - 90.6 ps, 83.5 ps
    * - resets, setup
-     - -56.7 ps
-     - -43.8 ps
+     - -12.5 ps
+     - -23.7 ps
    * - scan inputs, setup and hold
-     - 16.9 ps, 95.5 ps
-     - -9.0 ps, 67.7 ps
+     - 16.9 ps, 96.0 ps
+     - -9.0 ps, 68.0 ps
    * - pixel outputs, clock to output (min to max)
      - 260.6 to 338.9 ps
      - 145.4 to 184.6 ps
    * - AXI outputs, clock to output
-     - 310.5 to 453.0 ps
-     - 166.2 to 228.1 ps
+     - 310.6 to 453.1 ps
+     - 166.3 to 228.2 ps
    * - scan outputs, clock to output
-     - 286.6 to 449.7 ps
-     - 158.0 to 258.5 ps
+     - 290.1 to 449.8 ps
+     - 159.5 to 258.5 ps
 
 The models are read as follows:
 
@@ -311,7 +322,7 @@ The models are read as follows:
   ``s_axi_rresp[0]`` have none either.
 - The ``shift`` mode has no model. It is timed at the top with the netlist,
   the SPEF and ``albula_dmr.shift.sdc``.
-- The hold slack of the AXI inputs at FF is 8.7 ps. Skew between
+- The hold slack of the AXI inputs at FF is 9.7 ps. Skew between
   ``axi_clk`` at the MCU's registers and at the block's registers counts
   against it in full.
 
@@ -465,6 +476,52 @@ a higher figure is counted at that figure.
      - 1
      - 3 mW
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``ID`` at 0x0018, which reads
+0xD3A1_0011 (product code 0xD3A1, revision 1.1), so that firmware can tell
+which release it talks to. Release 1.0 answers 0x0018 with SLVERR. The
+revision bits come from eight pairs of a ``TIEHIx1`` and a ``TIELOx1`` cell
+placed side by side in one row (``id_revision_<n>_high`` and
+``id_revision_<n>_low`` for bit n), near x = 168 to 170 um, y = 122 to
+125 um, so a later metal-only change can give a new revision (Albula-DMR
+specification, section Identification).
+
+Spare cells stand in 39 clusters of 16 cells, 624 cells in all, for later
+metal-only fixes. Each cluster holds two INVx1, two BUFx2, two NAND2x1, two
+NOR2x1, one AOI21x1, one OAI21x1 (SLVT) and one OAI22x1 (with an inverter, a
+2:1 mux) in RVT, one SDFHx1 in LVT, and four TIELOx1 cells that hold every
+input low, clock pins included. The outputs are open. ``albula_dmr.spares.tsv``
+lists every cell with its place and tie nets. The cluster centres are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Clusters
+     - Centres (um)
+   * - datapath band, lower row
+     - 10
+     - x = 15, 42, 69, 96, 121, 148, 174, 200, 227, 254 at y = 94 to 98
+   * - datapath band, upper row
+     - 10
+     - x = 15, 50, 69, 96, 122, 148, 174, 200, 227, 254 at y = 121
+   * - west of the line buffer
+     - 3
+     - x = 11, y = 16, 44, 72
+   * - above the line buffer
+     - 4
+     - x = 29 and 46, y = 58 and 77
+   * - channels between macro pairs
+     - 12
+     - x = 81, 134, 187, 240, each at y = 16, 44, 72
+
+A spare is used by a change of the metal layers alone: the wiring from its
+tie cell to the input is removed and the new connections are drawn from V1
+upward. The layers that such a change may redraw are given in the
+specification, section Identification.
+
 Estimates from the memories' views
 ----------------------------------
 
@@ -488,13 +545,15 @@ The memories can be written only while the engine is disabled and idle
 Memories). The registers named below are described in section Registers,
 and the engine's readiness in section Pixel stream, subsection Ready.
 
-1. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
-2. Load the control-grid and exception memories, each word as four writes
+1. Read ``ID`` to find the release. A read that answers SLVERR means
+   release 1.0.
+2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
+3. Load the control-grid and exception memories, each word as four writes
    ending with lane 3.
-3. Write ``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``EXC_COUNT``, ``GRAY_NODE`` and
+4. Write ``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``EXC_COUNT``, ``GRAY_NODE`` and
    ``RECIP``.
-4. Write ``CTRL`` with ``UPDATE`` and ``ENABLE`` set.
-5. Wait until ``STATUS.READY`` reads 1.
+5. Write ``CTRL`` with ``UPDATE`` and ``ENABLE`` set.
+6. Wait until ``STATUS.READY`` reads 1.
 
 The first frame start after that copies the new settings and is corrected. A
 frame start that comes before ``READY`` passes uncorrected and sets

@@ -412,7 +412,9 @@ from a ``dmr_metal_tie``, which holds a ``TIEHIx1`` and a ``TIELOx1`` cell
 side by side, with the bit's net joined to the one that gives the
 revision of the release. The other cell stays in the layout with its output
 open, so that a later change of the metal layers alone can move the net to
-it and give a new revision.
+it and give a new revision. In the layout the pair of bit n is
+``id_revision_<n>_high`` and ``id_revision_<n>_low``, abutting in one row, and
+its net is ``id_revision_<n>``.
 
 In this kit the base layers are the wells, fins, active, gates, select and
 threshold-voltage implants, the local interconnect (LISD and LIG) and V0. A

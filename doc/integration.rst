@@ -406,7 +406,7 @@ speed is not signed off.
 The tester may switch ``scan_en`` between shift and capture cycles at the
 shift clock. It has 2 ns of the 5 ns cycle on the pin, and the block's tree to
 every scan flop, clock gate and macro chip enable takes the rest, with
-+1,590.6 ps of setup at SS and +16.1 ps of hold at FF (run signoff-6,
++1,588.8 ps of setup at SS and +16.3 ps of hold at FF (run signoff-7,
 ``make check-scan-enable``). ``scan_mode`` must be steady for the whole test.
 With ``scan_mode`` high the reset pins are test inputs of their own clock,
 with the same 2 ns as the scan inputs.
@@ -453,12 +453,12 @@ block's analysis is repeated if it differs.
 
 The static IR drop is shared between the levels. The block takes up to 3% of
 the supply on each rail, from its M9 pins to its cells. With the feed above,
-its drop is 2.61% (16.4 mV) on VDD and 1.39% (8.76 mV) on VSS (run
-signoff-4). The chip level's own drop from the bumps to those pins adds to it
+its drop is 2.61% (16.4 mV) on VDD and 1.39% (8.76 mV) on VSS (runs
+signoff-4 and signoff-7). The chip level's own drop from the bumps to those pins adds to it
 and must fit in the rest of the chip's budget.
 
 The block draws 45.2 mW on the sign-off workload at SS, of which the macros
-draw 28.4 mW (run signoff-4). This is an estimate, because the macros have a
+draw 28.4 mW (run signoff-7, 0.01 mW more than release 1.0). This is an estimate, because the macros have a
 typical view only. The IR analysis counts the macros at the following power,
 which is an estimate at one access per cycle. A macro whose Liberty view gives
 a higher figure is counted at that figure.
@@ -529,10 +529,10 @@ The memories have one typical timing and power view, which every corner
 reads. The following rest on it and are estimates:
 
 - the block's power on the workload (45.2 mW, of which 28.4 mW in the
-  macros) and the static IR drop (run signoff-4);
+  macros) and the static IR drop (run signoff-7);
 - the internal paths that start or end at a memory, which sign-off times with
   a 10% derate on the memories in place of 5%, and the block's setup slack
-  of +53.0 ps at SS that includes them (run signoff-4).
+  of +53.0 ps at SS that includes them (run signoff-7).
 
 No port path starts or ends at a memory (run views-1), so the port figures
 of the models above do not rest on the memories' views.

@@ -261,9 +261,10 @@ extraction and by the project's scan enable check on the SPEF of the hand-off
 views, which the layout tool extracts. Both use the same shift constraints,
 derates and uncertainty. The layout tool's extraction gives the nets of the
 ``scan_en`` tree 4 to 12% more capacitance, so the own check reads the setup
-slack about 35 ps lower than sign-off on the same path (+1,590.6 against
-+1,626.1 ps at SS, at ``u_vertical_eval.rounded_q[2]``, run signoff-6). With
-sign-off's SPEF the own check reads +1,625.6 ps. Sign-off's figure is the one
+slack 35 to 37 ps lower than sign-off on the same path, at
+``u_vertical_eval.rounded_q[2]`` (+1,590.6 against +1,626.1 ps at SS in run
+signoff-6, +1,588.8 against +1,625.8 ps in run signoff-7). With sign-off's
+SPEF the own check read +1,625.6 ps on the database of run signoff-6. Sign-off's figure is the one
 of record. The own check stays on the views' SPEF, because the top level
 times the block with it.
 

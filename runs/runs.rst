@@ -184,3 +184,44 @@ verdict of the DRC deck.
      - 0
      - 18,646 (54%)
      - `release-1.0 <release-1.0.rst>`_
+   * - functional-eco-1
+     - 8fb7cc1
+     - functional ECO of release 1.1 on release 1.0's routed database,
+       post-route ECO in both modes, partial sign-off
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0 (router)
+     - 18,716 (54%)
+     - `functional-eco-1 <functional-eco-1.rst>`_
+   * - views-2
+     - 8fb7cc1
+     - hand-off views of release 1.1 read back, port tables measured again
+     - not run
+     - not run
+     - +9.7 (AXI inputs, FF, models)
+     - not run
+     - not run
+     - not run
+     - `views-2 <views-2.rst>`_
+   * - signoff-7
+     - d304040
+     - make signoff, clean checkout, SIGNOFF PASS with frozen
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `signoff-7 <signoff-7.rst>`_
+   * - release-1.1
+     - d304040
+     - release run after signoff-7, release faults planted; released
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `release-1.1 <release-1.1.rst>`_

@@ -120,3 +120,53 @@ within 9.8 ps of their tree's mean, DRC and LVS passing. Power and drop are
 estimates, since the macros have a typical-only view. runs/signoff.csv was
 renewed by a whole sign-off of the same database with ``--record`` before
 this run, and this run met it.
+
+Worst paths
+-----------
+
+The five worst ``func`` setup paths at SS and hold paths at FF, from
+sign-off's path reports of this run, over every path group:
+
+.. list-table:: Setup, ``func``, SS (ps)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack
+   * - ``u_vertical_eval.tap_q[26]$_DFFE_PP_``
+     - ``u_vertical_eval.product_q[78]$_DFFE_PP_``
+     - +53.0
+   * - ``u_pixel_pipe.u_gray_interp.rank7_fraction_g_q[1]$_DFF_P_``
+     - ``u_pixel_pipe.u_gray_interp.rank8_blend_low_g_q[19]$_DFF_P_``
+     - +54.3
+   * - ``u_pixel_pipe.u_horizontal_eval.rank3_weight_b_q[39]$_DFF_P_``
+     - ``u_pixel_pipe.u_horizontal_eval.rank4_low_product_b_q[143]$_DFF_P_``
+     - +57.1
+   * - ``u_vertical_eval.tap_q[26]$_DFFE_PP_``
+     - ``u_vertical_eval.product_q[79]$_DFFE_PP_``
+     - +59.5
+   * - ``u_pixel_pipe.u_horizontal_eval.rank4_high_product_b_q[126]$_DFF_P_``
+     - ``u_pixel_pipe.u_horizontal_eval.rank5_high_sum_b_q[34]$_DFF_P_``
+     - +61.1
+
+.. list-table:: Hold, ``func``, FF (ps)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack
+   * - ``s_axi_araddr[14]``
+     - ``u_axi.read_address_q[14]$_DFFE_PP_``
+     - +9.5
+   * - ``s_axi_araddr[13]``
+     - ``u_axi.read_address_q[13]$_DFFE_PP_``
+     - +10.2
+   * - ``s_axi_araddr[4]``
+     - ``u_axi.read_address_q[4]$_DFFE_PP_``
+     - +10.2
+   * - ``u_pixel_pipe.u_exception_unit.rank3_exc_upper_g_q[3]$_DFF_P_``
+     - ``u_pixel_pipe.u_exception_unit.rank3_exc_upper_g_q[4]$_DFF_P_``
+     - +10.2
+   * - ``s_axi_araddr[3]``
+     - ``u_axi.read_address_q[3]$_DFFE_PP_``
+     - +10.3

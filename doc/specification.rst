@@ -451,7 +451,10 @@ logic fix can be made in the metal layers alone. Cluster centres lie on a grid
 of at most 28 um in x and y within each free area, which are the datapath
 band above the macro row, the channels between macro pairs, the strip west
 of the line buffer and the area above it. Neighbouring clusters are therefore
-at most 30 um apart, except across a macro. The cells of a cluster are
+at most 30 um apart, except across a macro and where the free sites nearest a
+centre lie farther off. In the release 1.1 layout that happens once: the
+upper cluster over the column window's slice band (``spare_11``) found its
+free sites about 8 um east of its centre, 35 um from its west neighbour. The cells of a cluster are
 placed in the free sites nearest its centre, after the release 1.0 cells are
 fixed.
 

@@ -99,6 +99,12 @@ Open and noted:
 - The AXI input hold arc of the old arcs table (132.0 ps at SS) was not
   reproduced on the release 1.0 views (129.9 ps); the cause was not traced
   (run views-2).
+- One spare cluster (`spare_11`, over the column window's slice band) lies
+  35 um from its west neighbour, more than the 30 um asked, because the band
+  had no free sites nearer its grid point; every other pair of neighbours
+  not separated by a macro is within 28 um.
+- The router rerouted 142 untouched neighbouring nets besides the 263 nets
+  that the ECO changed (405 in the frozen figures).
 - The frozen check counts the 39 spare flip-flops as added to the clock
   tree, though their clock pins are tied low, so `spare_*` is excepted there
   with its reason.

@@ -484,6 +484,7 @@ define scan_shift
 	@test -s $(1) || { echo "scan: $(1) is missing"; echo 'SCAN FAIL'; exit 1; }
 	@python3 tb/models/scan_record.py $(SCAN_RECORD) $(1) $(SCAN_RVT_MODELS) > $(2)/scan_record.sv \
 	  || { echo 'SCAN FAIL'; exit 1; }
+	@echo "scan: $$(grep '^ *SDFH' $(1) | grep -c ' spare_') spare flops, in no chain, left out of the scan flop count"
 	@printf '%s\n' $(SCAN_CELLS) $(SCAN_MODELS) $(1) $(2)/scan_record.sv tb/scan_shift_tb.sv \
 	  "+scan_flops=$$(grep '^ *SDFH' $(1) | grep -vc ' spare_')" "+memories=$$(grep -c '^ *fakeram' $(1))" > $(2)/files.f
 	@$(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SCAN_SEED),tb/scan_shift.sdf) > $(2)/scan.log 2>&1; status=$$?; \

@@ -61,8 +61,11 @@ def main():
 
     report = Report("Vt check")
     try:
+        spares = None
         if args.design.endswith(".def"):
-            counts = Counter(component["master"] for component in read_def(args.design)["components"].values())
+            components = read_def(args.design)["components"]
+            counts = Counter(component["master"] for component in components.values())
+            spares = sum(1 for name in components if name.startswith("spare_"))
         else:
             counts = netlist_masters(args.design)
         shares = Counter()
@@ -79,6 +82,8 @@ def main():
         if unknown or total == 0:
             raise LayoutError(f"{len(unknown)} cell types without a Vt suffix ({', '.join(sorted(unknown)[:4])})"
                               if unknown else "no standard cells")
+        if spares is not None:
+            print(f"INFO spare cells counted with the others: {spares}")
         for flavour in ("RVT", "LVT"):
             print(f"INFO {flavour}: {shares[flavour]} cells, {100.0 * shares[flavour] / total:.2f}%")
         slvt = 100.0 * shares["SLVT"] / total

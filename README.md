@@ -23,7 +23,9 @@ release-1.1). The frozen check compares the layout with release 1.0 and
 passes rather than being not applicable. `signoff/pending` is empty.
 runs/release-1.1.rst records both runs with the lines of their reports, and
 the figures below come from them. The routed picture is
-runs/albula_dmr.routed.png.
+runs/albula_dmr.routed.png. The commits after d304040 change documentation,
+and add a line to the output of the Vt check and the scan test that names
+the spares they count or leave out; both passed again on the release build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

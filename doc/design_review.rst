@@ -477,3 +477,110 @@ new cell in SLVT); the decode's timing against the 888.889 ps crossing (about
 are on data inputs only, and no spare is on a chain, a clock tree or the
 ``scan_en`` tree); release 1.0 staying buildable; and the macro row against
 the LEF sizes.
+
+Review of release 1.2
+---------------------
+
+The changed specification and interface specification of release 1.2 were
+read against the requirements alone, before the RTL change was written. The
+reviewer evaluated the gate list of the metal-only ECO over all 65,536
+addresses, for reads and writes and with each request, reset tap and write
+flag value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R45. The gate table left bits 3 and 15 out of the word 5 decode.
+     - The table named no pins of the OAI21, and read with its OR inputs
+       joined it gives word 5 without bits 3 and 15. A write to 0x8014 or
+       0x801C (control-grid macro 4, word 1) with the memories unlocked then
+       takes effect and answers SLVERR.
+     - serious
+     - The table names each pin: A1 ``readonly_config_clear_n`` (bits 15 and
+       3), A2 ``readonly_config_word_n``, B ``id_hit_n``. The ECO script
+       wires them so.
+     - ``equiv`` and ``rtl`` against the release 1.2 RTL; every bench run
+       loads the control grid, 0x8014 and 0x801C included, and checks each
+       write's response
+   * - R46. ``id_busy_write`` was not defined closely enough to build from.
+     - Read as the write slot's busy flag, a read of ``CONFIG`` presented
+       while a write waits for its B handshake would answer SLVERR.
+     - lesser
+     - The specification names ``busy_write_q``, which marks the request
+       presented to the core as a write and selects the held write address.
+     - ``equiv`` and ``rtl``
+   * - R47. The metal-only ECO named no equivalence reference.
+     - A wrong netlist that adds no cell and meets timing passes the cell,
+       frozen and timing checks.
+     - lesser
+     - The release 1.2 RTL is synthesized as the reference, and ``equiv`` and
+       ``rtl`` prove the final netlist against it and the RTL.
+     - sign-off ``equiv`` and ``rtl``
+   * - R48. The release RTL was changed in place, and the older databases
+       came from the history.
+     - The requirements keep the frozen RTL and scripts as they are and take
+       any RTL or test change as a patch in eco/ applied to a copy. A
+       checkout without history cannot build releases 1.0 and 1.1.
+     - serious
+     - ``rtl/``, ``model/`` and ``tb/`` stay at the frozen release, and the
+       release 1.1 and 1.2 changes are two patches in eco/, applied in order
+       to a copy. The databases of releases 1.0 and 1.1 are still built from
+       their release commits, so that the ECO starts from exactly what was
+       released. A checkout without history stops with a message that names
+       the missing commit, so a clone with its history is needed.
+     - ``make signoff`` from a clean clone
+   * - R49. Section Identification gave the release 1.1 answer to a write to
+       ``ID`` as the RTL's.
+     - The RTL answers SLVERR in release 1.2.
+     - lesser
+     - The sentence is in the past tense and points to section Metal-only
+       ECO.
+     - the specification
+   * - R50. The metal-only claim was not checked as stated.
+     - M1 is not a base layer by the specification's own list, and a cut
+       supply rail on M2 or a moved strap on M6 would pass both a frozen
+       check on M1 and a report that only names the layers that differ.
+     - lesser
+     - The frozen check holds V0, the one base layer that the technology
+       names. M1 cannot be held, since every new connection lands on an M1
+       pin through a V1 via, whose pad the command counts as M1 (38 changes
+       in the first trial). The ECO stage stops if any supply wire differs
+       from release 1.1. The mask check fails if a layer outside the metal
+       stack differs, and it fails on release 1.0 against release 1.1,
+       whose ECO added cells.
+     - ``make check-masks``, ``make check-masks-fault``, the stage's supply
+       comparison and sign-off ``frozen``
+   * - R51. The new path had no timing figure, and the spare choice ignores
+       delay.
+     - Six x1 spares up to a grid step apart behind the release 1.1 decode,
+       on the 888.889 ps crossing, estimated from +157 ps down to -197 ps
+       with the worst spacing.
+     - lesser
+     - The first layout missed by 7 ps at SS (run metal-eco-1): its new loads
+       on the ID path's ``busy_write`` inverter and decode nets, and the
+       gates behind the AND2, cost 164 ps on the tightest reply path. The
+       change was rebuilt with nothing behind the AND2 and ``busy_write``
+       read from release 1.0's slower buffer and inverter. The reply error
+       register then has +103.1 ps at SS (+157.4 in release 1.1), and the
+       specification gives both figures.
+     - the post-route ECO stage in ``func``, which stops on a setup miss;
+       ``make report-changed-paths``; sign-off ``slack``
+
+Cases of the same review that held: the rule's answers at 0x0014 to 0x001B
+(SLVERR on a write, OKAY with 5 and 0xD3A1_0012 on a read), 0x0010 and 0x4014
+(OKAY), and 0x001C, 0x0094 and 0xC018 (SLVERR as unlisted); no new error with
+the request low or either reset tap asserted, ``scan_mode`` bypass included;
+a write to ``CONFIG`` before a held read of it (SLVERR, then OKAY with 5); the
+release history for 1.0 and 1.1, and one read of 0x0018 telling the three
+apart; the revision flip from 0x11 to 0x12 on bits 0 and 1; every new pin on
+M1 alone, so that only V1 and the router's layers above change; hold at FF
+(+50 ps from a request register through four gates, +33 ps from the release
+1.1 error); scan (the new gates feed one scan flop's data input, and no chain,
+clock gate or ``scan_en`` net is touched); the spares left for later changes
+(611 of 624); and latency, slots, pin order, Vt share, cell count and IR drop,
+which no cell change can move.

@@ -299,8 +299,10 @@ Registers
 
 Registers are 32 bits wide at word-aligned addresses. Address bits 1:0 and
 ``s_axi_wstrb`` are ignored: every write writes the whole word. Bits not
-listed read 0 and ignore writes. An access to an address not listed, or to a
-memory while it is locked, returns SLVERR (read data 0) and has no effect.
+listed read 0 and ignore writes. A write to a register whose every bit is RO
+(``CONFIG`` and ``ID``) returns SLVERR and has no effect. A read of such a
+register returns OKAY. An access to an address not listed, or to a memory
+while it is locked, returns SLVERR (read data 0) and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ memory while it is locked, returns SLVERR (read data 0) and has no effect.
      -
      - 3:0 ``MINOR``
      - RO
-     - 1
+     - 2
      - minor revision
    * - 0x0020 + 4n
      - ``GRAY_NODE[n]``
@@ -435,12 +437,32 @@ memory while it is locked, returns SLVERR (read data 0) and has no effect.
      - see below
      - reciprocal of interval k, k = 0 to N - 2
 
-``ID`` reads 0xD3A1_0011 in release 1.1. Release 1.0 has no ``ID`` and
-answers a read of 0x0018 with SLVERR, so firmware can tell the two apart.
-``MAJOR`` and ``MINOR`` are set by tie cells that a change of the metal
-layers alone can rewire (Albula-DMR specification, section Identification), so
-a corrected die reads a new revision. A write to ``ID`` is answered OKAY and
-has no effect, as for ``CONFIG``.
+``ID`` reads 0xD3A1_0012 in release 1.2. ``MAJOR`` and ``MINOR`` are set
+by tie cells that a change of the metal layers alone can rewire (Albula-DMR
+specification, section Identification), so a corrected die reads a new
+revision. Earlier releases answer some accesses differently, and firmware can
+tell the three apart from the table below. Every other access behaves the
+same in all three.
+
+.. list-table:: Release history
+   :header-rows: 1
+
+   * - Access
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - read of 0x0018 (``ID``)
+     - SLVERR, read data 0
+     - OKAY, 0xD3A1_0011
+     - OKAY, 0xD3A1_0012
+   * - write to 0x0018 (``ID``)
+     - SLVERR, no effect
+     - OKAY, no effect
+     - SLVERR, no effect
+   * - write to 0x0014 (``CONFIG``)
+     - OKAY, no effect
+     - OKAY, no effect
+     - SLVERR, no effect
 
 The nodes reset to round(1023 n / (N - 1)) and the reciprocals to
 round(65536 / (G[k+1] - G[k])) of those nodes. For N = 5 these are 0, 256,
@@ -502,7 +524,12 @@ a register read issued after a write's B response returns the written value.
 
    * - Case
      - Response
-   * - register or unlocked memory
+   * - read of a register, or write to a register other than ``CONFIG`` and
+       ``ID``
+     - OKAY
+   * - write to ``CONFIG`` or ``ID``
+     - SLVERR, no effect
+   * - unlocked memory
      - OKAY
    * - address not listed, or a locked memory
      - SLVERR, read data 0, no effect

@@ -58,7 +58,7 @@ are instantiated only through their wrappers.
      - ``dmr_regfile``
      - control, status, frame width and height, exception count, gray nodes
        and reciprocals, with write clamping, and the identification register
-       (release 1.1)
+       (release 1.1), writes to read-only registers refused (release 1.2)
    * - memory access
      - ``dmr_mem_access``
      - 128-bit staging word committed by the lane-3 write, lock while the
@@ -393,15 +393,43 @@ fixed and the clock nets are not repaired, so the slots, the pin order and
 the port register skew stay as the tree left them. With nothing to repair
 the database is left unchanged.
 
-Release 1.1
------------
+Releases
+--------
 
 Release 1.0 is the design as frozen at RTL freeze and routed. Release 1.1
 adds an identification register and spare cells to it by a functional ECO on
-the routed database of release 1.0. The RTL of release 1.0 and the scripts
-that build its database are kept unchanged, so that make still builds
-release 1.0. The RTL, model and testbench changes of release 1.1 are one patch,
-which make applies to a copy of the sources.
+the routed database of release 1.0. Release 1.2 answers writes to read-only
+registers with SLVERR and reads revision 1.2, by a change of the metal layers
+alone on the routed database of release 1.1, which uses spare cells and the
+revision ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Start
+     - Change
+   * - 1.0
+     - bc42053
+     - RTL freeze
+     - the full flow
+   * - 1.1
+     - d304040
+     - routed database of 1.0
+     - functional ECO: cells added, none moved
+   * - 1.2
+     - this one
+     - routed database of 1.1
+     - metal-only ECO: wiring and vias only
+
+The sources (``rtl/``, ``model/`` and ``tb/``) hold the newest release. Each
+ECO starts from the routed database of the release before it, and make builds
+that database from the files of the release's own commit, which it takes from
+the repository's history into the build folder. The build fails if the commit
+cannot be read. The release 1.1 commit builds the release 1.0 database itself,
+from scripts unchanged since release 1.0, and make compares it with the one
+built from the release 1.0 commit, which must be equal byte for byte.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -415,7 +443,9 @@ revision of the release. The other cell stays in the layout with its output
 open, so that a later change of the metal layers alone can move the net to
 it and give a new revision. In the layout the pair of bit n is
 ``id_revision_<n>_high`` and ``id_revision_<n>_low``, abutting in one row, and
-its net is ``id_revision_<n>``.
+its net is ``id_revision_<n>``. Release 1.1 joined the nets to give 0x11.
+Release 1.2 moves bit 0 to its tie-low cell and bit 1 to its tie-high cell,
+which gives 0x12.
 
 In this kit the base layers are the wells, fins, active, gates, select and
 threshold-voltage implants, the local interconnect (LISD and LIG) and V0. A
@@ -426,8 +456,8 @@ redraw the router's wiring on M1 to M7 and V1 to V6. The router reaches the
 pins on M1 through V1, with no M1 wire of its own, and routes signals on M2 to
 M7, within the M1 to M7 that the layer limit allows. The pins of ``TIEHIx1``
 and ``TIELOx1`` are on M1 alone, so moving a revision net from one tie cell to
-the other changes one V1 and a short M2 wire. M8, M9 and the supply straps
-belong to the chip grid and are not changed.
+the other changes one V1 and a short M2 wire. The supply rails and straps
+(section Power grid) are not changed.
 
 The ID read path enters the release 1.0 netlist in front of the data inputs
 of the two ``clk`` registers of the AXI interface that take the register
@@ -439,9 +469,10 @@ release 1.0 data input ORed with its ID bit, and the reply error register is
 cleared. The release 1.0 data inputs give 0 for that address, since no other
 register is hit. The decode reads the request registers and the reset taps,
 with the ``scan_mode`` bypass of the taps, so that the added logic has the
-same function as the RTL in every mode. A write to 0x0018 is therefore
-answered OKAY and changes nothing, as in the RTL, and the added logic is
-proved equal to it. No release 1.0 cell is removed, moved or renamed.
+same function as the RTL in every mode. In release 1.1 a write to 0x0018
+was therefore answered OKAY and changed nothing, as in its RTL, and the added
+logic was proved equal to it. Release 1.2 answers it with SLVERR (section
+Metal-only ECO). No release 1.0 cell is removed, moved or renamed.
 
 Spare cells
 ~~~~~~~~~~~
@@ -507,10 +538,10 @@ pins that a clock reaches, which the tied spare flip-flops are not.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-The ECO runs as stages of the flow in a folder of its own, on the routed
-database of release 1.0, which make builds first:
+Release 1.1 was made by this ECO, which its release commit runs as stages of
+the flow in a folder of its own, on the routed database of release 1.0:
 
-#. The changed RTL is synthesized. This netlist is the reference for the
+#. The release 1.1 RTL is synthesized. This netlist is the reference for the
    equivalence checks of release 1.1.
 #. The ID read path and its ties, and then the spare clusters, are entered
    into the release 1.0 database. The release 1.0 cells are locked, the fill
@@ -529,6 +560,129 @@ release 1.0 cell, and legalizes only the new and resized cells. Where a
 resized cell had to move, the frozen check fails. In the release 1.1 layout
 neither session found anything to repair. The fill is removed as a whole and
 placed again around the new cells, since it carries no function.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 refuses writes to the registers whose every bit is read-only. The
+register file answers a write to ``CONFIG`` or ``ID`` with an error, as the
+interface specification states, and its reply data and every register stay
+as in release 1.1. In the layout the change lies at the reply error register
+of the AXI interface, which loads in the request cycle (section
+Identification). Release 1.1 feeds its data input from an AND2
+(``id_reply_error_gate``) of the release 1.0 error and the inverted ID take.
+Release 1.2 changes both inputs:
+
+.. code-block:: text
+
+   error = (release 1.0 error | (write & word 5)) & ~(id_take & ~busy_write)
+   write = pending & busy_write & core_running & axi_running
+
+A write to word 5 sets the error, and only a read of word 6 clears it, so a
+write to ``ID`` keeps the release 1.0 error of an unlisted address. Nothing is
+added behind the AND2, because its ID input is the tightest reply path of
+release 1.1 (157 ps of setup slack at SS), and the release 1.0 input has
+239 ps. The terms are nets of the release 1.1 ID path: the request pending,
+the reset taps with their ``scan_mode`` bypass, the ID take and the inverted
+held address. ``busy_write`` marks the request presented to the core as a
+write and selects the held write address. It is read from the buffer and the
+inverter that release 1.0 hangs on ``busy_write_q`` for its slower loads,
+because the register's own output and the ID path's buffer lie on the
+tightest path, and an extra load there cost 164 ps in a first layout (run
+metal-eco-1). In the release 1.2 layout the reply error register has
++103.1 ps of setup slack at SS, and the tightest reply data register +62.3 ps
+(run metal-eco-2, with the flow's extraction). The gates are spare cells
+already placed, each the nearest
+unused one of its function to the pins that it joins, taken in the order of
+the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Inputs
+   * - ``readonly_take_n``
+     - NAND2
+     - ``id_take``, ``busy_write`` inverted: a read of word 6, to the AND2's
+       second input in place of the release 1.1 inverter
+   * - ``readonly_upper_n``
+     - NAND2
+     - ``id_decode_0``, ``id_decode_1`` (address bits 5 to 12 clear)
+   * - ``readonly_high_n``
+     - NAND2
+     - ``id_address_n_13``, ``id_address_n_14``
+   * - ``readonly_clear``
+     - NOR2
+     - the two above: bits 5 to 14 clear
+   * - ``readonly_config_set``
+     - NOR2
+     - ``id_address_n_2``, ``id_address_n_4``: bits 2 and 4 set
+   * - ``readonly_config_clear_n``
+     - NAND2
+     - ``id_address_n_15``, ``id_address_n_3``
+   * - ``readonly_config_word_n``
+     - NAND2
+     - ``readonly_clear``, ``readonly_config_set``
+   * - ``readonly_config``
+     - NOR2
+     - ``readonly_config_clear_n``, ``readonly_config_word_n``: word 5
+   * - ``readonly_pending_n``
+     - NAND2
+     - ``id_request_pending``, ``busy_write``
+   * - ``readonly_running_n``
+     - NAND2
+     - ``id_core_running``, ``id_axi_running``
+   * - ``readonly_write``
+     - NOR2
+     - the two above: a write request to the core
+   * - ``readonly_config_error_n``
+     - AOI21
+     - A1 ``readonly_write``, A2 ``readonly_config``, B the release 1.0 error
+   * - ``readonly_config_error``
+     - inverter
+     - to the AND2's first input
+
+A NAND2 can also be taken from an OAI21 or OAI22 with its OR inputs joined,
+where no NAND2 spare lies near, at a cost of 10 um in the choice. A spare
+is unused while its output is open. The inputs that a taken spare drops leave
+its cluster's tie net, and a tie net left without a load is removed. The
+release 1.1 inverter ``id_take_n_gate`` is released: its input joins the
+nearest spare tie-low net and its output is open, so it can serve as a spare
+inverter. The revision bits 0 and 1 move to their other tie cell.
+
+The ECO runs as stages of the flow in a folder of its own, on the routed
+database of release 1.1:
+
+#. The release 1.2 RTL is synthesized. This netlist is the reference for the
+   equivalence checks, which prove the final netlist equal to it and to the
+   RTL register by register, with the scan inputs held off.
+#. The revision is read from the RTL, the tie pins and the spare pins are
+   rewired, and only the nets whose pins changed are routed again. The stage
+   stops if any cell or any supply wire differs from release 1.1, and it
+   counts the nets that the router redrew besides them.
+#. The post-route ECO stage runs in ``func`` and then in ``shift``, as in
+   section Closure, in its metal-only form. A hold miss takes the nearest
+   unused spare buffer in front of its data pin. A setup or limit miss has no
+   repair that keeps the base layers, so the stage stops with its paths.
+#. The finish keeps the fill of release 1.1.
+
+The sign-off command's frozen check compares the final layout with the
+release 1.1 database. It keeps the base layers (the same cells in the same
+places, fill included), the clock tree, the ports, the pin shapes and order
+and the outline, and holds the wiring on V0, the one base layer that the
+layout's technology names. M1 is not held: the router lands every new
+connection on an M1 pin through a V1 via, whose lower pad is drawn on M1.
+The command counts cells from the netlist and leaves out a cell with no
+connected pin, so its figures give two cells added and two removed: the tie
+cells whose outputs the revision change joined and opened. Its base-layer
+item and the ECO stage's own comparison find every cell in place. The
+project's own mask check compares the two GDS files layer by layer, merged
+over the hierarchy. It fails if a layer outside the metal stack differs
+(wells, fins, gates, gate cuts, active, selects, threshold-voltage implants,
+LIG, LISD, V0 and the cell boundaries) and names the metal and via layers
+that differ. Run on the release 1.0 and 1.1 files, whose functional ECO added
+cells, it fails.
 
 Budgets
 -------

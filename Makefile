@@ -22,7 +22,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) ROUTE_TH
 
 # A stage runs again only when the content of its inputs changes. NAME.inputs
 # holds their hashes and is rewritten only when these differ, so dates alone
-# never start a run. A stage of release 1.1 names its own folder.
+# never start a run. A stage of release 1.2 names its own folder.
 # $(call flow_stage,NAME,SCRIPT,INPUTS,OUTPUT[,FOLDER])
 define flow_stage
 $(or $(5),$(FLOW_DIR))/$(1).inputs: $(2) $(3) FORCE
@@ -31,7 +31,7 @@ $(or $(5),$(FLOW_DIR))/$(1).inputs: $(2) $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(or $(5),$(FLOW_DIR))/$(1).inputs
-	@echo "layout: $(if $(5),release 1.1 )$(1)"
+	@echo "layout: $(if $(5),release 1.2 )$(1)"
 	@$$(flow_env) FLOW_DIR=$(or $(5),$(FLOW_DIR)) $$(call run_pnr,$(2),$(or $(5),$(FLOW_DIR))/$(1).log) > /dev/null \
 	  || { tail -n 20 $(or $(5),$(FLOW_DIR))/$(1).log; exit 1; }
 endef
@@ -70,17 +70,70 @@ $(call flow_odb,15_detail_route): private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/$(FLOW_DESIGN).final.def $(FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call flow_odb,18_finish)
 	@test -s $@
 
-# Release 1.1: the release 1.0 sources with the patch in eco/ applied, in a
-# copy, and a functional eco on the routed database of release 1.0. The
-# stages after it are those of release 1.0, in a folder of their own.
+# Releases 1.0 and 1.1, each built by the Makefile of its own release commit,
+# taken from the history into build/release. Release 1.1 builds the routed
+# database of release 1.0 inside its own tree, from unchanged scripts, and it
+# must equal the one that the release 1.0 commit builds.
+RELEASE_1_0_COMMIT := bc420538ffcf588936d1c29af058d74928835bb1
+RELEASE_1_1_COMMIT := d304040c0cd639ebf7217f77102f290a20a756ce
+RELEASE_DIR := build/release
+RELEASE_1_0_BUILD := $(RELEASE_DIR)/1.0/src/build
+RELEASE_1_1_BUILD := $(RELEASE_DIR)/1.1/src/build
+release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(1)/src
+
+# $(call release_tree,VERSION,COMMIT)
+define release_tree
+$(RELEASE_DIR)/$(1)/commit: FORCE
+	@mkdir -p $(RELEASE_DIR)/$(1)
+	@echo $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# the files keep the commit's dates, so a stamp marks the extraction
+$(RELEASE_DIR)/$(1)/src.stamp: $(RELEASE_DIR)/$(1)/commit
+	@rm -rf $(RELEASE_DIR)/$(1)/src $(RELEASE_DIR)/$(1)/src.tar $$@
+	@git archive --format=tar -o $(RELEASE_DIR)/$(1)/src.tar $(2) \
+	  || { echo "release $(1): commit $(2) is not in this repository's history"; exit 1; }
+	@mkdir -p $(RELEASE_DIR)/$(1)/src && tar -xf $(RELEASE_DIR)/$(1)/src.tar -C $(RELEASE_DIR)/$(1)/src
+	@rm $(RELEASE_DIR)/$(1)/src.tar
+	@touch $$@
+	@echo "release $(1): sources of commit $(2) in $(RELEASE_DIR)/$(1)/src"
+endef
+
+$(eval $(call release_tree,1.0,$(RELEASE_1_0_COMMIT)))
+$(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
+
+.PHONY: release-1.0 release-1.1
+release-1.0: $(RELEASE_DIR)/1.0/src.stamp
+	@echo "release 1.0: routed database"
+	@$(call release_make,1.0) finish gds > $(RELEASE_DIR)/1.0/make.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/1.0/make.log; exit 1; }
+
+release-1.1: $(RELEASE_DIR)/1.1/src.stamp release-1.0
+	@echo "release 1.1: routed database and gds"
+	@$(call release_make,1.1) release-finish gds > $(RELEASE_DIR)/1.1/make.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/1.1/make.log; exit 1; }
+	@cmp -s $(RELEASE_1_0_BUILD)/flow/18_finish.odb $(RELEASE_1_1_BUILD)/flow/18_finish.odb \
+	  || { echo "release 1.1: its release 1.0 database differs from the one of the release 1.0 commit"; exit 1; }
+
+# the files of release 1.1 that release 1.2 starts from, made by release-1.1
+RELEASE_1_1_FLOW := $(RELEASE_1_1_BUILD)/eco/flow
+RELEASE_1_1_FILES := $(addprefix $(RELEASE_1_1_FLOW)/,18_finish.odb slots.tsv $(FLOW_DESIGN).final.def $(FLOW_DESIGN).final.gds) \
+  $(RELEASE_1_1_BUILD)/flow/scan_chains.tsv
+$(RELEASE_1_1_FILES) $(RELEASE_1_0_BUILD)/flow/$(FLOW_DESIGN).final.gds: release-1.1
+	@test -s $@
+
+# Release 1.2: a change of the metal layers alone on the routed database of
+# release 1.1, then the post-route ECO in its metal-only form and the finish,
+# in a folder of their own.
+ECO_FLOW_DIR := build/metal_eco/flow
+eco_odb = $(ECO_FLOW_DIR)/$(1).odb
+
+# The frozen sources stay as they are. The RTL, model and testbench of
+# release 1.2 are the patches in eco/, applied in release order to a copy.
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PATCH := eco/id_register.patch
+ECO_PATCHES := eco/id_register.patch eco/readonly_write.patch
 ECO_REGFILE := $(ECO_SOURCE)/rtl/dmr_regfile.sv
-ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-eco_odb = $(ECO_FLOW_DIR)/$(1).odb
 
 # the copy's design file names its files from the project's root
 eco_paths = import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
@@ -88,7 +141,7 @@ eco_paths = import json, sys; design = json.load(open(sys.argv[1])); prefix = sy
   design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
   design["model"] = prefix + design["model"]; print(json.dumps(design, indent=2))
 
-$(ECO_DIR)/source.inputs: $(ECO_PATCH) design.json $(shell find rtl tb model -type f -not -name '*.pyc') FORCE
+$(ECO_DIR)/source.inputs: $(ECO_PATCHES) design.json $(shell find rtl tb model -type f -not -name '*.pyc') FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -96,9 +149,11 @@ $(ECO_DIR)/source.inputs: $(ECO_PATCH) design.json $(shell find rtl tb model -ty
 $(ECO_DESIGN): $(ECO_DIR)/source.inputs
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb model design.json $(ECO_SOURCE)/
-	@cd $(ECO_SOURCE) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@for patch in $(ECO_PATCHES); do \
+	  (cd $(ECO_SOURCE) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
+	done
 	@python3 -c '$(eco_paths)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
-	@echo "release 1.1: sources patched in $(ECO_SOURCE)"
+	@echo "release 1.2: sources patched in $(ECO_SOURCE)"
 
 $(ECO_REGFILE): $(ECO_DESIGN)
 	@test -s $@
@@ -110,15 +165,17 @@ eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-$(eval $(call flow_stage,15_functional_eco,flow/functional_eco.tcl,$(FLOW_COMMON) $(call flow_odb,18_finish) $(ECO_REGFILE),$(call eco_odb,15_functional_eco),$(ECO_FLOW_DIR)))
-$(eval $(call flow_stage,16_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,15_functional_eco),$(call eco_odb,16_eco),$(ECO_FLOW_DIR)))
+$(eval $(call flow_stage,15_metal_eco,flow/metal_eco.tcl,$(FLOW_COMMON) $(RELEASE_1_1_FILES) $(ECO_REGFILE),$(call eco_odb,15_metal_eco),$(ECO_FLOW_DIR)))
+$(eval $(call flow_stage,16_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,15_metal_eco),$(call eco_odb,16_eco),$(ECO_FLOW_DIR)))
 $(eval $(call flow_stage,17_eco_shift,flow/eco.tcl,$(FLOW_COMMON) constraints/shift.sdc $(call eco_odb,16_eco),$(call eco_odb,17_eco_shift),$(ECO_FLOW_DIR)))
 $(eval $(call flow_stage,18_finish,flow/finish.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,17_eco_shift),$(call eco_odb,18_finish),$(ECO_FLOW_DIR)))
 
-$(call eco_odb,15_functional_eco): private ECO_ENV = ECO_START=$(call flow_odb,18_finish) ECO_REGFILE=$(ECO_REGFILE)
-$(call eco_odb,16_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=15_functional_eco ECO_STAGE=16_eco
-$(call eco_odb,17_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=16_eco ECO_STAGE=17_eco_shift
+$(call eco_odb,15_metal_eco): private ECO_ENV = ECO_START=$(RELEASE_1_1_FLOW)/18_finish.odb \
+  ECO_SCAN_RECORD=$(RELEASE_1_1_BUILD)/flow/scan_chains.tsv ECO_REGFILE=$(ECO_REGFILE)
+$(call eco_odb,16_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=15_metal_eco ECO_STAGE=16_eco ECO_METAL_ONLY=1
+$(call eco_odb,17_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=16_eco ECO_STAGE=17_eco_shift ECO_METAL_ONLY=1
 $(call eco_odb,17_eco_shift): private FLOW_SDC = constraints/shift.sdc
+$(call eco_odb,18_finish): private ECO_ENV = FINISH_FILL=0
 
 $(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.def $(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call eco_odb,18_finish)
 	@test -s $@
@@ -165,7 +222,7 @@ $(FLOW_DIR)/$(FLOW_DESIGN).release.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).release
 	@test -s $@
 
 .PHONY: floorplan macros pins pdn scan-swap slices global-place scan-stitch repair-design repair-timing detail-place place
-.PHONY: clock-tree tree-repair global-route detail-route eco finish functional-eco release-finish route gds
+.PHONY: clock-tree tree-repair global-route detail-route eco finish metal-eco release-finish route gds
 floorplan: $(call flow_odb,1_floorplan)
 macros: $(call flow_odb,2_macros)
 pins: $(call flow_odb,3_pins)
@@ -184,7 +241,7 @@ global-route: $(call flow_odb,14_global_route)
 detail-route: $(call flow_odb,15_detail_route)
 eco: $(call flow_odb,17_eco_shift)
 finish: $(call flow_odb,18_finish)
-functional-eco: $(call eco_odb,15_functional_eco)
+metal-eco: $(call eco_odb,15_metal_eco)
 release-finish: $(call eco_odb,18_finish)
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
 route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FLOW_DIR)/$(FLOW_DESIGN).routed.png \
@@ -210,7 +267,7 @@ XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-# the rtl of release 1.1
+# the rtl of release 1.2
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: xcheck
@@ -371,6 +428,52 @@ check-views-fault: $(VIEWS)
 	  $(call run_pnr,tests/faults/moved_pin.tcl,build/faults/moved_pin.log) | grep '^fault'
 	$(call check_views,$(VIEWS_FAULT_DIR),build/faults/views_check)
 
+# Setup and hold at the endpoints that the nets changed or rerouted by the
+# metal-only eco reach, on the release 1.1 database and on the final one,
+# one corner a session, each with its own extraction.
+CHANGED_DIR := build/metal_eco/changed
+CHANGED_START := $(RELEASE_1_1_FLOW)/18_finish.odb
+
+$(CHANGED_DIR)/before/$(FLOW_DESIGN)_%.spef: flow/views_spef.tcl $(VIEWS_SCRIPTS) $(CHANGED_START)
+	@mkdir -p $(CHANGED_DIR)/before
+	@$(views_env) VIEWS_DB=$(CHANGED_START) VIEWS_DIR=$(CHANGED_DIR)/before VIEWS_CORNER=$* \
+	  $(call run_pnr,$<,$(CHANGED_DIR)/before/spef_$*.log) > /dev/null || { tail -n 20 $(CHANGED_DIR)/before/spef_$*.log; exit 1; }
+
+.PHONY: report-changed-paths
+report-changed-paths: $(call as_built,$(foreach corner,$(VIEWS_CORNERS),$(CHANGED_DIR)/before/$(FLOW_DESIGN)_$(corner).spef $(call views_spef,$(corner))))
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  $(views_env) VIEWS_DB=$(CHANGED_START) CHANGED_CORNER=$$corner CHANGED_LABEL="release 1.1" CHANGED_SDC=constraints/func.sdc \
+	    CHANGED_SPEF=$(CHANGED_DIR)/before/$(FLOW_DESIGN)_$$corner.spef CHANGED_NETS=$(FINAL_DIR)/changed_nets.tsv \
+	    CHANGED_REPORT=$(CHANGED_DIR)/before_$$corner.rpt \
+	    $(call run_pnr,checks/report_changed_paths.tcl,$(CHANGED_DIR)/before_$$corner.log) > /dev/null || status=1; \
+	  $(views_env) CHANGED_CORNER=$$corner CHANGED_LABEL="release 1.2 against 1.1" CHANGED_SDC=constraints/func.sdc \
+	    CHANGED_SPEF=$(call views_spef,$$corner) CHANGED_NETS=$(FINAL_DIR)/changed_nets.tsv \
+	    CHANGED_BEFORE=$(CHANGED_DIR)/before_$$corner.rpt CHANGED_REPORT=$(CHANGED_DIR)/after_$$corner.rpt \
+	    $(call run_pnr,checks/report_changed_paths.tcl,$(CHANGED_DIR)/after_$$corner.log) > /dev/null || status=1; \
+	  cat $(CHANGED_DIR)/after_$$corner.rpt 2>/dev/null || { echo "changed paths $$corner: no report"; status=1; }; \
+	done; exit $$status
+
+# Mask layers of the release 1.1 and the final gds, compared by XOR: only
+# metal and via layers from M1 up may differ.
+MASKS_DIR := build/metal_eco/masks
+# $(call check_masks,BEFORE,AFTER,REPORT)
+define check_masks
+	@mkdir -p $(MASKS_DIR)
+	@$(KLAYOUT) -zz -r checks/check_masks.py -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd before=$(1) -rd after=$(2) -rd report=$(3) > $(3:.rpt=.log) 2>&1 || { tail -n 20 $(3:.rpt=.log); exit 1; }
+	@cat $(3)
+	@grep -q '^mask check: PASS' $(3)
+endef
+
+.PHONY: check-masks check-masks-fault
+check-masks: $(call as_built,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds $(FINAL_DIR)/$(FLOW_DESIGN).final.gds)
+	$(call check_masks,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds,$(FINAL_DIR)/$(FLOW_DESIGN).final.gds,$(MASKS_DIR)/masks.rpt)
+
+# Bad input, expected to fail: release 1.0 against release 1.1, whose
+# functional eco added cells.
+check-masks-fault: $(RELEASE_1_0_BUILD)/flow/$(FLOW_DESIGN).final.gds $(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds
+	$(call check_masks,$<,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds,$(MASKS_DIR)/fault.rpt)
+
 # clock trees of the routed block, one corner a session
 CLOCK_CHECK_DIR := build/signoff_setup/clocks
 CLOCK_DB ?= $(VIEWS_DB)
@@ -413,7 +516,7 @@ check-floorplan-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_floorplan.py $(FINAL_DEF) --routed
 
 check-slots-routed: $(call as_built,$(FINAL_DEF))
-	python3 checks/check_slots.py $(FINAL_DEF) --slots $(FLOW_DIR)/slots.tsv --report build/signoff_setup/slot_deviation.tsv
+	python3 checks/check_slots.py $(FINAL_DEF) --slots $(FINAL_DIR)/slots.tsv --report build/signoff_setup/slot_deviation.tsv
 
 check-vt-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_vt.py $(FINAL_DEF)
@@ -424,7 +527,8 @@ check-feed-points: $(call as_built,$(FINAL_DEF))
 SCAN_ROUTED_DIR ?= build/signoff_setup/scan
 
 scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
-	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR)
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR) \
+	  SCAN_RECORD=$(FINAL_DIR)/scan_chains.tsv
 
 # Sign-off from a clean checkout: every stage to gds and the views, then the
 # sign-off command and the own checks. Each check runs even when one before
@@ -433,7 +537,7 @@ scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff_setup/steps
 SIGNOFF_STEPS := signoff-run check-feed-points check-floorplan-routed check-slots-routed check-vt-routed \
-  xcheck scan-routed check-clocks check-scan-enable check-views
+  xcheck scan-routed check-clocks check-scan-enable check-views check-masks
 
 .PHONY: signoff signoff-build signoff-run
 signoff-build: synth eco-synth route views

@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_stage 17_eco_shift {slow fast}
 
-filler_placement $fill_cells
+# A metal-only release keeps the fill of the database it starts from.
+if {![info exists ::env(FINISH_FILL)] || $::env(FINISH_FILL)} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 report_slot_deviation

@@ -1,21 +1,22 @@
-# Release 1.1: the design with the patch in eco/ applied, and the layout of
-# the functional eco on the routed database of release 1.0.
+# Release 1.2: the design with the patches in eco/ applied, and the layout of
+# the metal-only eco on the routed database of release 1.1, which make builds
+# from the release 1.1 commit.
 include = "signoff/albula_dmr.limits.toml"
 design = "build/eco/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/eco/synth/albula_dmr.synth.v"
-def = "build/eco/flow/albula_dmr.final.def"
-gds = "build/eco/flow/albula_dmr.final.gds"
+def = "build/metal_eco/flow/albula_dmr.final.def"
+gds = "build/metal_eco/flow/albula_dmr.final.gds"
 
-# The eco adds cells and nets to release 1.0 and changes the function, so
-# logic and netlist are not kept.
+# The eco changes the function by wiring alone, so logic and netlist are not
+# kept; every cell, the fill and the wiring on M1 are.
 [frozen]
-start = "build/flow/albula_dmr.final.def"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "release 1.1 is a functional eco on the routed database of release 1.0: no release 1.0 cell is moved, removed or renamed, and the clock tree, ports, pin shapes and order and the outline stay as they were (Albula-DMR specification, section Functional ECO). The spare flip-flops are counted as added to the clock tree, though their clock pins are tied low and no clock reaches them (section Spare cells)"
+start = "build/release/1.1/src/build/eco/flow/albula_dmr.final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V0"]
+reason = "release 1.2 is a metal-only eco on the routed database of release 1.1: the same cells stand in the same places, fill included, and only the router's wiring and vias are redrawn (Albula-DMR specification, sections Identification and Metal-only ECO). The clock tree, ports, pin shapes and order and the outline stay as they were"
 
 [[mode]]
 name = "func"
@@ -142,7 +143,7 @@ name = "scan_en_held"
 patch = "tests/faults/scan_en_held.patch"
 command = "make check-scan-enable AS_BUILT=1"
 says = "no timed path from scan_en"
-needs = ["build/eco/flow/18_finish.odb", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
+needs = ["build/metal_eco/flow/18_finish.odb", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
 release = true
 
 [[fault]]
@@ -154,34 +155,34 @@ needs = ["build/synth/albula_dmr.synth.v"]
 
 [[fault]]
 name = "delayed_port_clock"
-build = "make build/faults/delayed_port_clock.odb AS_BUILT=1 && cp build/faults/delayed_port_clock.odb build/eco/flow/18_finish.odb"
+build = "make build/faults/delayed_port_clock.odb AS_BUILT=1 && cp build/faults/delayed_port_clock.odb build/metal_eco/flow/18_finish.odb"
 command = "make check-clocks AS_BUILT=1 CLOCK_PARASITICS=estimate"
 says = "clock check ss: FAIL"
-needs = ["build/eco/flow/18_finish.odb"]
+needs = ["build/metal_eco/flow/18_finish.odb"]
 release = true
 
 [[fault]]
 name = "slot_register_moved"
-build = "python3 tests/faults/damage_def.py moved_register build/eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py moved_register build/metal_eco/flow/albula_dmr.final.def"
 command = "make check-slots-routed AS_BUILT=1"
 says = "FAIL slot deviation"
-needs = ["build/eco/flow/albula_dmr.final.def"]
+needs = ["build/metal_eco/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
 name = "slvt_share"
-build = "python3 tests/faults/damage_def.py slvt build/eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py slvt build/metal_eco/flow/albula_dmr.final.def"
 command = "make check-vt-routed AS_BUILT=1"
 says = "FAIL SLVT at most 25%"
-needs = ["build/eco/flow/albula_dmr.final.def"]
+needs = ["build/metal_eco/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
 name = "pixel_pin_east"
-build = "python3 tests/faults/damage_def.py pin_east build/eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py pin_east build/metal_eco/flow/albula_dmr.final.def"
 command = "make check-floorplan-routed AS_BUILT=1"
 says = "FAIL pin sides"
-needs = ["build/eco/flow/albula_dmr.final.def"]
+needs = ["build/metal_eco/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
@@ -189,31 +190,31 @@ name = "feed_point_moved"
 patch = "tests/faults/feed_point_moved.patch"
 command = "make check-feed-points AS_BUILT=1"
 says = "feed points: FAIL"
-needs = ["build/eco/flow/albula_dmr.final.def"]
+needs = ["build/metal_eco/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
 name = "scan_tails_swapped"
-build = "python3 tests/faults/swap_scan_tails.py build/flow/scan_chains.tsv build/eco/flow/albula_dmr.final.v build/eco/flow/albula_dmr.final.v"
+build = "python3 tests/faults/swap_scan_tails.py build/metal_eco/flow/scan_chains.tsv build/metal_eco/flow/albula_dmr.final.v build/metal_eco/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "chain 2: scan_out returns the pattern of chain 5"
-needs = ["build/eco/flow/albula_dmr.final.v"]
+needs = ["build/metal_eco/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
 name = "scan_flops_trade_places"
-build = "python3 tests/faults/swap_scan_tails.py --one-flop build/flow/scan_chains.tsv build/eco/flow/albula_dmr.final.v build/eco/flow/albula_dmr.final.v"
+build = "python3 tests/faults/swap_scan_tails.py --one-flop build/metal_eco/flow/scan_chains.tsv build/metal_eco/flow/albula_dmr.final.v build/metal_eco/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "chain 2: 1 of 921 flops differ from the stitch record"
-needs = ["build/eco/flow/albula_dmr.final.v"]
+needs = ["build/metal_eco/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
 name = "scan_writes_memories"
-build = "sed -i 's/[.]ce_in([^)]*)/.ce_in(scan_en)/' build/eco/flow/albula_dmr.final.v"
+build = "sed -i 's/[.]ce_in([^)]*)/.ce_in(scan_en)/' build/metal_eco/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "memory u_cp0: word"
-needs = ["build/eco/flow/albula_dmr.final.v"]
+needs = ["build/metal_eco/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
@@ -221,5 +222,5 @@ name = "lef_pin_moved"
 build = "FAULT_LEF_IN=build/views/albula_dmr.lef FAULT_LEF_OUT=build/views/albula_dmr.lef tclsh tests/faults/moved_pin.tcl"
 command = "make check-views AS_BUILT=1"
 says = "FAIL pin shapes"
-needs = ["build/eco/flow/18_finish.odb", "build/views/albula_dmr.lef", "build/views/albula_dmr.v", "build/views/albula_dmr_ss.lib", "build/views/albula_dmr_ff.lib", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
+needs = ["build/metal_eco/flow/18_finish.odb", "build/views/albula_dmr.lef", "build/views/albula_dmr.v", "build/views/albula_dmr_ss.lib", "build/views/albula_dmr_ff.lib", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
 release = true

@@ -8,14 +8,17 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.1, a functional ECO on the routed database of release 1.0.
-It adds the identification register ``ID`` and spare cells, and keeps every
-release 1.0 cell, wire of an untouched net, pin and the clock tree as they
-were (section Release 1.1 below). Every figure below names the run that made
-it. The port timing was measured on the release 1.1 database in run views-2.
-The pins, the abstract and the clock trees are those of release 1.0, measured
-in runs signoff-4 and views-1, and the frozen check of run signoff-7 shows
-them unchanged.
+This is release 1.2, a change of the metal layers alone on the routed
+database of release 1.1, which was a functional ECO on release 1.0. Release
+1.2 answers writes to the read-only registers with SLVERR and reads revision
+1.2, with logic made from spare cells that were already placed. Every cell,
+the fill, the pins, the clock tree and the supply wiring of release 1.1 stay
+as they were (section Release 1.2 below). Every figure below names the run
+that made it. The port timing was measured on the release 1.1 database in
+run views-2 and again on the release 1.2 database in run signoff-8. The pins,
+the abstract and the clock trees are those of release 1.0, measured in runs
+signoff-4 and views-1, and the frozen checks of runs signoff-7 and signoff-8
+show them unchanged.
 
 Hand-off views
 --------------
@@ -61,8 +64,8 @@ without their input driving cell.
    * - spare cells
      - ``albula_dmr.spares.tsv``
      -
-     - every spare cell with its cluster, master, place, orientation and the
-       tie nets on its inputs
+     - every spare cell with its cluster, master, place, orientation, use
+       (free, used or tie) and the nets of its output and inputs
 
 The kit has one set of extraction rules, so the two SPEF files are equal. They
 carry no via resistance. Sign-off extracts with via resistance, and the port
@@ -522,6 +525,38 @@ tie cell to the input is removed and the new connections are drawn from V1
 upward. The layers that such a change may redraw are given in the
 specification, section Identification.
 
+Release 1.2
+-----------
+
+Release 1.2 answers a write to ``CONFIG`` or ``ID`` with SLVERR and leaves
+both unchanged, and ``ID`` reads 0xD3A1_0012. The interface specification,
+section Registers, gives the answers of releases 1.0, 1.1 and 1.2 to the
+accesses that differ. The change was made in the metal layers alone: the
+revision bits 0 and 1 moved to their other tie cell, and 13 spare cells of
+the two clusters nearest the AXI interface took the new logic (Albula-DMR
+specification, section Metal-only ECO). The release 1.1 inverter
+``id_take_n_gate`` (x = 169.4 um, y = 124.2 um) is now unused, its input tied
+low, and can serve as a spare inverter. 611 spare cells in 39 clusters remain
+free. ``albula_dmr.spares.tsv`` marks each spare as free, used or tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Function
+   * - ``spare_15`` (x = 147 to 149 um, y = 120 to 122 um)
+     - both NAND2, both NOR2, the OAI21 and the OAI22 (each as a NAND2)
+     - address decode of word 5, the core's running taps
+   * - ``spare_16`` (x = 172 to 176 um, y = 120 to 122 um)
+     - both NAND2, both NOR2, the OAI22 (as a NAND2), the AOI21 and one
+       inverter
+     - the rest of word 5, the write request, the ID read take and the error
+
+The mask layers that differ between the release 1.1 and 1.2 GDS files are
+the router's metal and via layers (run signoff-8, ``make check-masks``).
+Every layer below M1, and the supply straps, are those of release 1.1.
+
 Estimates from the memories' views
 ----------------------------------
 
@@ -546,7 +581,8 @@ Memories). The registers named below are described in section Registers,
 and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
-   release 1.0.
+   release 1.0, 0xD3A1_0011 release 1.1 and 0xD3A1_0012 release 1.2. Only
+   release 1.2 answers a write to ``CONFIG`` or ``ID`` with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes
    ending with lane 3.

@@ -19,9 +19,11 @@ units = [
     ("gray interpolator", 0xedc948, ("u_pixel_pipe.u_gray_interp.",)),
     ("output stage", 0x76d7d2, ("u_pixel_pipe.u_output_stage.",)),
     ("spare cells", 0xff00ff, ("spare_",)),
+    ("spare cells in use", 0x00e5ff, ()),
     ("clock tree", 0xffffff, ()),
     ("unassigned", 0x707070, ()),
 ]
+spare_in_use = len(units) - 3
 clock_unit = len(units) - 2
 neutral_unit = len(units) - 1
 # the longest matching prefix wins, so u_pixel_pipe. takes only the pipe's own registers
@@ -153,6 +155,11 @@ for name in sorted(components):
     matches = [prefix for prefix in prefix_unit if plain.startswith(prefix)]
     if matches:
         unit[name] = prefix_unit[max(matches, key=len)]
+    # a spare is in use once a metal change has joined its output
+    outputs = masters[components[name][0]]["outputs"]
+    if plain.startswith("spare_") and any(pin in outputs for pin, net in cell_pins[name]) \
+            and not components[name][0].startswith("TIE"):
+        unit[name] = spare_in_use
 
 # clock tree: back from every register, gate and macro clock pin through
 # buffers, inverters and clock gates, the gates by their clock input

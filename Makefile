@@ -668,6 +668,32 @@ eco-probe: $(call flow_odb,15_detail_route)
 	  || { echo 'eco probe: FAIL (violations left after the repair)'; exit 1; }
 	@echo 'eco probe: PASS'
 
+# Bad inputs for the metal-only form of the ECO stage, on the release 1.2
+# database before its post-route ECO. With a hold miss alone, a spare buffer
+# must repair it and the route must end clean. With a setup miss as well,
+# which no metal-only change can repair, the stage must stop.
+ECO_METAL_PROBE_DIR ?= build/faults/metal_eco
+
+.PHONY: eco-metal-probe
+eco-metal-probe: $(call eco_odb,15_metal_eco)
+	@rm -rf $(ECO_METAL_PROBE_DIR)
+	@for fault in hold setup; do \
+	  dir=$(ECO_METAL_PROBE_DIR)/$$fault; mkdir -p $$dir; cp $(ECO_FLOW_DIR)/slots.tsv $$dir/; \
+	  ECO_FAULT=$$fault ECO_DB_IN=$< ECO_DB_OUT=$$dir/15_metal_eco.odb $(flow_env) \
+	    $(call run_pnr,tests/faults/eco_setup_miss.tcl,$$dir/fault.log) > /dev/null || { tail -n 20 $$dir/fault.log; exit 1; }; \
+	  $(flow_env) FLOW_DIR=$$dir ECO_MODE=func ECO_FROM=15_metal_eco ECO_STAGE=16_eco ECO_METAL_ONLY=1 \
+	    $(call run_pnr,flow/eco.tcl,$$dir/16_eco.log) > /dev/null 2>&1; echo $$? > $$dir/status; \
+	  echo "$$fault fault:"; grep -E '^(eco func: |Error)' $$dir/16_eco.log; \
+	done
+	@test "$$(cat $(ECO_METAL_PROBE_DIR)/hold/status)" = 0 \
+	  && grep -qE '^eco func: spare buffers used [1-9]' $(ECO_METAL_PROBE_DIR)/hold/16_eco.log \
+	  && grep '^eco func: failing' $(ECO_METAL_PROBE_DIR)/hold/16_eco.log | tail -n 1 | grep -qE '$(eco_clean)' \
+	  || { echo 'eco metal probe: FAIL (the hold miss was not repaired with a spare)'; exit 1; }
+	@test "$$(cat $(ECO_METAL_PROBE_DIR)/setup/status)" != 0 \
+	  && grep -q 'a metal-only change cannot repair them' $(ECO_METAL_PROBE_DIR)/setup/16_eco.log \
+	  || { echo 'eco metal probe: FAIL (the stage did not stop at the setup miss)'; exit 1; }
+	@echo 'eco metal probe: PASS'
+
 # Bad inputs for the placement check and the reset check, expected to fail.
 .PHONY: ci-place-fault xcheck-fault
 ci-place-fault:

@@ -136,11 +136,11 @@ if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
   set repairs 0
   set changed [dict create]
   global_route -start_incremental
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_trigger * 1e-12}] \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_trigger \
       -group_path_count 100 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    lassign [$iterm getAvgXY] found x y
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
     set best {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match spare_*_buf_* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
@@ -171,7 +171,7 @@ if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
     dict set changed [$net getName] 1
     dict set changed [$hold_net getName] 1
     puts [format "eco %s: spare %s buffers %s for hold (%.1f ps, %.1f um away)" $mode [$spare getName] \
-      [get_full_name $pin] [expr {[$path_end slack] * 1e12}] [to_um [lindex $best 0]]]
+      [get_full_name $pin] [get_property $path_end slack] [to_um [lindex $best 0]]]
   }
   remove_wires [dict keys $changed]
   puts "eco $mode: spare buffers used $repairs; nets to route again [dict size $changed]"
@@ -270,5 +270,9 @@ read_tree_timing read_routed_parasitics
 report_eco_timing after
 puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d" \
   $mode [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::worst_slack -min] [limit_violation_count]]
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)
+    && [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [limit_violation_count] > 0} {
+  error "eco $mode: violations are left after the metal-only repair"
+}
 
 save_stage $stage

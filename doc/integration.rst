@@ -263,6 +263,10 @@ The flat timing of the routed database agrees with each figure within 1.0 ps.
      - +252.6 ps
      - +36.3 ps
 
+On the release 1.2 database (run signoff-8) every figure of the table is
+within 0.2 ps of these, except the reset setup, which is 1.1 ps higher at
+SS and 0.5 ps higher at FF.
+
 Against run views-1 (release 1.0 before its ECO) the reset setup slack is
 46 ps lower at SS and 20 ps lower at FF, from the 48 hold buffers that the
 ECO of release 1.0 put on the path from ``axi_rst_n`` (run eco-2) and the
@@ -554,8 +558,8 @@ free. ``albula_dmr.spares.tsv`` marks each spare as free, used or tie.
      - the rest of word 5, the write request, the ID read take and the error
 
 The mask layers that differ between the release 1.1 and 1.2 GDS files are
-the router's metal and via layers (run signoff-8, ``make check-masks``).
-Every layer below M1, and the supply straps, are those of release 1.1.
+M2 to M7 and V1 to V6 (run signoff-8, ``make check-masks``). M1, every layer
+below it, M8, M9 and the supply wiring are those of release 1.1.
 
 Estimates from the memories' views
 ----------------------------------

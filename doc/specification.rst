@@ -671,8 +671,10 @@ The sign-off command's frozen check compares the final layout with the
 release 1.1 database. It keeps the base layers (the same cells in the same
 places, fill included), the clock tree, the ports, the pin shapes and order
 and the outline, and holds the wiring on V0, the one base layer that the
-layout's technology names. M1 is not held: the router lands every new
-connection on an M1 pin through a V1 via, whose lower pad is drawn on M1.
+layout's technology names. M1 is not held there: the router lands every new
+connection on an M1 pin through a V1 via, and the command counts the via's
+lower pad as M1 wiring. In the GDS those pads lie within the cells' M1 pins,
+and the M1 mask of release 1.2 equals that of release 1.1 (run signoff-8).
 The command counts cells from the netlist and leaves out a cell with no
 connected pin, so its figures give two cells added and two removed: the tie
 cells whose outputs the revision change joined and opened. Its base-layer

@@ -23,6 +23,7 @@ units = [
     ("clock tree", 0xffffff, ()),
     ("unassigned", 0x707070, ()),
 ]
+spare_unit = len(units) - 4
 spare_in_use = len(units) - 3
 clock_unit = len(units) - 2
 neutral_unit = len(units) - 1
@@ -200,14 +201,15 @@ for net, pins in sorted(net_pins.items()):
     cells = sorted({inst for inst, _ in pins if inst in logic})
     for cell in cells:
         neighbours[cell].extend(other for other in cells if other != cell)
-frontier = sorted(name for name in logic if unit.get(name, clock_unit) < clock_unit)
+# spare cells carry no unit of their own, so they give none to their neighbours
+frontier = sorted(name for name in logic if unit.get(name, clock_unit) < clock_unit and not name.startswith("spare_"))
 print(f"registers with a unit {len(frontier)}")
 level = 0
 while frontier:
     votes = collections.defaultdict(collections.Counter)
     for cell in frontier:
         for other in neighbours[cell]:
-            if other not in unit:
+            if other not in unit and unit[cell] not in (spare_unit, spare_in_use):
                 votes[other][unit[cell]] += 1
     for cell, count in votes.items():
         unit[cell] = min(count, key=lambda index: (-count[index], index))

@@ -225,3 +225,34 @@ verdict of the DRC deck.
      - 0
      - 18,716 (54%)
      - `release-1.1 <release-1.1.rst>`_
+   * - metal-eco-1
+     - working tree before 7e89b47
+     - metal-only ECO on release 1.1, post-route ECO stopped at a setup miss
+     - -7.0 (flow)
+     - -7.0 (flow)
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `metal-eco-1 <metal-eco-1.rst>`_
+   * - metal-eco-2
+     - 7e89b47
+     - metal-only ECO on release 1.1, both post-route ECO modes clean
+     - +45.5 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `metal-eco-2 <metal-eco-2.rst>`_
+   * - signoff-8
+     - 2eb50d3
+     - make signoff and a record run on the working build, SIGNOFF PASS with
+       frozen against release 1.1
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `signoff-8 <signoff-8.rst>`_

@@ -9,12 +9,12 @@ albula_dmr,core_area_um2,34435
 albula_dmr,die_area_um2,36159
 albula_dmr,excepted_endpoints,16
 albula_dmr,exceptions,5
-albula_dmr,hold_slack_ns,0.009452
+albula_dmr,hold_slack_ns,0.009484
 albula_dmr,latency_spread_cycles,0
 albula_dmr,max_delays_ns,0.888889
 albula_dmr,period_ns,0.888889
-albula_dmr,power_mw,45.2109
+albula_dmr,power_mw,45.2117
 albula_dmr,setup_slack_ns,0.052972
-albula_dmr,synth_cells,29887
+albula_dmr,synth_cells,30219
 albula_dmr,timed_endpoints,39743
-albula_dmr,wire_length_um,565623
+albula_dmr,wire_length_um,565905

@@ -8,82 +8,98 @@ list of outlier pixels, loaded by the chip's MCU over AXI4-Lite. The block,
 `albula_dmr`, is hardened flat in ASAP7 with nine SRAM macros along its south
 edge and the pixel datapath placed in bit slices above them.
 
-![release 1.1 layout, cells coloured by unit, spare cells in magenta](runs/albula_dmr.release.small.png)
+![release 1.2 layout, cells coloured by unit, spare cells in magenta, spares in use in cyan](runs/albula_dmr.release.small.png)
 
-This is release 1.1 of `albula_dmr`, signed off under the specification's
-limits. It is release 1.0 with a functional ECO on its routed database: a
-read-only identification register `ID` at 0x0018 (0xD3A1_0011, the revision
-held by tie cells that the metal layers alone can rewire) and 624 spare cells
-in 39 clusters. No release 1.0 cell was moved, removed or renamed, and the
-clock tree, pins and outline are unchanged. From a clean checkout of commit
-d304040, `make signoff` passed with SIGNOFF PASS and every own check passing
-(run signoff-7), and `signoff run signoff/albula_dmr.toml --release`, which
-also plants the ten release faults and allows nothing open, passed (run
-release-1.1). The frozen check compares the layout with release 1.0 and
-passes rather than being not applicable. `signoff/pending` is empty.
-runs/release-1.1.rst records both runs with the lines of their reports, and
-the figures below come from them. The routed picture is
-runs/albula_dmr.routed.png. The commits after d304040 change documentation,
-and add a line to the output of the Vt check and the scan test that names
-the spares they count or leave out; both passed again on the release build.
+This is release 1.2 of `albula_dmr`, signed off under the specification's
+limits. It is release 1.1 with a change of the metal layers alone: a write
+to the read-only registers `CONFIG` and `ID` is answered SLVERR and changes
+nothing, and `ID` reads 0xD3A1_0012. The new logic is 13 spare cells that
+release 1.1 had placed, and the revision comes from its tie pairs. Every
+cell, the fill, the supply wiring, the clock tree, the pins and the outline
+of release 1.1 are unchanged. On the build of this commit's sources,
+`make signoff` passed with SIGNOFF PASS and every own check passing, and a
+second whole sign-off renewed runs/signoff.csv (run signoff-8). The frozen
+check compares the layout with release 1.1. `signoff/pending` is empty. The
+figures below come from run signoff-8. The routed picture is
+runs/albula_dmr.routed.png.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +53.0 ps | signoff-7 |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.5 ps (FF), +26.9 ps (SS) | signoff-7 |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,625.8 ps (SS), +9.5 ps (FF) | signoff-7 |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,588.8 ps setup (SS), +16.3 ps hold (FF) | signoff-7 (`check-scan-enable`) |
-| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-7 (bench) |
-| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-7 (bench) |
-| Bit-exact output | against the model | every output cycle of eleven runs | signoff-7 (bench) |
-| SLVT share | at most 25% of cells | 17.6% of 35,983 | signoff-7 (`check-vt-routed`) |
-| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), 52.95% at the floorplan | signoff-7 |
-| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-7 (`check-slots-routed`) |
-| Pin order | slice bit order, west and east | matches | signoff-7 (`check-slots-routed`) |
-| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-7 |
-| Static IR drop | 3% per rail | VDD 2.61% (16.4 mV), VSS 1.39% (8.76 mV) | signoff-7 |
-| Port register skew | 5% of the period or 30 ps | 9.8 ps from the tree's mean | signoff-7 (`check-clocks`) |
-| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-7 (`scan-routed`) |
-| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-7 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-7 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-7 |
-| Power on the workload | | 45.2 mW, an estimate (typical-only macro views) | signoff-7 |
-| Cells | ceiling 67,000 (plan about 33,500 placed) | 29,887 synthesized (release 1.1 RTL), 35,983 placed | signoff-7 |
-| Frozen against release 1.0 | placement, clock tree, ports, pins, pin order, outline | 678 cells added, 0 removed, 0 resized, 0 moved, 405 nets rerouted | signoff-7 |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.0 ps at SS and FF | views-2, signoff-7 (`check-views`) |
+| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +53.0 ps | signoff-8 |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.5 ps (FF), +26.9 ps (SS) | signoff-8 |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,625.8 ps (SS), +9.5 ps (FF) | signoff-8 |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,588.8 ps setup (SS), +16.3 ps hold (FF) | signoff-8 (`check-scan-enable`) |
+| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-8 (bench) |
+| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-8 (bench) |
+| Bit-exact output | against the model | every output cycle of eleven runs | signoff-8 (bench) |
+| SLVT share | at most 25% of cells | 17.6% of 35,983 | signoff-8 (`check-vt-routed`) |
+| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), 52.95% at the floorplan | signoff-8 |
+| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-8 (`check-slots-routed`) |
+| Pin order | slice bit order, west and east | matches | signoff-8 (`check-slots-routed`) |
+| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-8 |
+| Static IR drop | 3% per rail | VDD 2.61% (16.4 mV), VSS 1.39% (8.76 mV) | signoff-8 |
+| Port register skew | 5% of the period or 30 ps | 9.8 ps from the tree's mean | signoff-8 (`check-clocks`) |
+| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-8 (`scan-routed`) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-8 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-8 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-8 |
+| Power on the workload | | 45.2 mW, an estimate (typical-only macro views) | signoff-8 |
+| Cells | ceiling 67,000 (plan about 33,500 placed) | 30,219 synthesized (release 1.2 RTL), 35,983 placed | signoff-8 |
+| Frozen against release 1.1 | base layers, clock tree, ports, pins, pin order, outline, V0 | 0 changes on each; figures 2 cells added and 2 removed (the tie cells, see below), 0 resized, 0 moved, 41 nets rerouted | signoff-8 |
+| Mask layers against release 1.1 | metal and vias only | M2 to M7 and V1 to V6 differ; M1, every layer below it, M8 and M9 do not | signoff-8 (`check-masks`) |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.0 ps at SS and FF | signoff-8 (`check-views`) |
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-| | Release 1.0 (signoff-6) | Release 1.1 (signoff-7) |
+| | Release 1.1 (signoff-7) | Release 1.2 (signoff-8) |
 |---|---|---|
-| `ID` at 0x0018 | SLVERR | 0xD3A1_0011, OKAY |
-| Placed cells | 35,297 | 35,983 (62 for the ID path with its eight tie pairs, 624 spare) |
+| Write to `CONFIG` or `ID` | OKAY, no effect | SLVERR, no effect |
+| `ID` | 0xD3A1_0011 | 0xD3A1_0012 |
+| Spare cells in use | none of 624 | 13 (clusters `spare_15` and `spare_16`) |
 | Setup, func, SS | +53.0 ps | +53.0 ps |
+| Setup at the reply error register, SS | +157.4 ps | +103.1 ps (run metal-eco-2) |
 | Hold, func, FF | +9.5 ps | +9.5 ps |
-| Power on the workload | 45.20 mW | 45.21 mW |
-| Wire length | 564,471 um | 565,623 um |
-| SLVT share | 17.9% | 17.6% |
+| Power on the workload | 45.21 mW | 45.21 mW |
+| Wire length | 565,623 um | 565,910 um |
+| Placed cells, SLVT share | 35,983, 17.6% | unchanged |
 
-The ECO is the stage `flow/functional_eco.tcl`, followed by the post-route
-ECO in both modes and the finish of release 1.0, in `build/eco/flow`. The RTL,
-model and bench changes are one patch, `eco/id_register.patch`, which make
-applies to a copy of the sources in `build/eco/src`; `rtl/`, `tb/` and
-`model/` are those of release 1.0. The specification, section Release 1.1,
-and runs/functional-eco-1.rst describe it.
+The change is the stage `flow/metal_eco.tcl` on the routed database of
+release 1.1, then the post-route ECO in both modes in its metal-only form
+(repair only with spare cells, a stop on any setup miss; neither mode found
+anything to repair) and a finish that keeps the fill, in
+`build/metal_eco/flow`. It rewires revision bits 0 and 1 to their other tie
+cell and joins 13 spares. The stage routes the 37 nets whose pins changed,
+and the router redrew 3 neighbouring nets. The specification, section
+Metal-only ECO, and runs/metal-eco-1.rst and runs/metal-eco-2.rst describe
+it, with the slack of every changed endpoint before and after. The mask
+layers that differ between the two GDS files are M2 to M7 and V1 to V6. M1, whose pins the new V1 vias land on, and
+every layer below it are unchanged. Sign-off's frozen check counts two cells added and two removed
+although none was: it leaves a cell with no connected pin out of its
+netlist, and the revision change opened the output of one tie cell of each
+changed pair and joined the other. Its base-layer item and the stage's own
+comparison find every cell in place.
 
-Release 1.0 is built from the same files: `make finish` gives its routed
-database in `build/flow/18_finish.odb`, which is the start of the ECO. Its
-own sign-off configuration and documents are those of commit bc42053
-(`git checkout bc42053 && make signoff`).
+`rtl/`, `tb/` and `model/` are release 1.0 as frozen. The RTL, model and
+bench of release 1.2 are the two patches in `eco/`, `id_register.patch`
+(release 1.1) and `readonly_write.patch` (release 1.2), which make applies in
+that order to a copy in `build/eco/src`; `make eco-source` writes it. The
+routed databases of releases 1.0 and 1.1 are built by make from their release
+commits, bc42053 and d304040, which it takes from the repository's history
+into `build/release/` (a clone without that history cannot build them).
+`make release-1.1` builds both; release 1.1 builds release 1.0 inside its own
+tree as well, and make checks that the two release 1.0 databases are equal.
+Each release commit still runs its own sign-off (`git checkout d304040 &&
+make signoff`).
 
 ## State
 
-Closed: the specification and design review (R1 to R44), the reference
-model, the RTL at `GRAY_NODES` = 5 with the release 1.1 patch, the
-self-checking bench, constraints for both modes, synthesis, the flow to GDS
-with its post-route ECO in both modes, the functional ECO of release 1.1,
-the own checks, the hand-off views with their own read-back check, the
-integration notes and the whole sign-off with its faults, at release.
+Closed: the specification and design review (R1 to R51), the reference
+model, the RTL at `GRAY_NODES` = 5 with the patches of releases 1.1 and 1.2,
+the self-checking bench, constraints for both modes, synthesis, the flow to
+GDS with its post-route ECO in both modes, the functional ECO of release
+1.1, the metal-only ECO of release 1.2, the own checks, the hand-off views
+with their own read-back check, the integration notes and the whole sign-off
+with its faults, at release.
 
 Open and noted:
 
@@ -105,19 +121,26 @@ Open and noted:
   35 um from its west neighbour, more than the 30 um asked, because the band
   had no free sites nearer its grid point; every other pair of neighbours
   not separated by a macro is within 28 um.
-- The router rerouted 142 untouched neighbouring nets besides the 263 nets
-  that the ECO changed (405 in the frozen figures).
-- The frozen check counts the 39 spare flip-flops as added to the clock
-  tree, though their clock pins are tied low, so `spare_*` is excepted there
-  with its reason.
+- Sign-off's frozen figures give 2 cells added and 2 removed for release
+  1.2, which added and removed none (the tie cells whose outputs the
+  revision change opened and joined; see above). The base-layer item reads
+  0 changes.
+- The ECO stage's own guards (a cell or a supply wire that differs from
+  release 1.1, an open pin on a used spare) were not run on a bad input. The
+  frozen check and the mask check hold the cells and the base layers
+  independently, but the supply wiring above M1 is compared by the stage
+  alone.
+- The reply data registers lost up to 17.7 ps of setup at SS to the loads of
+  the release 1.2 logic; the tightest keeps +62.3 ps (run metal-eco-2).
 - The scan test reads each flop's polarity from the netlist, so a single
   inverter added on a scan net would change the expected pattern rather
   than fail it; the lockup latches are not probed themselves (run scan-2).
 - A capture cycle of a scan test can write the memories, so they must be
   loaded again after one (design review, cases of R33 to R35).
-- Sign-off's bench check took 35 to 42 s of wall time, near the 40 s that the
-  bench is held to. About 30 s of it is the Verilator build; the eleven runs
-  simulate in about 2.5 s.
+- Sign-off's bench check took 46 s of wall time on an idle machine
+  (`make bench` after run signoff-8), against the 40 s that the bench is
+  held to. Compiling the simulator's C++ takes 39 s of it and Verilating
+  5 s; the eleven runs simulate in about 1 s.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -132,7 +155,7 @@ Open and noted:
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | one layout script a stage, with its settings, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `eco/` | the patch of release 1.1 to the RTL, model and bench of release 1.0 |
+| `eco/` | the patches of releases 1.1 and 1.2 to the RTL, model and bench of release 1.0 |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `runs/` | run table, run records, figures of the last sign-off, layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -152,13 +175,16 @@ RTL. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis and the flow through detailed placement |
-| `make finish` | release 1.0's routed database, through detailed routing and its post-route ECO |
-| `make route` | on through the functional ECO of release 1.1 and its post-route ECO, to the final database, GDS and pictures |
+| `make place` | synthesis and the flow through detailed placement, on the frozen RTL |
+| `make release-1.1` | the routed databases of releases 1.0 and 1.1, each from its release commit |
+| `make route` | on through the metal-only ECO of release 1.2 and its post-route ECO, to the final database, GDS and pictures |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the spare-cell list in `build/views/` |
 | `make check-views` | the views read back at a small top and against the routed database (runs/views-2.rst) |
 | `make report-port-arcs` | the worst arc of each port group in the Liberty models, for the integration notes |
 | `make check-scan-enable` | `scan_en` timed in shift from its pin at SS and FF |
+| `make report-changed-paths` | setup and hold of every endpoint that the release 1.2 change reaches, before and after |
+| `make check-masks` | the release 1.1 and 1.2 GDS files compared layer by layer; fails outside the metal stack |
+| `make eco-metal-probe` | the metal-only post-route ECO on a planted hold miss and a planted setup miss |
 | `make signoff` | all of the above, the whole sign-off, then the own checks |
 | `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run: every check again, with the faults that need the routed database planted |
 

@@ -195,30 +195,32 @@ $(FINAL_DIR)/$(FLOW_DESIGN).final.gds: $(FINAL_DIR)/stream.inputs
 	  || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
 	@test -s $@
 
-# pictures of the placed and the routed layout, cells coloured by unit
-# $(call flow_picture,STAGE,DEF,OPTIONS)
+# pictures of the placed and the routed layout, cells coloured by unit, each
+# in the folder of its layout
+# $(call flow_picture,STAGE,DEF,OPTIONS,FOLDER)
 define flow_picture
-$(FLOW_DIR)/$(1)_picture.inputs: flow/picture.py $(2) FORCE
+$(4)/$(1)_picture.inputs: flow/picture.py $(2) FORCE
+	@mkdir -p $(4)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(FLOW_DIR)/$(FLOW_DESIGN).$(1).png: $(FLOW_DIR)/$(1)_picture.inputs
+$(4)/$(FLOW_DESIGN).$(1).png: $(4)/$(1)_picture.inputs
 	@echo "layout: $(1) picture"
 	@$(KLAYOUT) -zz -r flow/picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd picture=$(1) \
-	  -rd def_file=$(2) -rd png=$$@ $(3) > $(FLOW_DIR)/$(1)_picture.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/$(1)_picture.log; exit 1; }
+	  -rd def_file=$(2) -rd png=$$@ $(3) > $(4)/$(1)_picture.log 2>&1 \
+	  || { tail -n 20 $(4)/$(1)_picture.log; exit 1; }
 	@test -s $$@
 endef
 
-$(eval $(call flow_picture,placed,$(FLOW_DIR)/$(FLOW_DESIGN).placed.def,-rd small=$(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png))
-$(eval $(call flow_picture,routed,$(FINAL_DIR)/$(FLOW_DESIGN).final.def))
-$(eval $(call flow_picture,release,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,-rd small=$(FLOW_DIR)/$(FLOW_DESIGN).release.small.png))
+$(eval $(call flow_picture,placed,$(FLOW_DIR)/$(FLOW_DESIGN).placed.def,-rd small=$(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png,$(FLOW_DIR)))
+$(eval $(call flow_picture,routed,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,,$(FINAL_DIR)))
+$(eval $(call flow_picture,release,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,-rd small=$(FINAL_DIR)/$(FLOW_DESIGN).release.small.png,$(FINAL_DIR)))
 
 # the small pictures, the release one for the readme, come with the full ones
 $(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).placed.png
 	@test -s $@
 
-$(FLOW_DIR)/$(FLOW_DESIGN).release.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).release.png
+$(FINAL_DIR)/$(FLOW_DESIGN).release.small.png: $(FINAL_DIR)/$(FLOW_DESIGN).release.png
 	@test -s $@
 
 .PHONY: floorplan macros pins pdn scan-swap slices global-place scan-stitch repair-design repair-timing detail-place place
@@ -244,8 +246,8 @@ finish: $(call flow_odb,18_finish)
 metal-eco: $(call eco_odb,15_metal_eco)
 release-finish: $(call eco_odb,18_finish)
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
-route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FLOW_DIR)/$(FLOW_DESIGN).routed.png \
-  $(FLOW_DIR)/$(FLOW_DESIGN).release.png $(FLOW_DIR)/$(FLOW_DESIGN).release.small.png
+route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FINAL_DIR)/$(FLOW_DESIGN).routed.png \
+  $(FINAL_DIR)/$(FLOW_DESIGN).release.png $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png
 
 # placement check for ci: constraints, macros and supplies after global placement
 .PHONY: ci-place

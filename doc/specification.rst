@@ -419,17 +419,20 @@ revision ties.
      - routed database of 1.0
      - functional ECO: cells added, none moved
    * - 1.2
-     - this one
+     - bf6df0d
      - routed database of 1.1
      - metal-only ECO: wiring and vias only
 
-The sources (``rtl/``, ``model/`` and ``tb/``) hold the newest release. Each
-ECO starts from the routed database of the release before it, and make builds
-that database from the files of the release's own commit, which it takes from
-the repository's history into the build folder. The build fails if the commit
-cannot be read. The release 1.1 commit builds the release 1.0 database itself,
-from scripts unchanged since release 1.0, and make compares it with the one
-built from the release 1.0 commit, which must be equal byte for byte.
+The sources (``rtl/``, ``model/`` and ``tb/``) stay as frozen for release
+1.0. The RTL, model and testbench changes of releases 1.1 and 1.2 are two
+patches in ``eco/``, which make applies in release order to a copy of the
+sources. Each ECO starts from the routed database of the release before it,
+and make builds that database from the files of the release's own commit,
+which it takes from the repository's history into the build folder. The
+build fails if the commit cannot be read. The release 1.1 commit builds the
+release 1.0 database itself, from scripts unchanged since release 1.0, and
+make compares it with the one built from the release 1.0 commit, which must
+be equal byte for byte.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -524,7 +527,8 @@ clusters of 16 cells, 624 cells in all, which is 1.7% of the placed cells.
 The ECO script stops if the spares fall outside 1.5 to 2% of the placed
 cells. Spare instances are named
 ``spare_<cluster>_<cell>``. The integration notes list the clusters, and a
-spare-cell list goes with the hand-off views.
+spare-cell list goes with the hand-off views. Release 1.2 uses 13 of them
+(section Metal-only ECO).
 
 The project's own checks treat the spares as follows. The threshold-voltage
 share and the cell count include them, since they are placed cells that leak.

@@ -163,10 +163,10 @@ release = true
 
 [[fault]]
 name = "slot_register_moved"
-build = "python3 tests/faults/damage_def.py moved_register build/metal_eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py moved_register build/metal_eco/flow/albula_dmr.final.def --slots build/metal_eco/flow/slots.tsv"
 command = "make check-slots-routed AS_BUILT=1"
 says = "FAIL slot deviation"
-needs = ["build/metal_eco/flow/albula_dmr.final.def"]
+needs = ["build/metal_eco/flow/albula_dmr.final.def", "build/metal_eco/flow/slots.tsv"]
 release = true
 
 [[fault]]

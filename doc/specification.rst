@@ -419,7 +419,7 @@ revision ties.
      - routed database of 1.0
      - functional ECO: cells added, none moved
    * - 1.2
-     - bf6df0d
+     - 8357330
      - routed database of 1.1
      - metal-only ECO: wiring and vias only
 

@@ -256,3 +256,35 @@ verdict of the DRC deck.
      - 0
      - 18,716 (54%)
      - `signoff-8 <signoff-8.rst>`_
+   * - release-candidate-2
+     - bf6df0d, 952b97c
+     - clean checkouts: make signoff stopped at the pictures, then the
+       release run failed one release fault; not released
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `release-candidate-2 <release-candidate-2.rst>`_
+   * - signoff-9
+     - 8357330
+     - make signoff, clean checkout, SIGNOFF PASS with frozen against
+       release 1.1
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `release-1.2 <release-1.2.rst>`_
+   * - release-1.2
+     - 8357330
+     - release run after signoff-9, release faults planted; released
+     - +53.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,716 (54%)
+     - `release-1.2 <release-1.2.rst>`_

@@ -16,42 +16,46 @@ to the read-only registers `CONFIG` and `ID` is answered SLVERR and changes
 nothing, and `ID` reads 0xD3A1_0012. The new logic is 13 spare cells that
 release 1.1 had placed, and the revision comes from its tie pairs. Every
 cell, the fill, the supply wiring, the clock tree, the pins and the outline
-of release 1.1 are unchanged. On the build of this commit's sources,
-`make signoff` passed with SIGNOFF PASS and every own check passing, and a
-second whole sign-off renewed runs/signoff.csv (run signoff-8). The frozen
-check compares the layout with release 1.1. `signoff/pending` is empty. The
-figures below come from run signoff-8. The routed picture is
-runs/albula_dmr.routed.png.
+of release 1.1 are unchanged. From a clean checkout of commit 8357330,
+`make signoff` passed with SIGNOFF PASS and every own check passing (run
+signoff-9), and `signoff run signoff/albula_dmr.toml --release`, which also
+plants the twelve faults and allows nothing open, passed (run release-1.2).
+The frozen check compares the layout with release 1.1. `signoff/pending` is
+empty. runs/release-1.2.rst records both runs with the lines of their
+reports, and the figures below come from them and from run signoff-8, which
+renewed runs/signoff.csv on the same layout (its final database is equal
+byte for byte). The commits after 8357330 change documentation only. The
+routed picture is runs/albula_dmr.routed.png.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +53.0 ps | signoff-8 |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.5 ps (FF), +26.9 ps (SS) | signoff-8 |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,625.8 ps (SS), +9.5 ps (FF) | signoff-8 |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,588.8 ps setup (SS), +16.3 ps hold (FF) | signoff-8 (`check-scan-enable`) |
-| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-8 (bench) |
-| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-8 (bench) |
-| Bit-exact output | against the model | every output cycle of eleven runs | signoff-8 (bench) |
-| SLVT share | at most 25% of cells | 17.6% of 35,983 | signoff-8 (`check-vt-routed`) |
-| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), 52.95% at the floorplan | signoff-8 |
-| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-8 (`check-slots-routed`) |
-| Pin order | slice bit order, west and east | matches | signoff-8 (`check-slots-routed`) |
-| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-8 |
-| Static IR drop | 3% per rail | VDD 2.61% (16.4 mV), VSS 1.39% (8.76 mV) | signoff-8 |
-| Port register skew | 5% of the period or 30 ps | 9.8 ps from the tree's mean | signoff-8 (`check-clocks`) |
-| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-8 (`scan-routed`) |
-| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-8 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-8 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-8 |
-| Power on the workload | | 45.2 mW, an estimate (typical-only macro views) | signoff-8 |
-| Cells | ceiling 67,000 (plan about 33,500 placed) | 30,219 synthesized (release 1.2 RTL), 35,983 placed | signoff-8 |
-| Frozen against release 1.1 | base layers, clock tree, ports, pins, pin order, outline, V0 | 0 changes on each; figures 2 cells added and 2 removed (the tie cells, see below), 0 resized, 0 moved, 41 nets rerouted | signoff-8 |
-| Mask layers against release 1.1 | metal and vias only | M2 to M7 and V1 to V6 differ; M1, every layer below it, M8 and M9 do not | signoff-8 (`check-masks`) |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.0 ps at SS and FF | signoff-8 (`check-views`) |
+| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +53.0 ps | signoff-9 |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.5 ps (FF), +26.9 ps (SS) | signoff-9 |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,625.8 ps (SS), +9.5 ps (FF) | signoff-9 |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,588.8 ps setup (SS), +16.3 ps hold (FF) | signoff-9 (`check-scan-enable`) |
+| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-9 (bench) |
+| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-9 (bench) |
+| Bit-exact output | against the model | every output cycle of eleven runs | signoff-9 (bench) |
+| SLVT share | at most 25% of cells | 17.6% of 35,983 | signoff-9 (`check-vt-routed`) |
+| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), 52.95% at the floorplan | signoff-9 |
+| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-9 (`check-slots-routed`) |
+| Pin order | slice bit order, west and east | matches | signoff-9 (`check-slots-routed`) |
+| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-9 |
+| Static IR drop | 3% per rail | VDD 2.61% (16.4 mV), VSS 1.39% (8.76 mV) | signoff-9 |
+| Port register skew | 5% of the period or 30 ps | 9.8 ps from the tree's mean | signoff-9 (`check-clocks`) |
+| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-9 (`scan-routed`) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-9 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-9 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-9 |
+| Power on the workload | | 45.2 mW, an estimate (typical-only macro views) | signoff-9 |
+| Cells | ceiling 67,000 (plan about 33,500 placed) | 30,219 synthesized (release 1.2 RTL), 35,983 placed | signoff-9 |
+| Frozen against release 1.1 | base layers, clock tree, ports, pins, pin order, outline, V0 | 0 changes on each; figures 2 cells added and 2 removed (the tie cells, see below), 0 resized, 0 moved, 41 nets rerouted | signoff-9 |
+| Mask layers against release 1.1 | metal and vias only | M2 to M7 and V1 to V6 differ; M1, every layer below it, M8 and M9 do not | signoff-9 (`check-masks`) |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.0 ps at SS and FF | signoff-9 (`check-views`) |
 
 ## Release 1.2 against release 1.1
 
-| | Release 1.1 (signoff-7) | Release 1.2 (signoff-8) |
+| | Release 1.1 (signoff-7) | Release 1.2 (signoff-9) |
 |---|---|---|
 | Write to `CONFIG` or `ID` | OKAY, no effect | SLVERR, no effect |
 | `ID` | 0xD3A1_0011 | 0xD3A1_0012 |
@@ -60,7 +64,7 @@ runs/albula_dmr.routed.png.
 | Setup at the reply error register, SS | +157.4 ps | +103.1 ps (run metal-eco-2) |
 | Hold, func, FF | +9.5 ps | +9.5 ps |
 | Power on the workload | 45.21 mW | 45.21 mW |
-| Wire length | 565,623 um | 565,910 um |
+| Wire length | 565,623 um | 565,905 um |
 | Placed cells, SLVT share | 35,983, 17.6% | unchanged |
 
 The change is the stage `flow/metal_eco.tcl` on the routed database of

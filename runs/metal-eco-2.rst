@@ -68,7 +68,55 @@ endpoints of the changed logic:
      - +299.7 / +299.0
      - +22.2 / +23.0
 
-The reply data registers lost up to 17.7 ps of setup at SS (6.1 to 7.4 ps
+Every endpoint of the reports, by group, with the worst slack of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Reached from
+     - Count
+     - Setup SS, 1.1 / 1.2 (ps)
+     - Hold FF, 1.1 / 1.2 (ps)
+   * - ``u_axi.reply_error_q``
+     - changed nets
+     - 1
+     - +157.4 / +103.1
+     - +67.6 / +92.0
+   * - ``u_axi.reply_rdata_q[*]``
+     - changed nets
+     - 32
+     - +73.7 / +62.3
+     - +44.8 / +44.8
+   * - ``u_axi.rdata_q[*]``
+     - changed nets
+     - 32
+     - +359.1 / +358.7
+     - +27.7 / +27.7
+   * - other ``u_axi`` registers
+     - changed nets
+     - 10
+     - +254.6 / +254.8
+     - +12.7 / +12.7
+   * - ``u_mem_access``
+     - changed nets
+     - 39
+     - +217.7 / +205.6
+     - +31.5 / +31.5
+   * - ``u_regfile``
+     - changed nets
+     - 155
+     - +90.9 / +79.5
+     - +41.8 / +41.8
+   * - ``u_pixel_pipe``
+     - rerouted nets
+     - 3
+     - +299.7 / +299.0
+     - +22.2 / +23.0
+
+The register file and memory access registers are reached through
+``busy_write`` and the address nets, which the new gates load. The reply
+data registers lost up to 17.7 ps of setup at SS (6.1 to 7.4 ps
 at FF) through the new loads on ``id_take`` and the address nets, and the
 largest setup loss of any endpoint is 54.3 ps, at the reply error register.
 The largest hold loss is 2.9 ps at FF, at the revision bit 0 register, which

@@ -76,12 +76,13 @@ cell and joins 13 spares. The stage routes the 37 nets whose pins changed,
 and the router redrew 3 neighbouring nets. The specification, section
 Metal-only ECO, and runs/metal-eco-1.rst and runs/metal-eco-2.rst describe
 it, with the slack of every changed endpoint before and after. The mask
-layers that differ between the two GDS files are M2 to M7 and V1 to V6. M1, whose pins the new V1 vias land on, and
-every layer below it are unchanged. Sign-off's frozen check counts two cells added and two removed
-although none was: it leaves a cell with no connected pin out of its
-netlist, and the revision change opened the output of one tie cell of each
-changed pair and joined the other. Its base-layer item and the stage's own
-comparison find every cell in place.
+layers that differ between the two GDS files are M2 to M7 and V1 to V6. M1,
+whose pins the new V1 vias land on, and every layer below it are unchanged.
+Sign-off's frozen check counts two cells added and two removed although none
+was: it leaves a cell with no connected pin out of its netlist, and the
+revision change opened the output of one tie cell of each changed pair and
+joined the other. Its base-layer item and the stage's own comparison find
+every cell in place.
 
 `rtl/`, `tb/` and `model/` are release 1.0 as frozen. The RTL, model and
 bench of release 1.2 are the two patches in `eco/`, `id_register.patch`

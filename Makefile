@@ -22,7 +22,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) ROUTE_TH
 
 # A stage runs again only when the content of its inputs changes. NAME.inputs
 # holds their hashes and is rewritten only when these differ, so dates alone
-# never start a run. A stage of release 1.2 names its own folder.
+# never start a run.
 # $(call flow_stage,NAME,SCRIPT,INPUTS,OUTPUT[,FOLDER])
 define flow_stage
 $(or $(5),$(FLOW_DIR))/$(1).inputs: $(2) $(3) FORCE
@@ -31,7 +31,7 @@ $(or $(5),$(FLOW_DIR))/$(1).inputs: $(2) $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(or $(5),$(FLOW_DIR))/$(1).inputs
-	@echo "layout: $(if $(5),release 1.2 )$(1)"
+	@echo "layout: $(1)"
 	@$$(flow_env) FLOW_DIR=$(or $(5),$(FLOW_DIR)) $$(call run_pnr,$(2),$(or $(5),$(FLOW_DIR))/$(1).log) > /dev/null \
 	  || { tail -n 20 $(or $(5),$(FLOW_DIR))/$(1).log; exit 1; }
 endef
@@ -44,144 +44,70 @@ $(eval $(call flow_stage,3_pins,flow/pins.tcl,$(FLOW_COMMON) flow/band.tcl $(cal
 $(eval $(call flow_stage,4_pdn,flow/pdn.tcl,$(FLOW_COMMON) $(call flow_odb,3_pins),$(call flow_odb,4_pdn)))
 $(eval $(call flow_stage,5_scan,flow/scan_swap.tcl,$(FLOW_COMMON) $(call flow_odb,4_pdn),$(call flow_odb,5_scan)))
 $(eval $(call flow_stage,6_slices,flow/slices.tcl,$(FLOW_COMMON) flow/band.tcl $(call flow_odb,5_scan),$(call flow_odb,6_slices)))
-$(eval $(call flow_stage,7_global_place,flow/global_place.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,6_slices),$(call flow_odb,7_global_place)))
-$(eval $(call flow_stage,8_scan_stitch,flow/scan_stitch.tcl,$(FLOW_COMMON) $(call flow_odb,7_global_place),$(call flow_odb,8_scan_stitch)))
-$(eval $(call flow_stage,9_repair_design,flow/repair_design.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,8_scan_stitch),$(call flow_odb,9_repair_design)))
-$(eval $(call flow_stage,10_repair_timing,flow/repair_timing.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,9_repair_design),$(call flow_odb,10_repair_timing)))
-$(eval $(call flow_stage,11_detail_place,flow/detail_place.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,10_repair_timing),$(call flow_odb,11_detail_place)))
-$(eval $(call flow_stage,placed_def,flow/write_def.tcl,$(FLOW_COMMON) $(call flow_odb,11_detail_place),$(FLOW_DIR)/$(FLOW_DESIGN).placed.def))
+$(eval $(call flow_stage,7_spares,flow/spares.tcl,$(FLOW_COMMON) flow/band.tcl $(call flow_odb,6_slices),$(call flow_odb,7_spares)))
+$(eval $(call flow_stage,8_global_place,flow/global_place.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,7_spares),$(call flow_odb,8_global_place)))
+$(eval $(call flow_stage,9_scan_stitch,flow/scan_stitch.tcl,$(FLOW_COMMON) $(call flow_odb,8_global_place),$(call flow_odb,9_scan_stitch)))
+$(eval $(call flow_stage,10_repair_design,flow/repair_design.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,9_scan_stitch),$(call flow_odb,10_repair_design)))
+$(eval $(call flow_stage,11_repair_timing,flow/repair_timing.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,10_repair_design),$(call flow_odb,11_repair_timing)))
+$(eval $(call flow_stage,12_detail_place,flow/detail_place.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,11_repair_timing),$(call flow_odb,12_detail_place)))
+$(eval $(call flow_stage,placed_def,flow/write_def.tcl,$(FLOW_COMMON) $(call flow_odb,12_detail_place),$(FLOW_DIR)/$(FLOW_DESIGN).placed.def))
 
-$(eval $(call flow_stage,12_clock_tree,flow/clock_tree.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,11_detail_place),$(call flow_odb,12_clock_tree)))
-$(eval $(call flow_stage,13_tree_repair,flow/tree_repair.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,12_clock_tree),$(call flow_odb,13_tree_repair)))
-$(eval $(call flow_stage,14_global_route,flow/global_route.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,13_tree_repair),$(call flow_odb,14_global_route)))
-$(eval $(call flow_stage,15_detail_route,flow/detail_route.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,14_global_route),$(call flow_odb,15_detail_route)))
-$(eval $(call flow_stage,16_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,15_detail_route),$(call flow_odb,16_eco)))
-$(eval $(call flow_stage,17_eco_shift,flow/eco.tcl,$(FLOW_COMMON) constraints/shift.sdc $(call flow_odb,16_eco),$(call flow_odb,17_eco_shift)))
-$(eval $(call flow_stage,18_finish,flow/finish.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,17_eco_shift),$(call flow_odb,18_finish)))
+$(eval $(call flow_stage,13_clock_tree,flow/clock_tree.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,12_detail_place),$(call flow_odb,13_clock_tree)))
+$(eval $(call flow_stage,14_tree_repair,flow/tree_repair.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,13_clock_tree),$(call flow_odb,14_tree_repair)))
+$(eval $(call flow_stage,15_global_route,flow/global_route.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,14_tree_repair),$(call flow_odb,15_global_route)))
+$(eval $(call flow_stage,16_detail_route,flow/detail_route.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,15_global_route),$(call flow_odb,16_detail_route)))
+$(eval $(call flow_stage,17_vt_recovery,flow/vt_recovery.tcl,$(FLOW_COMMON) $(FLOW_SDC) constraints/shift.sdc $(call flow_odb,16_detail_route),$(call flow_odb,17_vt_recovery)))
+$(eval $(call flow_stage,18_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,17_vt_recovery),$(call flow_odb,18_eco)))
+$(eval $(call flow_stage,19_eco_shift,flow/eco.tcl,$(FLOW_COMMON) constraints/shift.sdc $(call flow_odb,18_eco),$(call flow_odb,19_eco_shift)))
+$(eval $(call flow_stage,20_finish,flow/finish.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call flow_odb,19_eco_shift),$(call flow_odb,20_finish)))
 
 # the eco runs once a mode, each in a session of its own
-$(call flow_odb,16_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=15_detail_route ECO_STAGE=16_eco
-$(call flow_odb,17_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=16_eco ECO_STAGE=17_eco_shift
-$(call flow_odb,17_eco_shift): private FLOW_SDC = constraints/shift.sdc
+$(call flow_odb,18_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=17_vt_recovery ECO_STAGE=18_eco
+$(call flow_odb,19_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=18_eco ECO_STAGE=19_eco_shift
+$(call flow_odb,19_eco_shift): private FLOW_SDC = constraints/shift.sdc
 
 # detailed routing alone runs on more threads
-$(call flow_odb,15_detail_route): private TOOL_THREADS = $(ROUTE_THREADS)
+$(call flow_odb,16_detail_route): private TOOL_THREADS = $(ROUTE_THREADS)
 
-$(FLOW_DIR)/$(FLOW_DESIGN).final.def $(FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call flow_odb,18_finish)
+$(FLOW_DIR)/$(FLOW_DESIGN).final.def $(FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call flow_odb,20_finish)
 	@test -s $@
 
-# Releases 1.0 and 1.1, each built by the Makefile of its own release commit,
-# taken from the history into build/release. Release 1.1 builds the routed
-# database of release 1.0 inside its own tree, from unchanged scripts, and it
-# must equal the one that the release 1.0 commit builds.
-RELEASE_1_0_COMMIT := bc420538ffcf588936d1c29af058d74928835bb1
-RELEASE_1_1_COMMIT := d304040c0cd639ebf7217f77102f290a20a756ce
+# Release 1.2, built by the Makefile of its own release commit, taken from
+# the history into build/release. That Makefile takes releases 1.0 and 1.1
+# from the same history, so the nested builds are given this repository.
+RELEASE_1_2_COMMIT := 8357330
 RELEASE_DIR := build/release
-RELEASE_1_0_BUILD := $(RELEASE_DIR)/1.0/src/build
-RELEASE_1_1_BUILD := $(RELEASE_DIR)/1.1/src/build
-release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(1)/src
+RELEASE_1_2_SRC := $(RELEASE_DIR)/1.2/src
+RELEASE_1_2_FLOW := $(RELEASE_1_2_SRC)/build/metal_eco/flow
+RELEASE_1_2_VIEWS := $(RELEASE_1_2_SRC)/build/views
+release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(abspath .git) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(1)/src
 
-# $(call release_tree,VERSION,COMMIT)
-define release_tree
-$(RELEASE_DIR)/$(1)/commit: FORCE
-	@mkdir -p $(RELEASE_DIR)/$(1)
-	@echo $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-# the files keep the commit's dates, so a stamp marks the extraction
-$(RELEASE_DIR)/$(1)/src.stamp: $(RELEASE_DIR)/$(1)/commit
-	@rm -rf $(RELEASE_DIR)/$(1)/src $(RELEASE_DIR)/$(1)/src.tar $$@
-	@git archive --format=tar -o $(RELEASE_DIR)/$(1)/src.tar $(2) \
-	  || { echo "release $(1): commit $(2) is not in this repository's history"; exit 1; }
-	@mkdir -p $(RELEASE_DIR)/$(1)/src && tar -xf $(RELEASE_DIR)/$(1)/src.tar -C $(RELEASE_DIR)/$(1)/src
-	@rm $(RELEASE_DIR)/$(1)/src.tar
-	@touch $$@
-	@echo "release $(1): sources of commit $(2) in $(RELEASE_DIR)/$(1)/src"
-endef
-
-$(eval $(call release_tree,1.0,$(RELEASE_1_0_COMMIT)))
-$(eval $(call release_tree,1.1,$(RELEASE_1_1_COMMIT)))
-
-.PHONY: release-1.0 release-1.1
-release-1.0: $(RELEASE_DIR)/1.0/src.stamp
-	@echo "release 1.0: routed database"
-	@$(call release_make,1.0) finish gds > $(RELEASE_DIR)/1.0/make.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/1.0/make.log; exit 1; }
-
-release-1.1: $(RELEASE_DIR)/1.1/src.stamp release-1.0
-	@echo "release 1.1: routed database and gds"
-	@$(call release_make,1.1) release-finish gds > $(RELEASE_DIR)/1.1/make.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/1.1/make.log; exit 1; }
-	@cmp -s $(RELEASE_1_0_BUILD)/flow/18_finish.odb $(RELEASE_1_1_BUILD)/flow/18_finish.odb \
-	  || { echo "release 1.1: its release 1.0 database differs from the one of the release 1.0 commit"; exit 1; }
-
-# the files of release 1.1 that release 1.2 starts from, made by release-1.1
-RELEASE_1_1_FLOW := $(RELEASE_1_1_BUILD)/eco/flow
-RELEASE_1_1_FILES := $(addprefix $(RELEASE_1_1_FLOW)/,18_finish.odb slots.tsv $(FLOW_DESIGN).final.def $(FLOW_DESIGN).final.gds) \
-  $(RELEASE_1_1_BUILD)/flow/scan_chains.tsv
-$(RELEASE_1_1_FILES) $(RELEASE_1_0_BUILD)/flow/$(FLOW_DESIGN).final.gds: release-1.1
-	@test -s $@
-
-# Release 1.2: a change of the metal layers alone on the routed database of
-# release 1.1, then the post-route ECO in its metal-only form and the finish,
-# in a folder of their own.
-ECO_FLOW_DIR := build/metal_eco/flow
-eco_odb = $(ECO_FLOW_DIR)/$(1).odb
-
-# The frozen sources stay as they are. The RTL, model and testbench of
-# release 1.2 are the patches in eco/, applied in release order to a copy.
-ECO_DIR := build/eco
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PATCHES := eco/id_register.patch eco/readonly_write.patch
-ECO_REGFILE := $(ECO_SOURCE)/rtl/dmr_regfile.sv
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-
-# the copy's design file names its files from the project's root
-eco_paths = import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-  design["files"] = [prefix + name for name in design["files"]]; \
-  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-  design["model"] = prefix + design["model"]; print(json.dumps(design, indent=2))
-
-$(ECO_DIR)/source.inputs: $(ECO_PATCHES) design.json $(shell find rtl tb model -type f -not -name '*.pyc') FORCE
-	@mkdir -p $(ECO_DIR)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+$(RELEASE_DIR)/1.2/commit: FORCE
+	@mkdir -p $(RELEASE_DIR)/1.2
+	@git rev-parse --verify --quiet $(RELEASE_1_2_COMMIT)^{commit} > $@.new \
+	  || { rm -f $@.new; echo "release 1.2: commit $(RELEASE_1_2_COMMIT) is not in this repository's history"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DESIGN): $(ECO_DIR)/source.inputs
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model design.json $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  (cd $(ECO_SOURCE) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch) || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c '$(eco_paths)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
-	@echo "release 1.2: sources patched in $(ECO_SOURCE)"
+# the files keep the commit's dates, so a stamp marks the extraction
+$(RELEASE_DIR)/1.2/src.stamp: $(RELEASE_DIR)/1.2/commit
+	@rm -rf $(RELEASE_1_2_SRC) $@ && mkdir -p $(RELEASE_1_2_SRC)
+	@git archive --format=tar $$(cat $<) | tar -xf - -C $(RELEASE_1_2_SRC)
+	@touch $@
+	@echo "release 1.2: sources of commit $$(cat $<) in $(RELEASE_1_2_SRC)"
 
-$(ECO_REGFILE): $(ECO_DESIGN)
-	@test -s $@
+# its route builds releases 1.0 and 1.1 on the way, and its views the models
+# that the integration notes compare with
+.PHONY: release-1.2
+release-1.2: $(RELEASE_DIR)/1.2/src.stamp
+	@echo "release 1.2: routed database, gds and views, with releases 1.0 and 1.1"
+	@$(call release_make,1.2) route views > $(RELEASE_DIR)/1.2/make.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/1.2/make.log; exit 1; }
 
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DESIGN)
-
-# the changed rtl, synthesized as release 1.0 was
-eco-synth: $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-$(eval $(call flow_stage,15_metal_eco,flow/metal_eco.tcl,$(FLOW_COMMON) $(RELEASE_1_1_FILES) $(ECO_REGFILE),$(call eco_odb,15_metal_eco),$(ECO_FLOW_DIR)))
-$(eval $(call flow_stage,16_eco,flow/eco.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,15_metal_eco),$(call eco_odb,16_eco),$(ECO_FLOW_DIR)))
-$(eval $(call flow_stage,17_eco_shift,flow/eco.tcl,$(FLOW_COMMON) constraints/shift.sdc $(call eco_odb,16_eco),$(call eco_odb,17_eco_shift),$(ECO_FLOW_DIR)))
-$(eval $(call flow_stage,18_finish,flow/finish.tcl,$(FLOW_COMMON) $(FLOW_SDC) $(call eco_odb,17_eco_shift),$(call eco_odb,18_finish),$(ECO_FLOW_DIR)))
-
-$(call eco_odb,15_metal_eco): private ECO_ENV = ECO_START=$(RELEASE_1_1_FLOW)/18_finish.odb \
-  ECO_SCAN_RECORD=$(RELEASE_1_1_BUILD)/flow/scan_chains.tsv ECO_REGFILE=$(ECO_REGFILE)
-$(call eco_odb,16_eco): private ECO_ENV = ECO_MODE=func ECO_FROM=15_metal_eco ECO_STAGE=16_eco ECO_METAL_ONLY=1
-$(call eco_odb,17_eco_shift): private ECO_ENV = ECO_MODE=shift ECO_FROM=16_eco ECO_STAGE=17_eco_shift ECO_METAL_ONLY=1
-$(call eco_odb,17_eco_shift): private FLOW_SDC = constraints/shift.sdc
-$(call eco_odb,18_finish): private ECO_ENV = FINISH_FILL=0
-
-$(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.def $(ECO_FLOW_DIR)/$(FLOW_DESIGN).final.v: $(call eco_odb,18_finish)
+RELEASE_1_2_FILES := $(addprefix $(RELEASE_1_2_FLOW)/,18_finish.odb $(FLOW_DESIGN).final.def $(FLOW_DESIGN).final.gds)
+$(RELEASE_1_2_FILES): release-1.2
 	@test -s $@
 
 # the released layout, from which the gds, the pictures and the views come
-FINAL_DIR := $(ECO_FLOW_DIR)
+FINAL_DIR := $(FLOW_DIR)
 
 # gds from the final def and the cells' own layouts
 $(FINAL_DIR)/stream.inputs: flow/stream.py $(FINAL_DIR)/$(FLOW_DESIGN).final.def FORCE
@@ -224,34 +150,33 @@ $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png: $(FINAL_DIR)/$(FLOW_DESIGN).relea
 	@test -s $@
 
 .PHONY: floorplan macros pins pdn scan-swap slices global-place scan-stitch repair-design repair-timing detail-place place
-.PHONY: clock-tree tree-repair global-route detail-route eco finish metal-eco release-finish route gds
+.PHONY: clock-tree tree-repair global-route detail-route eco vt-recovery finish route gds
 floorplan: $(call flow_odb,1_floorplan)
 macros: $(call flow_odb,2_macros)
 pins: $(call flow_odb,3_pins)
 pdn: $(call flow_odb,4_pdn)
 scan-swap: $(call flow_odb,5_scan)
 slices: $(call flow_odb,6_slices)
-global-place: $(call flow_odb,7_global_place)
-scan-stitch: $(call flow_odb,8_scan_stitch)
-repair-design: $(call flow_odb,9_repair_design)
-repair-timing: $(call flow_odb,10_repair_timing)
-detail-place: $(call flow_odb,11_detail_place)
+global-place: $(call flow_odb,8_global_place)
+scan-stitch: $(call flow_odb,9_scan_stitch)
+repair-design: $(call flow_odb,10_repair_design)
+repair-timing: $(call flow_odb,11_repair_timing)
+detail-place: $(call flow_odb,12_detail_place)
 place: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def $(FLOW_DIR)/$(FLOW_DESIGN).placed.png $(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png
-clock-tree: $(call flow_odb,12_clock_tree)
-tree-repair: $(call flow_odb,13_tree_repair)
-global-route: $(call flow_odb,14_global_route)
-detail-route: $(call flow_odb,15_detail_route)
-eco: $(call flow_odb,17_eco_shift)
-finish: $(call flow_odb,18_finish)
-metal-eco: $(call eco_odb,15_metal_eco)
-release-finish: $(call eco_odb,18_finish)
+clock-tree: $(call flow_odb,13_clock_tree)
+tree-repair: $(call flow_odb,14_tree_repair)
+global-route: $(call flow_odb,15_global_route)
+detail-route: $(call flow_odb,16_detail_route)
+vt-recovery: $(call flow_odb,17_vt_recovery)
+eco: $(call flow_odb,19_eco_shift)
+finish: $(call flow_odb,20_finish)
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
 route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FINAL_DIR)/$(FLOW_DESIGN).routed.png \
   $(FINAL_DIR)/$(FLOW_DESIGN).release.png $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png
 
 # placement check for ci: constraints, macros and supplies after global placement
 .PHONY: ci-place
-ci-place: $(call flow_odb,7_global_place)
+ci-place: $(call flow_odb,8_global_place)
 	@rm -f $(FLOW_DIR)/ci_check.rpt
 	@$(flow_env) $(call run_pnr,flow/ci_check.tcl,$(FLOW_DIR)/ci_check.log) > /dev/null; status=$$?; \
 	  if [ -s $(FLOW_DIR)/ci_check.rpt ]; then cat $(FLOW_DIR)/ci_check.rpt; \
@@ -269,13 +194,12 @@ XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-# the rtl of release 1.2
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: xcheck
-xcheck: $(ECO_DESIGN)
+xcheck: design.json
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(call design_files,design.json) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	@$(call run_sim,$(XCHECK_DIR)/files.f,reset_xcheck_tb,1) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|unknown' $(XCHECK_DIR)/xcheck.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status; exit 1
@@ -285,14 +209,14 @@ SIGNOFF_CONFIG := signoff/albula_dmr.toml
 SIGNOFF_CORES ?= 4
 
 .PHONY: bench mutants early
-bench: $(ECO_DESIGN)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-mutants: $(ECO_DESIGN)
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
-early: $(FLOW_DIR)/7_global_place.odb $(ECO_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+early: $(FLOW_DIR)/8_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # own checks
 .PHONY: check-model check-checks check-floorplan-placed check-floorplan check-slots check-vt
@@ -302,8 +226,8 @@ check-model:
 check-checks:
 	python3 checks/test_checks.py
 
-check-floorplan-placed: $(FLOW_DIR)/7_global_place.odb
-	python3 checks/check_floorplan.py $(FLOW_DIR)/7_global_place.def --no-chains --unlegalized
+check-floorplan-placed: $(FLOW_DIR)/8_global_place.odb
+	python3 checks/check_floorplan.py $(FLOW_DIR)/8_global_place.def --no-chains --unlegalized
 
 check-floorplan: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 	python3 checks/check_floorplan.py $<
@@ -316,8 +240,8 @@ check-vt: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 
 # equivalence of the globally placed netlist with the rtl, scan held off
 .PHONY: equiv-placed
-equiv-placed: $(FLOW_DIR)/7_global_place.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/7_global_place.v EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_CONSTANTS="scan_en: 0"
+equiv-placed: $(FLOW_DIR)/8_global_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/8_global_place.v EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_CONSTANTS="scan_en: 0"
 
 # continuous integration, one step at a time (.ci/run)
 CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed
@@ -330,7 +254,7 @@ ci: $(CI_STEPS)
 
 # hand-off views of the routed block
 VIEWS_DIR := build/views
-VIEWS_DB := $(call eco_odb,18_finish)
+VIEWS_DB := $(call flow_odb,20_finish)
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl
@@ -430,52 +354,6 @@ check-views-fault: $(VIEWS)
 	  $(call run_pnr,tests/faults/moved_pin.tcl,build/faults/moved_pin.log) | grep '^fault'
 	$(call check_views,$(VIEWS_FAULT_DIR),build/faults/views_check)
 
-# Setup and hold at the endpoints that the nets changed or rerouted by the
-# metal-only eco reach, on the release 1.1 database and on the final one,
-# one corner a session, each with its own extraction.
-CHANGED_DIR := build/metal_eco/changed
-CHANGED_START := $(RELEASE_1_1_FLOW)/18_finish.odb
-
-$(CHANGED_DIR)/before/$(FLOW_DESIGN)_%.spef: flow/views_spef.tcl $(VIEWS_SCRIPTS) $(CHANGED_START)
-	@mkdir -p $(CHANGED_DIR)/before
-	@$(views_env) VIEWS_DB=$(CHANGED_START) VIEWS_DIR=$(CHANGED_DIR)/before VIEWS_CORNER=$* \
-	  $(call run_pnr,$<,$(CHANGED_DIR)/before/spef_$*.log) > /dev/null || { tail -n 20 $(CHANGED_DIR)/before/spef_$*.log; exit 1; }
-
-.PHONY: report-changed-paths
-report-changed-paths: $(call as_built,$(foreach corner,$(VIEWS_CORNERS),$(CHANGED_DIR)/before/$(FLOW_DESIGN)_$(corner).spef $(call views_spef,$(corner))))
-	@status=0; for corner in $(VIEWS_CORNERS); do \
-	  $(views_env) VIEWS_DB=$(CHANGED_START) CHANGED_CORNER=$$corner CHANGED_LABEL="release 1.1" CHANGED_SDC=constraints/func.sdc \
-	    CHANGED_SPEF=$(CHANGED_DIR)/before/$(FLOW_DESIGN)_$$corner.spef CHANGED_NETS=$(FINAL_DIR)/changed_nets.tsv \
-	    CHANGED_REPORT=$(CHANGED_DIR)/before_$$corner.rpt \
-	    $(call run_pnr,checks/report_changed_paths.tcl,$(CHANGED_DIR)/before_$$corner.log) > /dev/null || status=1; \
-	  $(views_env) CHANGED_CORNER=$$corner CHANGED_LABEL="release 1.2 against 1.1" CHANGED_SDC=constraints/func.sdc \
-	    CHANGED_SPEF=$(call views_spef,$$corner) CHANGED_NETS=$(FINAL_DIR)/changed_nets.tsv \
-	    CHANGED_BEFORE=$(CHANGED_DIR)/before_$$corner.rpt CHANGED_REPORT=$(CHANGED_DIR)/after_$$corner.rpt \
-	    $(call run_pnr,checks/report_changed_paths.tcl,$(CHANGED_DIR)/after_$$corner.log) > /dev/null || status=1; \
-	  cat $(CHANGED_DIR)/after_$$corner.rpt 2>/dev/null || { echo "changed paths $$corner: no report"; status=1; }; \
-	done; exit $$status
-
-# Mask layers of the release 1.1 and the final gds, compared by XOR: only
-# metal and via layers from M1 up may differ.
-MASKS_DIR := build/metal_eco/masks
-# $(call check_masks,BEFORE,AFTER,REPORT)
-define check_masks
-	@mkdir -p $(MASKS_DIR)
-	@$(KLAYOUT) -zz -r checks/check_masks.py -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd before=$(1) -rd after=$(2) -rd report=$(3) > $(3:.rpt=.log) 2>&1 || { tail -n 20 $(3:.rpt=.log); exit 1; }
-	@cat $(3)
-	@grep -q '^mask check: PASS' $(3)
-endef
-
-.PHONY: check-masks check-masks-fault
-check-masks: $(call as_built,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds $(FINAL_DIR)/$(FLOW_DESIGN).final.gds)
-	$(call check_masks,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds,$(FINAL_DIR)/$(FLOW_DESIGN).final.gds,$(MASKS_DIR)/masks.rpt)
-
-# Bad input, expected to fail: release 1.0 against release 1.1, whose
-# functional eco added cells.
-check-masks-fault: $(RELEASE_1_0_BUILD)/flow/$(FLOW_DESIGN).final.gds $(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds
-	$(call check_masks,$<,$(RELEASE_1_1_FLOW)/$(FLOW_DESIGN).final.gds,$(MASKS_DIR)/fault.rpt)
-
 # clock trees of the routed block, one corner a session
 CLOCK_CHECK_DIR := build/signoff_setup/clocks
 CLOCK_DB ?= $(VIEWS_DB)
@@ -542,7 +420,7 @@ SIGNOFF_STEPS := signoff-run check-feed-points check-floorplan-routed check-slot
   xcheck scan-routed check-clocks check-scan-enable check-views check-masks
 
 .PHONY: signoff signoff-build signoff-run
-signoff-build: synth eco-synth route views
+signoff-build: synth route views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -575,7 +453,7 @@ $(SCAN_DIR)/cell_flavors.v: tb/models/cell_flavors.py
 	@mkdir -p $(SCAN_DIR)
 	python3 $< $(SCAN_RVT_MODELS) > $@
 
-$(SCAN_DIR)/$(FLOW_DESIGN).placed.v: flow/write_netlist.tcl $(FLOW_COMMON) $(call flow_odb,11_detail_place)
+$(SCAN_DIR)/$(FLOW_DESIGN).placed.v: flow/write_netlist.tcl $(FLOW_COMMON) $(call flow_odb,12_detail_place)
 	@mkdir -p $(SCAN_DIR)
 	@$(flow_env) PLACED_NETLIST=$@ $(call run_pnr,flow/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) > /dev/null \
 	  || { tail -n 20 $(SCAN_DIR)/write_netlist.log; exit 1; }
@@ -654,47 +532,21 @@ ECO_PROBE_DIR ?= build/faults/eco
 eco_clean := setup endpoints 0, hold endpoints 0 \(worst [0-9.]+ ps\), limit pins 0
 
 .PHONY: eco-probe
-eco-probe: $(call flow_odb,15_detail_route)
+eco-probe: $(call flow_odb,16_detail_route)
 	@rm -rf $(ECO_PROBE_DIR) && mkdir -p $(ECO_PROBE_DIR)
 	@cp $(FLOW_DIR)/slots.tsv $(ECO_PROBE_DIR)/
-	@ECO_DB_IN=$< ECO_DB_OUT=$(ECO_PROBE_DIR)/15_detail_route.odb $(flow_env) \
+	@ECO_DB_IN=$< ECO_DB_OUT=$(ECO_PROBE_DIR)/16_detail_route.odb $(flow_env) \
 	  $(call run_pnr,tests/faults/eco_setup_miss.tcl,$(ECO_PROBE_DIR)/fault.log) > /dev/null \
 	  || { tail -n 20 $(ECO_PROBE_DIR)/fault.log; exit 1; }
-	@$(flow_env) FLOW_DIR=$(ECO_PROBE_DIR) ECO_MODE=func ECO_FROM=15_detail_route ECO_STAGE=16_eco \
-	  $(call run_pnr,flow/eco.tcl,$(ECO_PROBE_DIR)/16_eco.log) > /dev/null \
-	  || { tail -n 20 $(ECO_PROBE_DIR)/16_eco.log; exit 1; }
-	@grep '^eco func: ' $(ECO_PROBE_DIR)/16_eco.log
-	@grep '^eco func: failing' $(ECO_PROBE_DIR)/16_eco.log | head -n 1 | grep -qvE '$(eco_clean)' \
+	@$(flow_env) FLOW_DIR=$(ECO_PROBE_DIR) ECO_MODE=func ECO_FROM=16_detail_route ECO_STAGE=18_eco \
+	  $(call run_pnr,flow/eco.tcl,$(ECO_PROBE_DIR)/18_eco.log) > /dev/null \
+	  || { tail -n 20 $(ECO_PROBE_DIR)/18_eco.log; exit 1; }
+	@grep '^eco func: ' $(ECO_PROBE_DIR)/18_eco.log
+	@grep '^eco func: failing' $(ECO_PROBE_DIR)/18_eco.log | head -n 1 | grep -qvE '$(eco_clean)' \
 	  || { echo 'eco probe: FAIL (the fault left nothing to repair)'; exit 1; }
-	@grep '^eco func: failing' $(ECO_PROBE_DIR)/16_eco.log | tail -n 1 | grep -qE '$(eco_clean)' \
+	@grep '^eco func: failing' $(ECO_PROBE_DIR)/18_eco.log | tail -n 1 | grep -qE '$(eco_clean)' \
 	  || { echo 'eco probe: FAIL (violations left after the repair)'; exit 1; }
 	@echo 'eco probe: PASS'
-
-# Bad inputs for the metal-only form of the ECO stage, on the release 1.2
-# database before its post-route ECO. With a hold miss alone, a spare buffer
-# must repair it and the route must end clean. With a setup miss as well,
-# which no metal-only change can repair, the stage must stop.
-ECO_METAL_PROBE_DIR ?= build/faults/metal_eco
-
-.PHONY: eco-metal-probe
-eco-metal-probe: $(call eco_odb,15_metal_eco)
-	@rm -rf $(ECO_METAL_PROBE_DIR)
-	@for fault in hold setup; do \
-	  dir=$(ECO_METAL_PROBE_DIR)/$$fault; mkdir -p $$dir; cp $(ECO_FLOW_DIR)/slots.tsv $$dir/; \
-	  ECO_FAULT=$$fault ECO_DB_IN=$< ECO_DB_OUT=$$dir/15_metal_eco.odb $(flow_env) \
-	    $(call run_pnr,tests/faults/eco_setup_miss.tcl,$$dir/fault.log) > /dev/null || { tail -n 20 $$dir/fault.log; exit 1; }; \
-	  $(flow_env) FLOW_DIR=$$dir ECO_MODE=func ECO_FROM=15_metal_eco ECO_STAGE=16_eco ECO_METAL_ONLY=1 \
-	    $(call run_pnr,flow/eco.tcl,$$dir/16_eco.log) > /dev/null 2>&1; echo $$? > $$dir/status; \
-	  echo "$$fault fault:"; grep -E '^(eco func: |Error)' $$dir/16_eco.log; \
-	done
-	@test "$$(cat $(ECO_METAL_PROBE_DIR)/hold/status)" = 0 \
-	  && grep -qE '^eco func: spare buffers used [1-9]' $(ECO_METAL_PROBE_DIR)/hold/16_eco.log \
-	  && grep '^eco func: failing' $(ECO_METAL_PROBE_DIR)/hold/16_eco.log | tail -n 1 | grep -qE '$(eco_clean)' \
-	  || { echo 'eco metal probe: FAIL (the hold miss was not repaired with a spare)'; exit 1; }
-	@test "$$(cat $(ECO_METAL_PROBE_DIR)/setup/status)" != 0 \
-	  && grep -q 'a metal-only change cannot repair them' $(ECO_METAL_PROBE_DIR)/setup/16_eco.log \
-	  || { echo 'eco metal probe: FAIL (the stage did not stop at the setup miss)'; exit 1; }
-	@echo 'eco metal probe: PASS'
 
 # Bad inputs for the placement check and the reset check, expected to fail.
 .PHONY: ci-place-fault xcheck-fault

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 7_global_place
+read_stage 8_global_place
 set block [ord::get_db_block]
 set failures {}
 set report [open [file join $flow_dir ci_check.rpt] w]

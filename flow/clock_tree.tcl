@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 11_detail_place {slow fast}
+read_stage 12_detail_place {slow fast}
 read_timing
 set block [ord::get_db_block]
 
@@ -134,4 +134,4 @@ estimate_parasitics -placement
 report_clock_trees
 report_port_registers
 
-save_stage 12_clock_tree
+save_stage 13_clock_tree

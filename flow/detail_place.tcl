@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 10_repair_timing
+read_stage 11_repair_timing
 read_timing
 
 # An incremental pass is off by default: without timing it cost twice the
@@ -36,4 +36,4 @@ report_checks -path_delay max -to $gate_enables -group_path_count 10 -sort_by_sl
 report_checks -path_delay min -to $gate_enables -group_path_count 10 -sort_by_slack -format end
 
 global_connect
-save_stage 11_detail_place
+save_stage 12_detail_place

@@ -124,129 +124,74 @@ if {$setup_failing + $limits_failing == 0 && $hold_worst >= $hold_trigger} {
   exit
 }
 
-# In a metal-only release the base layers stay, so no cell may be added,
-# resized or moved. A hold miss then takes the nearest unused spare buffer in
-# front of its data pin, and a setup or limit miss has no such repair: the
-# stage stops and lists its paths.
-if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
-  if {$setup_failing + $limits_failing > 0} {
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
-    error "eco $mode: $setup_failing setup endpoints and $limits_failing limit pins fail, and a metal-only change cannot repair them"
-  }
-  set repairs 0
-  set changed [dict create]
-  global_route -start_incremental
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_trigger \
-      -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    set best {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match spare_*_buf_* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
-        lassign [$inst getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $inst]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "eco $mode: no unused spare buffer for the hold miss at [get_full_name $pin]"
-    }
-    set spare [lindex $best 1]
-    set net [$iterm getNet]
-    set hold_net [odb::dbNet_create [ord::get_db_block] eco_hold_[incr repairs]]
-    foreach spare_pin [$spare getITerms] {
-      if {[$spare_pin isInputSignal]} {
-        set tie_net [$spare_pin getNet]
-        $spare_pin disconnect
-        $spare_pin connect $net
-        dict set changed [$tie_net getName] 1
-      }
-    }
-    $iterm disconnect
-    $iterm connect $hold_net
-    [$spare findITerm Y] connect $hold_net
-    dict set changed [$net getName] 1
-    dict set changed [$hold_net getName] 1
-    puts [format "eco %s: spare %s buffers %s for hold (%.1f ps, %.1f um away)" $mode [$spare getName] \
-      [get_full_name $pin] [get_property $path_end slack] [to_um [lindex $best 0]]]
-  }
-  remove_wires [dict keys $changed]
-  puts "eco $mode: spare buffers used $repairs; nets to route again [dict size $changed]"
-  global_route -end_incremental
-} else {
-
-  # repair, with the routes of changed nets updated afterwards
-  set places [cell_places]
-  set pins [net_pins]
-  set_routing_layers -signal $routing_signal -clock $routing_clock
-  set_global_routing_layer_adjustment $routing_signal $routing_adjustment
-  global_route -start_incremental
-  if {$setup_failing > 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  }
-  if {[limit_violation_count] > 0} {
-    repair_limits
-  }
-  if {[sta::worst_slack -min] < $hold_trigger} {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
-  }
-
-  # Cells that the repair left alone are locked while the new and resized ones
-  # are legalized, so that only these move and the rest keep their wires.
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left $pad_left -right $pad_right
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  report_slot_deviation
-
-  # wires of the nets whose pins changed or moved
-  set added 0
-  set resized 0
-  set moved 0
-  set changed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name]} {
-      incr added
-    } elseif {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {[dict get $places $name] ne [cell_place $inst]} {
-      incr moved
-    } else {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  set removed [expr {[dict size $places] + $added - [llength [[ord::get_db_block] getInsts]]}]
-  dict for {name names} [net_pins] {
-    if {![dict exists $pins $name] || [dict get $pins $name] ne $names} {
-      dict set changed $name 1
-    }
-  }
-  remove_wires [dict keys $changed]
-  puts "eco $mode: cells added $added, resized $resized, moved $moved, removed $removed; nets to route again [dict size $changed]"
-  global_connect
-  global_route -end_incremental
+# repair, with the routes of changed nets updated afterwards
+set places [cell_places]
+set pins [net_pins]
+set_routing_layers -signal $routing_signal -clock $routing_clock
+set_global_routing_layer_adjustment $routing_signal $routing_adjustment
+global_route -start_incremental
+if {$setup_failing > 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
+if {[limit_violation_count] > 0} {
+  repair_limits
+}
+if {[sta::worst_slack -min] < $hold_trigger} {
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+}
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that only these move and the rest keep their wires.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $pad_left -right $pad_right
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_slot_deviation
+
+# wires of the nets whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
+set changed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    incr added
+  } elseif {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $places $name] ne [cell_place $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+set removed [expr {[dict size $places] + $added - [llength [[ord::get_db_block] getInsts]]}]
+dict for {name names} [net_pins] {
+  if {![dict exists $pins $name] || [dict get $pins $name] ne $names} {
+    dict set changed $name 1
+  }
+}
+remove_wires [dict keys $changed]
+puts "eco $mode: cells added $added, resized $resized, moved $moved, removed $removed; nets to route again [dict size $changed]"
+global_connect
+global_route -end_incremental
 
 # The route of the changes can end with a few violations left. The wires of
 # their nets are removed and the route runs once more, which has cleared them.
@@ -270,9 +215,5 @@ read_tree_timing read_routed_parasitics
 report_eco_timing after
 puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d" \
   $mode [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::worst_slack -min] [limit_violation_count]]
-if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)
-    && [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [limit_violation_count] > 0} {
-  error "eco $mode: violations are left after the metal-only repair"
-}
 
 save_stage $stage

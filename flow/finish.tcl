@@ -1,18 +1,15 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 17_eco_shift {slow fast}
+read_stage 19_eco_shift {slow fast}
 
-# A metal-only release keeps the fill of the database it starts from.
-if {![info exists ::env(FINISH_FILL)] || $::env(FINISH_FILL)} {
-  filler_placement $fill_cells
-}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 report_slot_deviation
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
-save_stage 18_finish
+save_stage 20_finish
 write_def [file join $flow_dir $design.final.def]
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] [file join $flow_dir $design.final.v]
 

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 13_tree_repair {slow fast}
+read_stage 14_tree_repair {slow fast}
 read_tree_timing {estimate_parasitics -placement}
 
 set_routing_layers -signal $routing_signal -clock $routing_clock
 set_global_routing_layer_adjustment $routing_signal $routing_adjustment
-global_route -congestion_report_file [file join $flow_dir 14_global_route.congestion.rpt] \
+global_route -congestion_report_file [file join $flow_dir 15_global_route.congestion.rpt] \
   -guide_file [file join $flow_dir route.guide]
 
 estimate_parasitics -global_routing
@@ -34,4 +34,4 @@ report_clock_trees
 report_port_registers
 
 global_connect
-save_stage 14_global_route
+save_stage 15_global_route

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 8_scan_stitch
+read_stage 9_scan_stitch
 read_timing
 set_opt_config -default_max_fanout $max_fanout
 
@@ -65,4 +65,4 @@ estimate_parasitics -placement
 report_stage_timing
 
 global_connect
-save_stage 9_repair_design
+save_stage 10_repair_design

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 9_repair_design
+read_stage 10_repair_design
 read_timing
 if {[llength $repair_dont_use] > 0} {
   set_dont_use $repair_dont_use
@@ -28,4 +28,4 @@ puts [format "cells: %d, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $cells \
   [expr {100.0 * [dict get $flavours SL] / $cells}]]
 
 global_connect
-save_stage 10_repair_timing
+save_stage 11_repair_timing

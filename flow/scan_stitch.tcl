@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 7_global_place
+read_stage 8_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -207,4 +207,4 @@ puts "lockup latches: $lockups"
 
 global_connect
 
-save_stage 8_scan_stitch
+save_stage 9_scan_stitch

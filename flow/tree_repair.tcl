@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage 12_clock_tree {slow fast}
+read_stage 13_clock_tree {slow fast}
 read_tree_timing {estimate_parasitics -placement}
 puts "mean clock arrival: clk [format %.1f [mean_clock_arrival clk slow]] slow, axi_clk [format %.1f [mean_clock_arrival axi_clk slow]] slow"
 report_corner_timing
@@ -28,4 +28,4 @@ report_clock_trees
 report_port_registers
 
 global_connect
-save_stage 13_tree_repair
+save_stage 14_tree_repair

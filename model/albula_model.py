@@ -46,11 +46,19 @@ REG_FRAME_WIDTH = 0x0008
 REG_FRAME_HEIGHT = 0x000C
 REG_EXC_COUNT = 0x0010
 REG_CONFIG = 0x0014
+REG_ID = 0x0018
 REG_GRAY_NODE = 0x0020
 REG_RECIP = 0x0040
 GRID_BASE = 0x4000
 GRID_MACRO_STRIDE = 0x1000
 EXCEPTION_BASE = 0xA000
+
+# product code, then major and minor revision of release 1.2
+ID_VALUE = 0xD3A1_0012
+READ_ONLY_REGISTERS = (REG_CONFIG, REG_ID)
+
+OKAY = 0b00
+SLVERR = 0b10
 
 STATUS_BITS = {
     "FRAME_UNCORRECTED": 8,
@@ -222,6 +230,29 @@ class Settings:
         settings.nodes = tuple(node_list)
         settings.recips = tuple(recip_list)
         return settings
+
+
+# bus responses
+
+def is_register(address, nodes=GRAY_NODES):
+    word = address & 0xFFFC
+    return (word <= REG_ID or REG_GRAY_NODE <= word < REG_GRAY_NODE + 4 * nodes
+            or REG_RECIP <= word < REG_RECIP + 4 * (nodes - 1))
+
+
+def is_memory(address):
+    return GRID_BASE <= (address & 0xFFFF) < EXCEPTION_BASE + 16 * EXCEPTION_ENTRIES
+
+
+def response(address, write, locked=False, nodes=GRAY_NODES):
+    """AXI response to an access that meets no reset: OKAY or SLVERR."""
+    if is_register(address, nodes):
+        if write and (address & 0xFFFC) in READ_ONLY_REGISTERS:
+            return SLVERR
+        return OKAY
+    if is_memory(address) and not locked:
+        return OKAY
+    return SLVERR
 
 
 # arithmetic

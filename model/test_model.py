@@ -170,6 +170,47 @@ def settings_from_writes():
     assert not model.Settings.from_writes([(0x0008, 512)]).clamped
 
 
+def check_responses(response):
+    for address in (model.REG_CONFIG, model.REG_ID):
+        for offset in range(4):
+            assert response(address | offset, True) == model.SLVERR, f"write to 0x{address | offset:04x}"
+            assert response(address | offset, False) == model.OKAY, f"read of 0x{address | offset:04x}"
+    for address in (model.REG_CTRL, model.REG_STATUS, model.REG_FRAME_WIDTH, model.REG_FRAME_HEIGHT,
+                    model.REG_EXC_COUNT, model.REG_GRAY_NODE + 16, model.REG_RECIP + 12 + 3):
+        assert response(address, True) == model.OKAY, f"write to 0x{address:04x}"
+        assert response(address, False) == model.OKAY, f"read of 0x{address:04x}"
+    for address in (0x001C, 0x0034, 0x0050, 0x3FFC, 0xC000, 0xFFFC):
+        assert response(address, True) == model.SLVERR, f"write to 0x{address:04x}"
+        assert response(address, False) == model.SLVERR, f"read of 0x{address:04x}"
+    for address in (model.GRID_BASE, model.grid_address(5, 255) + 12, model.exception_address(511) + 12):
+        assert response(address, True) == model.OKAY
+        assert response(address, True, locked=True) == model.SLVERR
+        assert response(address, False, locked=True) == model.SLVERR
+
+
+def release_1_1_response(address, write, locked=False):
+    if model.is_register(address):
+        return model.OKAY
+    return model.response(address, write, locked)
+
+
+@test
+def identification():
+    assert model.ID_VALUE == 0xD3A1_0012
+    assert (model.ID_VALUE >> 16, (model.ID_VALUE >> 4) & 0xF, model.ID_VALUE & 0xF) == (0xD3A1, 1, 2)
+    assert model.ID_VALUE & 0xFF00 == 0
+
+
+@test
+def bus_responses():
+    check_responses(model.response)
+
+
+@test
+def response_check_catches_release_1_1():
+    expect_failure(check_responses, release_1_1_response)
+
+
 # pixel path
 
 @test

@@ -56,6 +56,7 @@ module dmr_regfile #(
   logic       hit_config;
   logic       hit_node;
   logic       hit_recip;
+  logic       hit_id;
   logic       hit;
   logic       write;
 
@@ -70,7 +71,8 @@ module dmr_regfile #(
   assign hit_config = register_space & (index == 5'd5);
   assign hit_node = register_space & (index[4:3] == 2'b01) & (index[2:0] < 3'(GRAY_NODES));
   assign hit_recip = register_space & (index[4:3] == 2'b10) & (index[2:0] < 3'(Intervals));
-  assign hit = hit_ctrl | hit_status | hit_width | hit_height | hit_count | hit_config | hit_node | hit_recip;
+  assign hit_id = register_space & (index == 5'd6);
+  assign hit = hit_ctrl | hit_status | hit_width | hit_height | hit_count | hit_config | hit_node | hit_recip | hit_id;
   assign write = request & request_write & hit;
 
   // clamped fields, judged on the whole write data
@@ -195,6 +197,22 @@ module dmr_regfile #(
     end
   end
 
+  // identification, revision from metal-programmable ties
+  localparam logic [15:0] ProductCode = 16'hD3A1;
+  localparam logic [3:0]  RevisionMajor = 4'd1;
+  localparam logic [3:0]  RevisionMinor = 4'd2;
+  localparam logic [7:0]  Revision = {RevisionMajor, RevisionMinor};
+
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    dmr_metal_tie #(
+      .VALUE (Revision[bit_index])
+    ) u_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   // read back
   logic [9:0]  node_read;
   logic [15:0] recip_read;
@@ -245,11 +263,17 @@ module dmr_regfile #(
     if (hit_recip) begin
       read_data[15:0] = recip_read;
     end
+    if (hit_id) begin
+      read_data = {ProductCode, 8'd0, revision};
+    end
   end
 
-  // reply in the request cycle
+  // reply in the request cycle, writes to read-only registers refused
+  logic read_only;
+
+  assign read_only = hit_config | hit_id;
   assign reply_valid = request & ~memory_space;
-  assign reply_error = ~hit;
+  assign reply_error = ~hit | (request_write & read_only);
   assign reply_rdata = read_data;
 
   assign cfg_enable = enable_q;

@@ -1,22 +1,25 @@
-# Release 1.2: the design with the patches in eco/ applied, and the layout of
-# the metal-only eco on the routed database of release 1.1, which make builds
-# from the release 1.1 commit.
-include = "signoff/albula_dmr.limits.toml"
-design = "build/eco/design.json"
+# Release 1.2.1, synthesized and laid out anew on the floorplan of release
+# 1.2. The power variant "workload" judges the power on the workload, and
+# "ir" the supply drop with every macro at its figure of the specification
+# (signoff/albula_dmr.ir.toml).
+include = ["signoff/albula_dmr.limits.toml", "signoff/albula_dmr.$power.toml"]
+design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-[files]
-synth = "build/eco/synth/albula_dmr.synth.v"
-def = "build/metal_eco/flow/albula_dmr.final.def"
-gds = "build/metal_eco/flow/albula_dmr.final.gds"
+[vars]
+power = "workload"
 
-# The eco changes the function by wiring alone, so logic and netlist are not
-# kept; every cell, the fill and the wiring on M1 are.
+[files]
+synth = "build/synth/albula_dmr.synth.v"
+def = "build/flow/albula_dmr.final.def"
+gds = "build/flow/albula_dmr.final.gds"
+
+# The block drops into the chip in the place of release 1.2, whose routed
+# database make builds from the release 1.2 commit.
 [frozen]
-start = "build/release/1.1/src/build/eco/flow/albula_dmr.final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V0"]
-reason = "release 1.2 is a metal-only eco on the routed database of release 1.1: the same cells stand in the same places, fill included, and only the router's wiring and vias are redrawn (Albula-DMR specification, sections Identification and Metal-only ECO). The clock tree, ports, pin shapes and order and the outline stay as they were"
+start = "build/release/1.2/src/build/flow/albula_dmr.final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2.1 is laid out anew for power on the floorplan of release 1.2, and the chip takes it in the same place: the ports, their pin shapes and order and the outline stay as they were (Albula-DMR specification, section Power)"
 
 [[mode]]
 name = "func"
@@ -143,7 +146,7 @@ name = "scan_en_held"
 patch = "tests/faults/scan_en_held.patch"
 command = "make check-scan-enable AS_BUILT=1"
 says = "no timed path from scan_en"
-needs = ["build/metal_eco/flow/18_finish.odb", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
+needs = ["build/flow/20_finish.odb", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
 release = true
 
 [[fault]]
@@ -155,34 +158,34 @@ needs = ["build/synth/albula_dmr.synth.v"]
 
 [[fault]]
 name = "delayed_port_clock"
-build = "make build/faults/delayed_port_clock.odb AS_BUILT=1 && cp build/faults/delayed_port_clock.odb build/metal_eco/flow/18_finish.odb"
+build = "make build/faults/delayed_port_clock.odb AS_BUILT=1 && cp build/faults/delayed_port_clock.odb build/flow/20_finish.odb"
 command = "make check-clocks AS_BUILT=1 CLOCK_PARASITICS=estimate"
 says = "clock check ss: FAIL"
-needs = ["build/metal_eco/flow/18_finish.odb"]
+needs = ["build/flow/20_finish.odb"]
 release = true
 
 [[fault]]
 name = "slot_register_moved"
-build = "python3 tests/faults/damage_def.py moved_register build/metal_eco/flow/albula_dmr.final.def --slots build/metal_eco/flow/slots.tsv"
+build = "python3 tests/faults/damage_def.py moved_register build/flow/albula_dmr.final.def --slots build/flow/slots.tsv"
 command = "make check-slots-routed AS_BUILT=1"
 says = "FAIL slot deviation"
-needs = ["build/metal_eco/flow/albula_dmr.final.def", "build/metal_eco/flow/slots.tsv"]
+needs = ["build/flow/albula_dmr.final.def", "build/flow/slots.tsv"]
 release = true
 
 [[fault]]
 name = "slvt_share"
-build = "python3 tests/faults/damage_def.py slvt build/metal_eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py slvt build/flow/albula_dmr.final.def"
 command = "make check-vt-routed AS_BUILT=1"
 says = "FAIL SLVT at most 25%"
-needs = ["build/metal_eco/flow/albula_dmr.final.def"]
+needs = ["build/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
 name = "pixel_pin_east"
-build = "python3 tests/faults/damage_def.py pin_east build/metal_eco/flow/albula_dmr.final.def"
+build = "python3 tests/faults/damage_def.py pin_east build/flow/albula_dmr.final.def"
 command = "make check-floorplan-routed AS_BUILT=1"
 says = "FAIL pin sides"
-needs = ["build/metal_eco/flow/albula_dmr.final.def"]
+needs = ["build/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
@@ -190,31 +193,31 @@ name = "feed_point_moved"
 patch = "tests/faults/feed_point_moved.patch"
 command = "make check-feed-points AS_BUILT=1"
 says = "feed points: FAIL"
-needs = ["build/metal_eco/flow/albula_dmr.final.def"]
+needs = ["build/flow/albula_dmr.final.def"]
 release = true
 
 [[fault]]
 name = "scan_tails_swapped"
-build = "python3 tests/faults/swap_scan_tails.py build/metal_eco/flow/scan_chains.tsv build/metal_eco/flow/albula_dmr.final.v build/metal_eco/flow/albula_dmr.final.v"
+build = "python3 tests/faults/swap_scan_tails.py build/flow/scan_chains.tsv build/flow/albula_dmr.final.v build/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "chain 2: scan_out returns the pattern of chain 5"
-needs = ["build/metal_eco/flow/albula_dmr.final.v"]
+needs = ["build/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
 name = "scan_flops_trade_places"
-build = "python3 tests/faults/swap_scan_tails.py --one-flop build/metal_eco/flow/scan_chains.tsv build/metal_eco/flow/albula_dmr.final.v build/metal_eco/flow/albula_dmr.final.v"
+build = "python3 tests/faults/swap_scan_tails.py --one-flop build/flow/scan_chains.tsv build/flow/albula_dmr.final.v build/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "chain 2: 1 of 921 flops differ from the stitch record"
-needs = ["build/metal_eco/flow/albula_dmr.final.v"]
+needs = ["build/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
 name = "scan_writes_memories"
-build = "sed -i 's/[.]ce_in([^)]*)/.ce_in(scan_en)/' build/metal_eco/flow/albula_dmr.final.v"
+build = "sed -i 's/[.]ce_in([^)]*)/.ce_in(scan_en)/' build/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1"
 says = "memory u_cp0: word"
-needs = ["build/metal_eco/flow/albula_dmr.final.v"]
+needs = ["build/flow/albula_dmr.final.v"]
 release = true
 
 [[fault]]
@@ -222,5 +225,5 @@ name = "lef_pin_moved"
 build = "FAULT_LEF_IN=build/views/albula_dmr.lef FAULT_LEF_OUT=build/views/albula_dmr.lef tclsh tests/faults/moved_pin.tcl"
 command = "make check-views AS_BUILT=1"
 says = "FAIL pin shapes"
-needs = ["build/metal_eco/flow/18_finish.odb", "build/views/albula_dmr.lef", "build/views/albula_dmr.v", "build/views/albula_dmr_ss.lib", "build/views/albula_dmr_ff.lib", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
+needs = ["build/flow/20_finish.odb", "build/views/albula_dmr.lef", "build/views/albula_dmr.v", "build/views/albula_dmr_ss.lib", "build/views/albula_dmr_ff.lib", "build/views/albula_dmr_ss.spef", "build/views/albula_dmr_ff.spef"]
 release = true

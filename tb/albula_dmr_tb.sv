@@ -342,7 +342,7 @@ module albula_dmr_tb;
     record.data = data;
     record.cycle_w = cycle_w;
     record.cycle_accept = cycle;
-    record.resp = model.response(address);
+    record.resp = model.response(address, 1);
     record.reset_state = 0;
     record.word_if_done = '0;
     writes.push_back(record);
@@ -371,7 +371,7 @@ module albula_dmr_tb;
       reset_writes[is_memory(record.address)][resp === SLVERR]++;
     case (record.reset_state)
       0: begin
-        record.resp = model.response(record.address);
+        record.resp = model.response(record.address, 1);
         if (resp !== record.resp)
           fail($sformatf("write of %h to %h answered %b, expected %b", record.data, record.address, resp, record.resp));
         if (model.write_meets_frame(record.address, record.data))
@@ -529,7 +529,7 @@ module albula_dmr_tb;
       record.address = s_axi_araddr;
       record.cycle_accept = cycle;
       record.value = model.read_word(s_axi_araddr);
-      record.resp = model.response(s_axi_araddr);
+      record.resp = model.response(s_axi_araddr, 0);
       record.reset_state = 0;
       record.assert_edge = 0;
       record.after_write = 0;
@@ -850,7 +850,10 @@ module albula_dmr_tb;
     wait_edge(first_access_edge() - 2);
     axi_read(ADDR_CONFIG, data, resp);
     if (resp !== OKAY || data !== NODES)
-      fail($sformatf("first access after reset: CONFIG read gave %h resp %b", data, resp));
+      fail($sformatf("first access after reset: CONFIG read gave %h resp %b, expected %h resp %b", data, resp, NODES, OKAY));
+    axi_read(ADDR_ID, data, resp);
+    if (resp !== OKAY || data !== ID_VALUE)
+      fail($sformatf("ID read after reset gave %h resp %b, expected %h resp %b", data, resp, ID_VALUE, OKAY));
   endtask
 
   task automatic randomize_inputs();
@@ -1149,6 +1152,7 @@ module albula_dmr_tb;
           pulse_core_reset();
         end
       join
+      access_after_reset();
     end
 
     // axi_rst_n in every axi_clk cycle of a memory write and read
@@ -1382,8 +1386,12 @@ module albula_dmr_tb;
     logic [15:0] word_address;
     longint start;
     int frames_before;
-    logic [15:0] holes [10] = '{16'h0018, 16'h001c, 16'h0034, 16'h003c, 16'h0050, 16'h0080, 16'h0ffc, 16'h3ffc,
-                                16'hc000, 16'hfffc};
+    logic [15:0] holes [16] = '{16'h001c, 16'h0034, 16'h0038, 16'h003c, 16'h0050, 16'h0054, 16'h005c, 16'h007c,
+                                16'h0080, 16'h0ffc, 16'h2a56, 16'h3ffc, 16'hc000, 16'hd3a0, 16'hfffc, 16'h001d};
+    logic [15:0] fixed_addresses [2] = '{ADDR_CONFIG, ADDR_ID};
+    logic [31:0] fixed_values [2] = '{NODES, ID_VALUE};
+    string fixed_names [2] = '{"CONFIG", "ID"};
+    logic [31:0] fixed_writes [4];
     int widths [3] = '{100, 2000, 1024};
     int nodes [5] = '{100, 300, 520, 700, 900};
     int recips [4] = '{820, 328, 298, 328};
@@ -1393,12 +1401,34 @@ module albula_dmr_tb;
     for (logic [15:0] address = 0; address < 16'h0050; address += 4)
       axi_read(address, data, resp);
 
+    // CONFIG and ID refuse writes, whatever the byte lane bits
+    foreach (fixed_addresses[r]) begin
+      fixed_writes = '{~fixed_values[r], 32'hffff_ffff, 32'h0, fixed_values[r]};
+      foreach (fixed_writes[i]) begin
+        axi_write(fixed_addresses[r] | 16'(i), fixed_writes[i], resp);
+        if (resp !== SLVERR)
+          fail($sformatf("write of %h to %s answered %b, expected SLVERR", fixed_writes[i], fixed_names[r], resp));
+        axi_read(fixed_addresses[r] | 16'(3 - i), data, resp);
+        if (resp !== OKAY || data !== fixed_values[r])
+          fail($sformatf("%s read after a write of %h gave %h resp %b, expected %h resp %b", fixed_names[r],
+                         fixed_writes[i], data, resp, fixed_values[r], OKAY));
+      end
+    end
+
     // addresses that hold nothing
     foreach (holes[i]) begin
       word_address = holes[i];
       axi_write(word_address, $urandom, resp);
+      if (resp !== SLVERR)
+        fail($sformatf("write to unlisted address %h answered %b, expected SLVERR", word_address, resp));
       axi_read(word_address, data, resp);
+      if (resp !== SLVERR || data !== '0)
+        fail($sformatf("read of unlisted address %h gave %h resp %b, expected 0 and SLVERR", word_address, data, resp));
     end
+
+    // nothing above changed a register
+    for (logic [15:0] address = 0; address < 16'h0050; address += 4)
+      axi_read(address, data, resp);
 
     // clamps, byte strobes and address bits 1:0
     foreach (widths[i]) begin

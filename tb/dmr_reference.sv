@@ -17,10 +17,14 @@ package dmr_reference_pkg;
   localparam logic [15:0] ADDR_HEIGHT = 16'h000c;
   localparam logic [15:0] ADDR_COUNT = 16'h0010;
   localparam logic [15:0] ADDR_CONFIG = 16'h0014;
+  localparam logic [15:0] ADDR_ID = 16'h0018;
   localparam logic [15:0] ADDR_NODE = 16'h0020;
   localparam logic [15:0] ADDR_RECIP = 16'h0040;
   localparam logic [15:0] ADDR_GRID = 16'h4000;
   localparam logic [15:0] ADDR_EXCEPTION = 16'ha000;
+
+  // product d3a1, revision 1.2
+  localparam logic [31:0] ID_VALUE = {16'hd3a1, 8'h00, 4'd1, 4'd2};
 
   localparam int STATUS_FRAME_UNCORRECTED = 8;
   localparam int STATUS_LINE_INCOMPLETE = 9;
@@ -163,8 +167,15 @@ package dmr_reference_pkg;
     static function bit is_register(logic [15:0] address);
       logic [15:0] word;
       word = {address[15:2], 2'b00};
-      return word <= ADDR_CONFIG || (word >= ADDR_NODE && word < ADDR_NODE + 4 * NODES)
+      return word <= ADDR_ID || (word >= ADDR_NODE && word < ADDR_NODE + 4 * NODES)
              || (word >= ADDR_RECIP && word < ADDR_RECIP + 4 * (NODES - 1));
+    endfunction
+
+    // registers whose every bit is read-only
+    static function bit is_read_only(logic [15:0] address);
+      logic [15:0] word;
+      word = {address[15:2], 2'b00};
+      return word == ADDR_CONFIG || word == ADDR_ID;
     endfunction
 
     function bit locked();
@@ -172,9 +183,9 @@ package dmr_reference_pkg;
     endfunction
 
     // expected response: 0 OKAY, 2 SLVERR
-    function bit [1:0] response(logic [15:0] address);
+    function bit [1:0] response(logic [15:0] address, bit write);
       if (is_register(address))
-        return 2'b00;
+        return write && is_read_only(address) ? 2'b10 : 2'b00;
       if ((is_grid(address) || is_exception(address)) && !locked())
         return 2'b00;
       return 2'b10;
@@ -229,6 +240,7 @@ package dmr_reference_pkg;
         ADDR_HEIGHT: return height_reg;
         ADDR_COUNT: return count_reg;
         ADDR_CONFIG: return NODES;
+        ADDR_ID: return ID_VALUE;
         default: ;
       endcase
       if (word >= ADDR_NODE && word < ADDR_NODE + 4 * NODES)

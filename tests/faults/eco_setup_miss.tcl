@@ -31,10 +31,7 @@ proc swap_path_cells {path_end flavour count} {
   }
 }
 
-# ECO_FAULT=hold plants the hold miss alone
-if {![info exists ::env(ECO_FAULT)] || $::env(ECO_FAULT) ne "hold"} {
-  swap_path_cells [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] R 6
-}
+swap_path_cells [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] R 6
 swap_path_cells [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] SL 6
 
 report_corner_timing

@@ -584,3 +584,105 @@ M1 alone, so that only V1 and the router's layers above change; hold at FF
 clock gate or ``scan_en`` net is touched); the spares left for later changes
 (611 of 624); and latency, slots, pin order, Vt share, cell count and IR drop,
 which no cell change can move.
+
+Review of release 1.2.1
+-----------------------
+
+Release 1.2.1 changes the RTL after its freeze for power. The power report
+of release 1.2 (specification, section Power) shows the nine macros drawing
+28.4 mW of the block's 45.2 mW on the workload, 27.2 mW of it on their clock
+pins, which the macro view charges on every edge, for 0.12 accesses a cycle
+in all. R52 records that change. The changed specification was then read
+against the requirements alone, before the RTL change was committed, and
+R53 to R58 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R52. The macro clocks run in every cycle.
+     - Run signoff-8: 3.026 mW of clock power on each macro, 27.23 mW for
+       nine, at 870 accesses in 7,212 cycles of the workload. ``u_cp4`` and
+       ``u_cp5`` are not accessed at all.
+     - serious (power)
+     - Each SRAM wrapper clocks its macro through a ``dmr_clock_gate``
+       enabled by its chip enable, with ``scan_en`` as the test enable.
+       The function, ports and registers stay as in release 1.2.
+     - the locked bench on the new RTL; sign-off ``power`` per macro;
+       ``equiv``
+   * - R53. The drop limit and the power target cannot both be judged in
+       one run.
+     - The ``ir`` variant draws about 41.1 mW, over the 30.0 mW target,
+       while the ``workload`` variant takes the macros at about 1.56 mW in
+       all, against the 23 mW that the requirements give for IR analysis.
+     - serious
+     - ``make signoff`` runs both variants. The power goals stand in the
+       ``workload`` variant's own file, so the ``ir`` run judges the
+       drop under the same locked limits and none of the power goals. The
+       README's drop comes from the ``ir`` run.
+     - ``make signoff`` (steps ``signoff-run`` and ``signoff-ir``)
+   * - R54. A lower total power was taken to bound the drop.
+     - In the ``ir`` variant the line buffer at the west end draws about
+       3.23 mW, against 3.16 mW in release 1.2.
+     - lesser
+     - The argument is removed. The drop is judged by the ``ir`` run alone.
+     - ``make signoff-ir``
+   * - R55. The SLVT target did not follow from its stated reason.
+     - Release 1.2 has 17.63% SLVT, over 17.6%, and release 1.2.1 is laid
+       out anew, so its start is not release 1.2's. The post-route ECO after
+       the leakage stage may add SLVT cells.
+     - lesser
+     - The derivation comes from the leakage target (about 1,300 SLVT cells
+       raised at least). The share is checked on the final database, after
+       the ECO, against 17.6%.
+     - ``make check-vt-routed``
+   * - R56. The leakage stage judged a swap by setup at SS and hold at FF
+       alone.
+     - A driver raised from SLVT to RVT gives a slower edge on the same
+       load, so a net near its slew limit goes over, and the post-route ECO
+       then resizes and moves cells. Hold at SS and the ``shift`` mode were
+       not judged.
+     - lesser
+     - A swap stands only if setup and hold at SS and FF in ``func`` and
+       ``shift`` keep their margins and no slew, capacitance or fanout
+       limit is newly broken.
+     - the stage's log; the post-route ECO in both modes; sign-off
+       ``slack`` and ``electrical``
+   * - R57. The leakage stage could raise the reset synchronizers.
+     - Their stage-to-stage paths have nearly a whole cycle of slack, so
+       they would be raised to RVT, and a slower flop recovers more slowly
+       from a metastable state, which static timing does not judge.
+     - lesser
+     - The synchronizer flops, the lockup latches, the clock tree, the
+       clock gates, the spares and the ties are never swapped, found by
+       query.
+     - the stage's swap list
+   * - R58. Sections of the specification contradicted the new one.
+     - Clocks and resets said that every clock-gate enable includes the
+       reset, Budgets let a higher Liberty figure stand for the drop, Spare
+       cells chose the masters by use, and Releases had no release 1.2.1.
+     - lesser
+     - The sections name the nine macro gates as the exception, give the
+       new drop rule, the RVT spares and the release 1.2.1 sources.
+     - the specification
+
+Cases of the same review that held: a macro read in the first cycle after
+each reset, and reads and writes of the memory access unit with the engine
+disabled (the gate's latch takes ``ce`` in the low phase before the access
+edge, so no access moves by a cycle); a read followed by a write of the
+memory access unit in the next cycle; back-to-back exception refills, which
+alternate between the two macros; a line-buffer fetch meeting a pass write,
+which waits a cycle with ``ce`` high in both; scan shift, in which
+``scan_en`` opens every gate while the chip enables are held off, and
+capture, whose enables come from scan flops as before; the enable's timing,
+since the gate's clock is earlier than the register leaves; the slots, which
+a swap cannot move; and every figure of the Power section, recomputed from
+the counts. Left to runs: whether sign-off's power counts the gated edges at
+the macro clock pins rather than the clock's rate, the macro clock arrival
+and hold at the macro inputs, the port register skew after swaps of rank 1
+and 13 flops, and whether the leakage target can be reached at the margins.

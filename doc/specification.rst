@@ -112,7 +112,8 @@ are instantiated only through their wrappers.
        of them (release 1.1)
    * - SRAM wrappers
      - ``dmr_sram_256x128``, ``dmr_sram_64x256``
-     - one macro each, chip enable held off while ``scan_en`` is high
+     - one macro each, clocked through a clock gate in the cycles that access
+       it, chip enable held off while ``scan_en`` is high (release 1.2.1)
 
 Pipeline
 --------
@@ -207,8 +208,10 @@ no asynchronous clocks and no synchronizers on data. An event passed from
 Each reset pin is asynchronous and goes through a synchronizer of its own
 clock (``dmr_reset_sync``). The synchronized reset acts as a synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. For the same
-reason every clock-gate enable includes the reset, so that a register behind a
-closed gate is still cleared.
+reason every enable of a register clock gate includes the reset, so that a
+register behind a closed gate is still cleared. The nine macro clock gates of
+release 1.2.1 are the exception, since no register behind them is cleared
+by a reset (section Power).
 
 The ``rst_n`` chain has two taps. The AXI side watches the early tap, and the
 core is reset from a tap three ``clk`` stages later. The AXI ready outputs
@@ -377,6 +380,374 @@ Power grid
 Signal routing uses M1 to M7. M8 and M9 belong to the chip grid, which feeds
 the block at the chip's bump pitch, as stated in the Albula-DMR integration
 notes, section Power grid.
+
+Power
+-----
+
+Release 1.2.1 recovers power. It has the function, the testbench and the ID
+(0xD3A1_0012) of release 1.2, and it is synthesized and laid out anew on the
+floorplan of release 1.2. Its RTL clocks every macro only in the cycles that
+access it, and a stage after detailed routing raises the threshold voltage of
+cells whose paths have slack to spare. The figures are taken on the
+sign-off workload at the power corner, SS at 0.63 V and 100 C. The macro
+figures are estimates, because the macros have a typical view only.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 draws 45.21 mW on the workload (run signoff-8). Sign-off gives
+the power of every instance in ``power/instances.tsv`` of its build folder
+and the clock and sequential instances in ``power/clocks.log``. Summed in
+those groups, the instances give the figures of its ``report.json``
+(``power_mw``, ``internal_power_mw``, ``switching_power_mw``,
+``leakage_power_mw``, ``clock_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw`` and ``macro_power_mw``) to within 0.0001 mW. The
+group figures are therefore sign-off's. The cell counts, the split by
+threshold voltage and the macro accesses below are the project's own count
+from the same files, which ``checks/report_power.py`` prints for a sign-off
+build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - macros
+     - 9
+     - 27.237 mW
+     - 0.028 mW
+     - 1.160 mW
+     - 28.425 mW
+   * - clock (248 tree buffers, 45 clock gates, 9 macro clock buffers)
+     - 302
+     - 0.798 mW
+     - 1.476 mW
+     - 0.022 mW
+     - 2.296 mW
+   * - sequential (7,370 scan flops, 39 spare flops, 2 lockup latches)
+     - 7,411
+     - 5.796 mW
+     - 1.249 mW
+     - 0.140 mW
+     - 7.185 mW
+   * - combinational
+     - 28,270
+     - 2.880 mW
+     - 4.011 mW
+     - 0.415 mW
+     - 7.305 mW
+   * - block
+     - 35,983 and 9 macros
+     - 36.711 mW
+     - 6.764 mW
+     - 1.737 mW
+     - 45.212 mW
+
+Sign-off's combinational group also holds the 91,095 fill, decap and tap
+cells, which draw no power. The macros' Liberty charges 1.345 pJ on each
+edge of the clock pin, whatever ``ce_in`` does, so each macro draws 2.69 pJ
+in every cycle, 3.026 mW at 1.125 GHz. The nine macro clocks take 27.23 mW,
+which is 60% of the block's power and 96% of the macros'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage at SS
+     - Cells
+     - Share of cells
+     - Leakage
+     - Each, mean
+   * - SLVT (``_SL``)
+     - 6,343
+     - 17.63%
+     - 0.363 mW
+     - 57.2 nW
+   * - LVT (``_L``)
+     - 10,484
+     - 29.14%
+     - 0.183 mW
+     - 17.4 nW
+   * - RVT (``_R``)
+     - 19,156
+     - 53.24%
+     - 0.032 mW
+     - 1.65 nW
+   * - standard cells
+     - 35,983
+     - 100%
+     - 0.577 mW
+     -
+   * - macros, fixed by their Liberty
+     - 9
+     -
+     - 1.160 mW
+     - 128.9 uW
+   * - block (``leakage_power_mw``)
+     -
+     -
+     - 1.737 mW
+     -
+
+The shares count the placed standard cells as the project's threshold-voltage
+check does, spares included and fill, decap and tap cells left out.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+A macro is accessed in the cycles in which its ``ce_in`` is high, so the
+fraction of time that ``ce_in`` is high is its accesses per cycle, and a cycle
+with ``we_in`` high as well is a write. The counts are taken from the
+activity of run signoff-8 (``activity/activity.tcl`` of its build folder),
+which gives the toggles per second and the fraction of time high of every
+pin over the workload's saturated window, 8,031.1 to 14,442.7 ns. The same
+activity gives the workload's clock, line and frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Activity
+     - Figure
+   * - ``clk``
+     - 2.2497 x 10\ :sup:`9` toggles/s
+     - 1.125 GHz at two toggles a cycle, 7,212 cycles in the window
+   * - line starts
+     - ``pix_in_line_start``, 1.5597 x 10\ :sup:`6` toggles/s
+     - 779,840 a second, 5 in the window
+   * - frame starts
+     - ``pix_in_frame_start``, 311,937 toggles/s
+     - 1 in the window
+   * - valid pixels
+     - ``pix_in_valid``, high 0.998322 of the time
+     - 7,200 in the window
+   * - line
+     - 7,200 pixels over 5 line starts
+     - 1,440 pixels, with no blanking between lines
+   * - frame
+     - 5 line starts a frame start
+     - 1440 x 5
+
+In this window the vertical pass alone reads the control-point macros. For
+each of the 26 columns of a line it reads one word from each of four macros,
+within its 390 cycles at 5 nodes. The five lines of the frame lie in its
+first knot interval, so every pass reads rows 0 to 3 from ``u_cp0`` to
+``u_cp3``, and ``u_cp4`` and ``u_cp5`` are not accessed. The pass writes the
+line buffer once a column. The column window reads it at each fetch, once
+after the load at a line start and once at each of the 22 64-pixel
+boundaries of a 1440-pixel line. The exception macros are read when the
+queue refills, once for each entry consumed and four times at the rewind
+after the frame's last pixel. The workload has 102 entries, which gives 106
+reads split between the even and odd macro by entry. In the window the
+``we_in`` pins of the control-point macros stay low, the line buffer's
+``we_in`` is low in exactly its 115 fetch cycles, and no AXI request reaches
+the exception macros, so the counts split into reads and writes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Planned in the window
+     - Counted, reads and writes
+     - Accesses per cycle, reads and writes
+     - Clock power of release 1.2
+   * - ``u_cp0`` to ``u_cp3``, each
+     - 26 reads a line, 130
+     - 130, 0
+     - 0.0180, 0
+     - 3.026 mW
+   * - ``u_cp4``, ``u_cp5``, each
+     - none
+     - 0, 0
+     - 0, 0
+     - 3.026 mW
+   * - line buffer
+     - 23 reads and 26 writes a line, 115 and 130
+     - 115, 130
+     - 0.0159, 0.0180
+     - 3.026 mW
+   * - ``u_exc_even``
+     - about half of 106 reads
+     - 53, 0
+     - 0.0073, 0
+     - 3.026 mW
+   * - ``u_exc_odd``
+     - about half of 106 reads
+     - 52, 0
+     - 0.0072, 0
+     - 3.026 mW
+   * - nine macros
+     -
+     - 870
+     - 0.1206
+     - 27.23 mW
+
+The counts agree with the plan but for one exception read. In the nine
+macros together 0.12 accesses a cycle cost 27.23 mW of clock, while a clock
+that ran only in the access cycles would cost 0.365 mW. This power report is
+the reason for changing the RTL after its freeze, and the design review
+table records the change with it. The function, the ports and the registers
+stay as in release 1.2.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``dmr_sram_256x128``, ``dmr_sram_64x256``) clocks its macro
+through a ``dmr_clock_gate`` enabled by the macro's chip enable ``ce``. The
+macro then sees a clock edge only in the cycles that read or write it. The
+chip enable comes from registers through at most two gates, so the gate's
+latch has the whole cycle to take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Chip enable
+   * - ``u_cp0`` to ``u_cp5``
+     - OR of the vertical evaluator's enable register and the memory access
+       unit's enable register of the macro
+   * - line buffer
+     - OR of the fetch register and the pass's write-valid register
+   * - ``u_exc_even``, ``u_exc_odd``
+     - select between the queue's read register and the memory access unit's
+       request register
+
+The test enable is ``scan_en``, as for every other gate, so a shift clocks
+the macros while their chip enables are held off (section Modes). The gate's
+enable does not include the reset, unlike the register gates (section Clocks
+and resets), because no register behind it is cleared by a reset. The array
+keeps its contents through a reset (Albula-DMR interface specification,
+section Resets). The behavioural models change ``rd_out`` only at a read, so
+a macro holds its read data between reads, and the gated clock does not
+change the function.
+
+The gate is placed beside its macro's clock pin and is fed from the clock
+tree two levels above the nearest register leaf. The macro is then clocked
+at about the time of the registers that capture its read data, as the macro
+clock budget of section Budgets assumes.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+A scripted stage after detailed routing swaps standard cells to a higher
+threshold voltage, SLVT to LVT and LVT to RVT, wherever setup at SS and hold
+at FF keep the margins of section Closure. The three flavours of a cell share
+its footprint and pins, so a swap changes no wire. The stage never swaps the
+clock tree, the clock gates, the spare cells, the tie cells, the lockup
+latches or the reset synchronizers, whose recovery from a metastable state
+static timing does not judge. A swap stands only if setup and hold at SS and
+FF in ``func`` and ``shift`` keep their margins and no slew, capacitance or
+fanout limit is newly broken. It runs after
+routing because only there is the slack that it spends the extracted one,
+and no wire moves after it. The post-route ECO of section Closure then runs
+on its result. In release 1.2.1 every spare cell is RVT, where release 1.2
+has 39 SLVT and 39 LVT spares (section Spare cells).
+
+In run signoff-8 the cells that the stage may swap (34,962 of the 35,983)
+leak 0.553 mW, and the others 0.025 mW. All at RVT, the swappable cells
+would leak about 0.074 mW, taking each master at the mean leakage of its RVT
+instances in the run. The target below needs 0.238 mW of leakage recovered,
+half of the 0.479 mW that the stage could recover at most.
+
+Targets
+~~~~~~~
+
+The predicted power of release 1.2.1 takes the macros at their gated clock
+with every other figure of run signoff-8, adds the nine gates, and takes the
+standard cells as in release 1.2 less the leakage recovered. The nine macro
+clock buffers of release 1.2 (0.119 mW) are kept in that figure, since the
+new clock tree is not yet known. The gates are ICGx1 RVT cells, estimated
+with their SS Liberty at the workload's enables and 27 fF on the gated clock
+(the macro pin's 25 fF and a short wire). With the clocks stopped the block
+draws its leakage alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - macros
+     - 0.365 mW of gated clock, with 0.004 mW internal power of the other
+       pins, 0.028 mW switching and 1.160 mW leakage
+     - 1.558 mW (estimate)
+   * - clock gates
+     - 9 ICGx1, 0.36 to 0.84 uW each
+     - about 0.005 mW
+   * - standard cells
+     - 16.786 mW less at least 0.238 mW of leakage
+     - at most 16.549 mW
+   * - power on the workload
+     - the three above
+     - about 18.1 mW (estimate)
+   * - standard-cell leakage at SS, gates included
+     - 1.50 mW less the macros' 1.160 mW
+     - at most 0.339 mW, from 0.577 mW
+   * - leakage at SS
+     - macros and standard cells
+     - at most 1.50 mW, from 1.737 mW
+   * - draw with the clocks stopped
+     - leakage alone
+     - at most 1.50 mW at SS
+   * - SLVT share
+     - the leakage above needs about 1,300 SLVT cells raised even after
+       every LVT cell is, so about 5,000 SLVT cells at most remain
+     - at most 17.6%, about 14%
+
+The targets of release 1.2.1 are judged by sign-off in the ``workload``
+variant (section IR analysis) and by the project's threshold-voltage check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (run signoff-8)
+   * - ``power_mw`` on the workload, as sign-off measures it
+     - at most 30.0 mW
+     - 45.21 mW
+   * - ``leakage_power_mw``
+     - at most 1.50 mW
+     - 1.74 mW
+   * - SLVT share of the placed standard cells
+     - at most 17.6%
+     - 17.63%
+   * - every other target of release 1.2
+     - unchanged at SS and FF, with the same uncertainty and 5% OCV
+     - met
+
+IR analysis
+~~~~~~~~~~~
+
+For the static IR drop the macros are taken at 2.5 mW for each 256x128 and
+3 mW for the 64x256 at one access per cycle, as estimates (section Budgets).
+With gated clocks the workload draws far less, 1.56 mW for all nine. Sign-off
+therefore judges the drop in a second power variant of the same
+configuration, ``ir``, selected by the configuration's variable ``power``
+(``-D power=ir``). It adds each macro's whole figure to its Liberty power on
+the workload, so each macro counts at no less than its figure. The default
+variant, ``workload``, gives the block's power. The power figures of the
+``ir`` variant are not the block's power. From release 1.2.1 this rule takes
+the place of the one in section Budgets, under which a higher Liberty figure
+stood alone. The ``ir`` variant adds 23 mW and draws about 41.1 mW. A lower
+total than the 45.21 mW of release 1.2 does not bound the drop, because the
+line buffer at the west end draws about 3.23 mW there against 3.16 mW in
+release 1.2, so the drop is judged by the ``ir`` run alone.
+
+``make signoff`` runs both variants. The ``workload`` run is the whole
+sign-off, and its power goals stand in the variant's own file. The ``ir``
+run repeats only the power and the drop, under the same locked limits, and
+it fails on any failed item. Its drop is the figure that the README gives.
+
+Reference layout
+~~~~~~~~~~~~~~~~
+
+The release 1.2 database stays the reference for the chip. The frozen check
+of sign-off compares the layout of release 1.2.1 with it on the ports, the
+pin shapes, the pin order and the outline.
 
 Closure
 -------
@@ -823,8 +1194,10 @@ longer than either.
 
 The standard-cell power for IR analysis is taken from the activity of the
 sustained-workload run. The IR analysis counts each macro at no less than the
-figures above. Where the macro's Liberty view gives a higher figure (about
-3.2 mW with the clock running every cycle), that figure stands.
+figures above. Up to release 1.2 the macro's Liberty view gave a higher
+figure (about 3.2 mW with the clock running every cycle), which stood alone.
+From release 1.2.1, whose macro clocks are gated, the whole figure is added
+to the Liberty power (section Power, IR analysis).
 
 Sizing
 ------

@@ -4,18 +4,29 @@ read_stage 12_detail_place {slow fast}
 read_timing
 set block [ord::get_db_block]
 
-# The memory clock pins leave the root net while the tree is built. Left on
-# it, they get a macro tree of their own that clocks the memories well ahead
-# of their registers, so they join the register tree afterwards.
-set memory_pins {}
+# Each memory is clocked through a gate of its own, which leaves the root net
+# while the tree is built. Left on it, the gates get a tree of their own that
+# clocks the memories well ahead of their registers, so they join the
+# register tree afterwards.
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm $memory_clock_pin]
-    lappend memory_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm $memory_clock_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "[$inst getName]/$memory_clock_pin is not driven by a clock gate"
+  }
+  set gate_pin [$gate findITerm CLK]
+  lappend memory_gates [list $inst $gate [[$gate_pin getNet] getName]]
+  $gate_pin disconnect
 }
-puts "memory clock pins off the tree: [llength $memory_pins]"
+puts "memory clock gates off the tree: [llength $memory_gates]"
 
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
@@ -62,13 +73,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each memory clock pin gets a buffer of its own beside it, fed two levels
-# above the nearest register leaf. The memory is then clocked about with the
+# Each memory clock gate goes beside its memory's clock pin at the size that
+# drives it, fed two levels above the nearest register leaf. The memory is then clocked about with the
 # registers, and no tree net carries the long wire to its pin.
-set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-foreach entry $memory_pins {
-  lassign $entry pin root
-  lassign [$pin getAvgXY] found pin_x pin_y
+foreach entry $memory_gates {
+  lassign $entry memory gate root
+  lassign [[$memory findITerm $memory_clock_pin] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -84,7 +94,7 @@ foreach entry $memory_pins {
     }
   }
   if {$best eq ""} {
-    error "no leaf of the $root tree for [[$pin getInst] getName]"
+    error "no leaf of the $root tree for [$memory getName]"
   }
   set feed [[[lindex $best 0] findITerm A] getNet]
   foreach iterm [$feed getITerms] {
@@ -92,17 +102,11 @@ foreach entry $memory_pins {
       set feed [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  set memory [$pin getInst]
-  set name "[string map {. _} [$memory getName]]_clock"
-  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x [expr {[[$memory getBBox] yMax] + [um $macro_row_halo]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s: buffer %s fed from %s" [$memory getName] $memory_clock_pin [$buffer getName] [$feed getName]]
+  [$gate findITerm CLK] connect $feed
+  $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
+  $gate setLocation $pin_x [expr {[[$memory getBBox] yMax] + [um $macro_row_halo]}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s/%s: gate %s fed from %s" [$memory getName] $memory_clock_pin [$gate getName] [$feed getName]]
 }
 global_connect
 

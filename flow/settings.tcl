@@ -104,6 +104,9 @@ set repair_dont_use {}
 
 # clock tree
 set memory_clock_pin clk
+# The RTL's gate is an ICGx1, which drove a macro clock pin at 385 ps at SS,
+# over the library's 320 ps limit, so each macro's gate is resized beside it.
+set memory_gate_master ICGx5_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

@@ -9,10 +9,12 @@ module dmr_metal_tie #(
   logic high;
   logic low;
 
+  (* keep *)
   TIEHIx1_ASAP7_75t_R u_high (
     .H (high)
   );
 
+  (* keep *)
   TIELOx1_ASAP7_75t_R u_low (
     .L (low)
   );

@@ -57,6 +57,7 @@ def netlist_masters(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="gate-level Verilog netlist or DEF")
+    parser.add_argument("--goal-pct", type=float, help="a release's own SLVT goal, below the limit")
     args = parser.parse_args()
 
     report = Report("Vt check")
@@ -89,6 +90,8 @@ def main():
         slvt = 100.0 * shares["SLVT"] / total
         report.item(slvt <= SLVT_LIMIT_PCT, f"SLVT at most {SLVT_LIMIT_PCT:.0f}%",
                     f"{shares['SLVT']} of {total} standard cells, {slvt:.2f}%")
+        if args.goal_pct is not None:
+            report.item(slvt <= args.goal_pct, f"SLVT at most {args.goal_pct:g}%, the release goal", f"{slvt:.2f}%")
     except Exception as error:
         report.item(False, "inputs", f"{type(error).__name__}: {error}")
     return report.finish()

@@ -55,6 +55,7 @@ TESTS = [
     (["check_vt.py", case("vt_25pct.v")], 0, None),
     (["check_vt.py", case("good.def")], 0, None),
     (["check_vt.py", case("vt_30pct.v")], 1, "FAIL SLVT"),
+    (["check_vt.py", case("vt_25pct.v"), "--goal-pct", "17.6"], 1, "FAIL SLVT at most 17.6%, the release goal"),
     (["check_vt.py", case("vt_hierarchy.v")], 1, "FAIL SLVT"),
     (["check_vt.py", case("vt_unknown_cell.v")], 1, "FAIL inputs"),
     (["check_vt.py", case("absent.v")], 1, "FAIL inputs"),

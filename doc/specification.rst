@@ -642,7 +642,7 @@ static timing does not judge. A swap stands only if setup and hold at SS and
 FF in ``func`` and ``shift`` keep their margins and no slew, capacitance or
 fanout limit is newly broken. It runs after
 routing because only there is the slack that it spends the extracted one,
-and no wire moves after it. The post-route ECO of section Closure then runs
+and a swap moves no wire. The post-route ECO of section Closure then runs
 on its result. In release 1.2.1 every spare cell is RVT, where release 1.2
 has 39 SLVT and 39 LVT spares (section Spare cells).
 
@@ -772,7 +772,9 @@ adds an identification register and spare cells to it by a functional ECO on
 the routed database of release 1.0. Release 1.2 answers writes to read-only
 registers with SLVERR and reads revision 1.2, by a change of the metal layers
 alone on the routed database of release 1.1, which uses spare cells and the
-revision ties.
+revision ties. Release 1.2.1 has the function of release 1.2 and recovers
+power (section Power). It is synthesized and laid out anew on the floorplan
+of release 1.2, with its spares and revision ties placed by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -793,17 +795,25 @@ revision ties.
      - 8357330
      - routed database of 1.1
      - metal-only ECO: wiring and vias only
+   * - 1.2.1
+     - named in the README
+     - RTL of 1.2 with the macro clock gates
+     - the full flow, on the floorplan of 1.2
 
-The sources (``rtl/``, ``model/`` and ``tb/``) stay as frozen for release
-1.0. The RTL, model and testbench changes of releases 1.1 and 1.2 are two
-patches in ``eco/``, which make applies in release order to a copy of the
-sources. Each ECO starts from the routed database of the release before it,
-and make builds that database from the files of the release's own commit,
-which it takes from the repository's history into the build folder. The
-build fails if the commit cannot be read. The release 1.1 commit builds the
-release 1.0 database itself, from scripts unchanged since release 1.0, and
-make compares it with the one built from the release 1.0 commit, which must
-be equal byte for byte.
+The sources (``rtl/``, ``model/`` and ``tb/``) hold the newest release. The
+RTL, model and testbench changes of releases 1.1 and 1.2 were patches on the
+frozen sources, kept in their release commits, and release 1.2.1 has them
+folded in. Make builds the routed database of release 1.2 from the files of
+its own release commit, which it takes from the repository's history into
+the build folder, and that commit's Makefile builds releases 1.0 and 1.1 from
+the same history in the same way. The build fails if a commit cannot be
+read. A release commit checked out on its own fails sign-off's lock check,
+and that alone, because the lock holds the testbench of release 1.2 and the
+commit's ``tb/`` is that of release 1.0.
+
+Releases 1.2 and 1.2.1 both read ``ID`` 0xD3A1_0012, since the function that
+firmware sees is the same. The layouts differ, and the chip level tells them
+apart by the views that it takes.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -819,7 +829,11 @@ it and give a new revision. In the layout the pair of bit n is
 ``id_revision_<n>_high`` and ``id_revision_<n>_low``, abutting in one row, and
 its net is ``id_revision_<n>``. Release 1.1 joined the nets to give 0x11.
 Release 1.2 moves bit 0 to its tie-low cell and bit 1 to its tie-high cell,
-which gives 0x12.
+which gives 0x12. In release 1.2.1 the RTL gives 0x12, both cells of each
+pair are kept by a ``keep`` attribute through synthesis, and the spare-cell
+stage of the flow places each pair abutting in one row below the bus pins,
+where the register file is placed. Its cells are
+``u_regfile.g_revision[<n>].u_tie.u_high`` and ``u_low``.
 
 In this kit the base layers are the wells, fins, active, gates, select and
 threshold-voltage implants, the local interconnect (LISD and LIG) and V0. A
@@ -859,9 +873,13 @@ of the line buffer and the area above it. Neighbouring clusters are therefore
 at most 30 um apart, except across a macro and where the free sites nearest a
 centre lie farther off. In the release 1.1 layout that happens once: the
 upper cluster over the column window's slice band (``spare_11``) found its
-free sites about 8 um east of its centre, 35 um from its west neighbour. The cells of a cluster are
-placed in the free sites nearest its centre, after the release 1.0 cells are
-fixed.
+free sites about 8 um east of its centre, 35 um from its west neighbour.
+Release 1.1 placed the cells of a cluster in the free sites nearest its
+centre, after the release 1.0 cells were fixed. From release 1.2.1 a stage of
+the flow places them after the slice registers and before global placement,
+each in the free site nearest its centre, and fixes them, so that placement
+fills the logic around them and no repair moves, resizes or buffers them. In
+the release 1.2.1 layout no spare cell lies more than 2 um from its centre.
 
 .. list-table::
    :header-rows: 1
@@ -888,18 +906,24 @@ fixed.
    * - tie-low cells for the inputs, at most 8 inputs each
      - 4
 
-Each function takes the master, drive strength and threshold voltage that the
-release 1.0 netlist uses most for it, counted by the ECO script. All inputs
+In release 1.1 each function took the master, drive strength and threshold
+voltage that the release 1.0 netlist uses most for it. From release 1.2.1
+every spare is the RVT master of the smallest drive that release 1.2 used
+(``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``OAI22x1``, ``SDFHx1``), to keep the leakage of unused cells low. All inputs
 are tied low, the flip-flop's clock, scan enable and scan input included, so
 that no spare joins a clock tree or a scan chain. The gates' outputs then stay
 at fixed values. The flip-flop has no reset and never captures, so its output
 is undefined, and every output is left open. The layout of the block gives 39
 clusters of 16 cells, 624 cells in all, which is 1.7% of the placed cells.
-The ECO script stops if the spares fall outside 1.5 to 2% of the placed
-cells. Spare instances are named
+The release 1.1 ECO script stopped if the spares fell outside 1.5 to 2% of
+the placed cells. The stage of release 1.2.1 runs before repair and the clock
+tree add their cells, so it does not judge that share. Spare instances are named
 ``spare_<cluster>_<cell>``. The integration notes list the clusters, and a
 spare-cell list goes with the hand-off views. Release 1.2 uses 13 of them
-(section Metal-only ECO).
+(section Metal-only ECO), and release 1.2.1 none. In the release 1.2.1
+database the spares and their tie nets are marked ``dont_touch``, which a
+later change of the metal layers must clear on the cells that it takes.
 
 The project's own checks treat the spares as follows. The threshold-voltage
 share and the cell count include them, since they are placed cells that leak.

@@ -68,41 +68,6 @@ proc net_pins {} {
   return $pins
 }
 
-proc remove_wires {names} {
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-proc route_changes {drc_report} {
-  detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
-    -output_drc $drc_report -verbose 1
-}
-
-# violations and their nets from the router's report, which is empty after a clean route
-proc route_violations {drc_report} {
-  set report [open $drc_report]
-  set count 0
-  set nets {}
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-        lappend nets $name
-      }
-    }
-  }
-  close $report
-  if {$count == 0 && [file size $drc_report] > 0} {
-    error "eco $mode: $drc_report is not empty but lists no violation"
-  }
-  return [dict create count $count nets [lsort -unique $nets]]
-}
-
 read_tree_timing read_routed_parasitics
 report_eco_timing before
 

@@ -236,6 +236,45 @@ proc report_slot_deviation {} {
   }
 }
 
+# detailed routing, and the violations that it leaves with their nets
+proc remove_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc route_changes {drc_report} {
+  detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+    -output_drc $drc_report -verbose 1
+}
+
+# violations and their nets from the router's report, which is empty after a clean route
+proc route_violations {drc_report} {
+  set report [open $drc_report]
+  set count 0
+  set nets {}
+  set boxes {}
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  if {$count == 0 && [file size $drc_report] > 0} {
+    error "$drc_report is not empty but lists no violation"
+  }
+  return [dict create count $count nets [lsort -unique $nets] boxes $boxes]
+}
+
 proc save_stage {name} {
   write_db [file join $::flow_dir $name.odb]
 }

@@ -64,21 +64,29 @@ proc first_sync_stage {inst} {
   return 0
 }
 
+# Spare flops stay off the chains, with every input tied low, until a metal
+# change takes one into use.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    set tree [clock_tree $clock_net]
-    if {$tree eq ""} {
-      error "no clock port found upstream of [$inst getName]"
-    }
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $tree]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tree [clock_tree $clock_net]
+  if {$tree eq ""} {
+    error "no clock port found upstream of [$inst getName]"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $tree]
 }
 set total [llength $flops]
 set first_stages [lmap flop $flops {if {[first_sync_stage [lindex $flop 0]]} {[lindex $flop 0] getName} else continue}]
-puts "scan flops: $total, synchronizer first stages: [join $first_stages {, }]"
+puts "scan flops: $total, spare flops left out: $spare_flops, synchronizer first stages: [join $first_stages {, }]"
 
 # Chains take equal runs of the flops sorted west to east. Each run is read
 # clock tree by clock tree, so that it crosses between them at most once, and

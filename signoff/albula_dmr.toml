@@ -17,7 +17,7 @@ gds = "build/flow/albula_dmr.final.gds"
 # The block drops into the chip in the place of release 1.2, whose routed
 # database make builds from the release 1.2 commit.
 [frozen]
-start = "build/release/1.2/src/build/flow/albula_dmr.final.def"
+start = "build/release/1.2/src/build/metal_eco/flow/albula_dmr.final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2.1 is laid out anew for power on the floorplan of release 1.2, and the chip takes it in the same place: the ports, their pin shapes and order and the outline stay as they were (Albula-DMR specification, section Power)"
 

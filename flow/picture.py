@@ -190,6 +190,12 @@ while pending:
         pending += [net for pin, net in cell_pins[driver] if pin in master["inputs"]]
 print(f"clock nets {len(clock_nets)}")
 
+# the gate that clocks each macro, ringed in the picture since it is small
+macro_gates = sorted(drivers[net] for inst, (master, *_) in components.items() if masters[master]["class"] == "BLOCK"
+                     for pin, net in cell_pins[inst] if pin == "clk" and net in drivers
+                     and "GCLK" in masters[components[drivers[net]][0]]["outputs"])
+print(f"macro clock gates {len(macro_gates)}")
+
 # Other cells take the unit of the nearest register over signal nets, by
 # breadth-first levels from all registers at once. A cell reached from
 # several units in one level takes the one with most connections to the
@@ -236,6 +242,7 @@ macro_pin_layer = layout.layer(3, 0)
 port_layer = layout.layer(4, 0)
 text_layer = layout.layer(5, 0)
 wire_layer = layout.layer(6, 0)
+gate_ring_layer = layout.layer(7, 0)
 unit_layers = [layout.layer(100 + index, 0) for index in range(len(units))]
 register_layers = [layout.layer(200 + index, 0) for index in range(len(units))]
 die_um = die.to_dtype(layout.dbu)
@@ -278,6 +285,14 @@ for name in sorted(components):
             pin.bottom = height - 1.2
         top.shapes(macro_pin_layer).insert(trans * pin)
     macro_labels.append((re.sub(r"^.*u_(\w+)\.u_macro$", r"\1", name.replace("\\", "")).replace("_", " "), box))
+
+for name in macro_gates:
+    master_name, x, y, orient = components[name]
+    centre = (pya.DCplxTrans(x / 1000, y / 1000) * transform(orient, *masters[master_name]["size"])
+              * pya.DBox(0, 0, *masters[master_name]["size"])).center()
+    ring = pya.Region(pya.DBox(centre.x - 3.0, centre.y - 3.0, centre.x + 3.0, centre.y + 3.0).to_itype(layout.dbu))
+    ring -= pya.Region(pya.DBox(centre.x - 2.2, centre.y - 2.2, centre.x + 2.2, centre.y + 2.2).to_itype(layout.dbu))
+    top.shapes(gate_ring_layer).insert(ring)
 
 # block pins as ticks out of the die edge
 edges = collections.defaultdict(list)
@@ -354,6 +369,8 @@ def save(path, width, height):
     column_width = die_um.width() / columns
     entries = [(label, index) for index, (label, _, _) in enumerate(units)]
     entries.append(("lighter shade: registers", None))
+    if macro_gates:
+        entries.append(("ringed: macro clock gates", None))
     for number, (label, index) in enumerate(entries):
         row, column = divmod(number, columns)
         x = die_um.left + column * column_width
@@ -404,6 +421,7 @@ for index in range(len(units)):
 show(wire_layer, 0xffffff)
 show(unit_layers[clock_unit], units[clock_unit][1])
 show(macro_pin_layer, 0xd0d0d0)
+show(gate_ring_layer, 0xffff00)
 show(port_layer, 0xffffff)
 show(text_layer, 0xe0e0e0)
 

@@ -8,144 +8,138 @@ list of outlier pixels, loaded by the chip's MCU over AXI4-Lite. The block,
 `albula_dmr`, is hardened flat in ASAP7 with nine SRAM macros along its south
 edge and the pixel datapath placed in bit slices above them.
 
-![release 1.2 layout, cells coloured by unit, spare cells in magenta, spares in use in cyan](runs/albula_dmr.release.small.png)
+![release 1.2.1 layout, cells coloured by unit, spare cells in magenta, the nine macro clock gates ringed in yellow](runs/albula_dmr.release.small.png)
 
-This is release 1.2 of `albula_dmr`, signed off under the specification's
-limits. It is release 1.1 with a change of the metal layers alone: a write
-to the read-only registers `CONFIG` and `ID` is answered SLVERR and changes
-nothing, and `ID` reads 0xD3A1_0012. The new logic is 13 spare cells that
-release 1.1 had placed, and the revision comes from its tie pairs. Every
-cell, the fill, the supply wiring, the clock tree, the pins and the outline
-of release 1.1 are unchanged. From a clean checkout of commit 8357330,
-`make signoff` passed with SIGNOFF PASS and every own check passing (run
-signoff-9), and `signoff run signoff/albula_dmr.toml --release`, which also
-plants the twelve faults and allows nothing open, passed (run release-1.2).
-The frozen check compares the layout with release 1.1. `signoff/pending` is
-empty. runs/release-1.2.rst records both runs with the lines of their
-reports, and the figures below come from them and from run signoff-8, which
-renewed runs/signoff.csv on the same layout (its final database is equal
-byte for byte). The commits after 8357330 change documentation only. The
-routed picture is runs/albula_dmr.routed.png.
+This is release 1.2.1 of `albula_dmr`, signed off under the specification's
+limits. It recovers power. It has the function, the ports, the pins, the
+outline and the `ID` (0xD3A1_0012) of release 1.2, and it is synthesized and
+laid out anew on the floorplan of release 1.2. Each macro is clocked only in
+the cycles that read or write it, through a clock gate beside it, and a stage
+after routing raises cells to a higher threshold voltage wherever their
+paths have slack to spare. The block draws 17.14 mW on the sign-off workload,
+against 45.21 mW in release 1.2, and leaks 1.455 mW at SS, against 1.737 mW.
+Sign-off's frozen check compares the layout with the release 1.2 database,
+which make builds from its release commit, and finds the ports, pin shapes,
+pin order and outline unchanged. The release commit is named in
+runs/release-1.2.1.rst, with its two release runs on a clean checkout,
+`make signoff` and `signoff run signoff/albula_dmr.toml --release`.
+`tb/pending` is empty. The figures below come from run signoff-11, which
+renewed runs/signoff.csv on the same layout, and from run signoff-10, the
+`make signoff` whose own checks they name. The routed picture is
+runs/albula_dmr.routed.png.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +53.0 ps | signoff-9 |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.5 ps (FF), +26.9 ps (SS) | signoff-9 |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,625.8 ps (SS), +9.5 ps (FF) | signoff-9 |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,588.8 ps setup (SS), +16.3 ps hold (FF) | signoff-9 (`check-scan-enable`) |
-| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-9 (bench) |
-| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-9 (bench) |
-| Bit-exact output | against the model | every output cycle of eleven runs | signoff-9 (bench) |
-| SLVT share | at most 25% of cells | 17.6% of 35,983 | signoff-9 (`check-vt-routed`) |
-| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), 52.95% at the floorplan | signoff-9 |
-| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-9 (`check-slots-routed`) |
-| Pin order | slice bit order, west and east | matches | signoff-9 (`check-slots-routed`) |
-| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-9 |
-| Static IR drop | 3% per rail | VDD 2.61% (16.4 mV), VSS 1.39% (8.76 mV) | signoff-9 |
-| Port register skew | 5% of the period or 30 ps | 9.8 ps from the tree's mean | signoff-9 (`check-clocks`) |
-| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-9 (`scan-routed`) |
-| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-9 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-9 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-9 |
-| Power on the workload | | 45.2 mW, an estimate (typical-only macro views) | signoff-9 |
-| Cells | ceiling 67,000 (plan about 33,500 placed) | 30,219 synthesized (release 1.2 RTL), 35,983 placed | signoff-9 |
-| Frozen against release 1.1 | base layers, clock tree, ports, pins, pin order, outline, V0 | 0 changes on each; figures 2 cells added and 2 removed (the tie cells, see below), 0 resized, 0 moved, 41 nets rerouted | signoff-9 |
-| Mask layers against release 1.1 | metal and vias only | M2 to M7 and V1 to V6 differ; M1, every layer below it, M8 and M9 do not | signoff-9 (`check-masks`) |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.0 ps at SS and FF | signoff-9 (`check-views`) |
+| Setup, func, SS 0.63 V 100 C | 888.889 ps, 27 ps uncertainty | +22.5 ps | signoff-11 |
+| Hold, func, FF and SS | 8 ps uncertainty | +7.3 ps (FF), +24.5 ps (SS) | signoff-11 |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,772.4 ps (SS), +7.3 ps (FF) | signoff-11 |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,754.5 ps setup (SS), +28.1 ps hold (FF) | signoff-10 (`check-scan-enable`) |
+| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | signoff-11 (bench) |
+| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | signoff-11 (bench) |
+| Bit-exact output | against the model | every output cycle of eleven runs | signoff-11 (bench) |
+| Power on the workload | at most 30.0 mW (release 1.2.1 goal) | 17.14 mW, an estimate (typical-only macro views) | signoff-11 |
+| Leakage at SS | at most 1.50 mW (release 1.2.1 goal) | 1.455 mW, of which the macros 1.160 mW | signoff-11 |
+| SLVT share | at most 25% of cells, and 17.6% (release 1.2.1 goal) | 4.98% of 35,590 | signoff-10 (`check-vt-routed`) |
+| Outline | 2:1 at 53% starting utilization | 268.920 by 134.460 um (36,159 um2), as release 1.2 | signoff-11 |
+| Slot deviation | 1.5 um after routing | 0.000 um, 4,563 registers | signoff-10 (`check-slots-routed`) |
+| Pin order | slice bit order, west and east | matches | signoff-10 (`check-slots-routed`) |
+| Routing layers | signals on M1 to M7 | M2 to M7 | signoff-11 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45% (15.4 mV), VSS 1.34% (8.46 mV) | signoff-10 (`signoff-ir`) |
+| Port register skew | 5% of the period or 30 ps | 11.4 ps from the tree's mean | signoff-10 (`check-clocks`) |
+| Scan | eight chains, balanced | 922, 922 and six of 921, each against the stitch record; memories unchanged | signoff-10 (`scan-routed`) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | signoff-11 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-11 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff-11 |
+| Cells | ceiling 67,000 (plan about 33,500 placed) | 30,055 synthesized, 35,590 placed | signoff-11 |
+| Frozen against release 1.2 | ports, pins, pin order, outline | 0 changes on each | signoff-11 |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.1 ps at SS and FF | signoff-10 (`check-views`) |
 
-## Release 1.2 against release 1.1
+## Release 1.2.1 against release 1.2
 
-| | Release 1.1 (signoff-7) | Release 1.2 (signoff-9) |
+Power is sign-off's on the workload at SS (1,440 pixels a line, five lines a
+frame, one pixel a cycle), and it is an estimate, since the macro views are
+typical-only. Release 1.2 is run signoff-8, release 1.2.1 run signoff-11.
+
+| | Release 1.2 | Release 1.2.1 |
 |---|---|---|
-| Write to `CONFIG` or `ID` | OKAY, no effect | SLVERR, no effect |
-| `ID` | 0xD3A1_0011 | 0xD3A1_0012 |
-| Spare cells in use | none of 624 | 13 (clusters `spare_15` and `spare_16`) |
-| Setup, func, SS | +53.0 ps | +53.0 ps |
-| Setup at the reply error register, SS | +157.4 ps | +103.1 ps (run metal-eco-2) |
-| Hold, func, FF | +9.5 ps | +9.5 ps |
-| Power on the workload | 45.21 mW | 45.21 mW |
-| Wire length | 565,623 um | 565,905 um |
-| Placed cells, SLVT share | 35,983, 17.6% | unchanged |
+| Power on the workload | 45.21 mW | 17.14 mW |
+| macros | 28.43 mW | 1.56 mW |
+| clock tree and gates | 2.30 mW | 2.12 mW |
+| sequential | 7.19 mW | 6.98 mW |
+| combinational | 7.31 mW | 6.48 mW |
+| Leakage at SS, the draw with the clocks stopped | 1.737 mW | 1.455 mW |
+| of the standard cells | 0.577 mW | 0.295 mW |
+| Cells by Vt, SLVT, LVT and RVT | 6,343 (17.6%), 10,484, 19,156 | 1,771 (5.0%), 10,301, 23,518 |
+| Worst setup, func SS | +53.0 ps | +22.5 ps |
+| Worst hold, func FF | +9.5 ps | +7.3 ps |
+| Wire length | 565,905 um | 561,020 um |
+| Cells, synthesized and placed | 30,219 and 35,983 | 30,055 and 35,590 |
+| Static IR drop, VDD and VSS | 2.61% and 1.39% | 2.45% and 1.34% (`ir` variant) |
 
-The change is the stage `flow/metal_eco.tcl` on the routed database of
-release 1.1, then the post-route ECO in both modes in its metal-only form
-(repair only with spare cells, a stop on any setup miss; neither mode found
-anything to repair) and a finish that keeps the fill, in
-`build/metal_eco/flow`. It rewires revision bits 0 and 1 to their other tie
-cell and joins 13 spares. The stage routes the 37 nets whose pins changed,
-and the router redrew 3 neighbouring nets. The specification, section
-Metal-only ECO, and runs/metal-eco-1.rst and runs/metal-eco-2.rst describe
-it, with the slack of every changed endpoint before and after. The mask
-layers that differ between the two GDS files are M2 to M7 and V1 to V6. M1,
-whose pins the new V1 vias land on, and every layer below it are unchanged.
-Sign-off's frozen check counts two cells added and two removed although none
-was: it leaves a cell with no connected pin out of its netlist, and the
-revision change opened the output of one tie cell of each changed pair and
-joined the other. Its base-layer item and the stage's own comparison find
-every cell in place.
+The macro clock pins toggle only in the access cycles. Over the workload's
+7,212 cycles (run signoff-11, `python3 checks/report_power.py` on its build
+folder):
 
-`rtl/`, `tb/` and `model/` are release 1.0 as frozen. The RTL, model and
-bench of release 1.2 are the two patches in `eco/`, `id_register.patch`
-(release 1.1) and `readonly_write.patch` (release 1.2), which make applies in
-that order to a copy in `build/eco/src`; `make eco-source` writes it. The
-routed databases of releases 1.0 and 1.1 are built by make from their release
-commits, bc42053 and d304040, which it takes from the repository's history
-into `build/release/` (a clone without that history cannot build them).
-`make release-1.1` builds both; release 1.1 builds release 1.0 inside its own
-tree as well, and make checks that the two release 1.0 databases are equal.
-Each release commit still runs its own sign-off (`git checkout d304040 &&
-make signoff`).
+| Macro | Accesses a cycle | Clock edges a cycle, release 1.2 | Clock edges a cycle, release 1.2.1 |
+|---|---|---|---|
+| `u_cp0` to `u_cp3`, each | 0.0180 (reads) | 2 | 0.0361 |
+| `u_cp4`, `u_cp5`, each | 0 | 2 | 0 |
+| line buffer | 0.0340 (0.0159 reads, 0.0180 writes) | 2 | 0.0679 |
+| `u_exc_even`, `u_exc_odd` | 0.0073, 0.0072 (reads) | 2 | 0.0147, 0.0144 |
+
+Setup has less slack than in release 1.2 because the leakage stage spends it.
+It raises cells until setup at SS reaches 25 ps by the flow's extraction
+(specification, section Power). The static IR drop is judged in the power
+variant `ir`, which adds each macro's figure of the specification to its
+power on the workload (2.5 mW for each 256x128, 3 mW for the 64x256), since
+the gated workload draws far less. On the workload alone the drop is 2.10%
+on VDD and 1.20% on VSS.
+
+`rtl/`, `model/` and `tb/` hold release 1.2.1. Releases 1.0, 1.1 and 1.2
+are built by make from their release commits (bc42053, d304040, 8357330),
+which it takes from the repository's history into `build/release/` (a clone
+without that history cannot build them). `make release-1.2` builds release
+1.2, whose own Makefile builds the other two. A release commit checked out
+on its own fails sign-off's lock check, and that alone, because the lock now
+holds the bench of release 1.2 and the commit's `tb/` is release 1.0's.
 
 ## State
 
-Closed: the specification and design review (R1 to R51), the reference
-model, the RTL at `GRAY_NODES` = 5 with the patches of releases 1.1 and 1.2,
-the self-checking bench, constraints for both modes, synthesis, the flow to
-GDS with its post-route ECO in both modes, the functional ECO of release
-1.1, the metal-only ECO of release 1.2, the own checks, the hand-off views
-with their own read-back check, the integration notes and the whole sign-off
-with its faults, at release.
+Closed: the specification and design review (R1 to R58), the reference
+model, the RTL at `GRAY_NODES` = 5 with the macro clock gates of release
+1.2.1, the self-checking bench (locked), constraints for both modes,
+synthesis, the flow to GDS with its spare cells, leakage recovery and
+post-route ECO in both modes, the own checks, the hand-off views with their
+own read-back check, the integration notes and the whole sign-off with its
+faults, at release.
 
 Open and noted:
 
 - Five mutants survive. Each was looked at and none shows at the ports under
   the interface specification (runs/mutants-1.rst).
+- The bench judges function alone. A macro clock gate whose enable were held
+  on would clock its macro in every cycle and change only the power, which
+  the bench cannot see. Sign-off's power of each macro shows it.
 - Power and IR drop rest on the macros' typical-only Liberty, and IR drop on
   the assumed bump pitch of the integration notes, which the chip level must
   confirm.
-- The AXI inputs have about 9.5 ps of hold at FF, so skew of `axi_clk`
-  between the MCU and the block counts against it in full (integration
-  notes, section Port timing).
-- The own `scan_en` check reads about 37 ps less setup than sign-off on the
-  same path (+1,588.8 against +1,625.8 ps at SS). The cause is the extraction: with sign-off's SPEF the check
-  reads sign-off's figure within 0.5 ps (specification, section Modes).
-- The AXI input hold arc of the old arcs table (132.0 ps at SS) was not
-  reproduced on the release 1.0 views (129.9 ps); the cause was not traced
-  (run views-2).
-- One spare cluster (`spare_11`, over the column window's slice band) lies
-  35 um from its west neighbour, more than the 30 um asked, because the band
-  had no free sites nearer its grid point; every other pair of neighbours
-  not separated by a macro is within 28 um.
-- Sign-off's frozen figures give 2 cells added and 2 removed for release
-  1.2, which added and removed none (the tie cells whose outputs the
-  revision change opened and joined; see above). The base-layer item reads
-  0 changes.
-- The ECO stage's own guards (a cell or a supply wire that differs from
-  release 1.1, an open pin on a used spare) were not run on a bad input. The
-  frozen check and the mask check hold the cells and the base layers
-  independently, but the supply wiring above M1 is compared by the stage
-  alone.
-- The reply data registers lost up to 17.7 ps of setup at SS to the loads of
-  the release 1.2 logic; the tightest keeps +62.3 ps (run metal-eco-2).
+- The tightest hold is the memory access unit's write data into `u_cp5`,
+  +7.3 ps at FF, since each macro is now clocked through its gate.
+- The own `scan_en` check reads less setup than sign-off on the same path
+  (+1,754.5 against +1,772.4 ps at SS). The cause is the extraction, as in
+  release 1.2 (specification, section Modes).
+- The SPEF views of SS and FF, written from one set of extraction rules,
+  differ in about two hundred values in the sixth digit.
+- The masks of release 1.2.1 were not compared with those of release 1.2,
+  since every cell is new.
 - The scan test reads each flop's polarity from the netlist, so a single
   inverter added on a scan net would change the expected pattern rather
-  than fail it; the lockup latches are not probed themselves (run scan-2).
+  than fail it. The lockup latches are not probed themselves (run scan-2).
 - A capture cycle of a scan test can write the memories, so they must be
   loaded again after one (design review, cases of R33 to R35).
-- Sign-off's bench check took 46 s of wall time on an idle machine
-  (`make bench` after run signoff-8), against the 40 s that the bench is
-  held to. Compiling the simulator's C++ takes 39 s of it and Verilating
-  5 s; the eleven runs simulate in about 1 s.
+- The spare-cell stage does not judge the spares' share of the placed cells,
+  since it runs before repair and the clock tree add theirs. In the final
+  layout the 624 spares are 1.75% of the placed cells.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -155,13 +149,12 @@ Open and noted:
 | `doc/` | specification, interface specification, design review, integration notes |
 | `model/` | bit-exact reference model and its self-checks |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench, reset and scan benches, macro models |
+| `tb/` | self-checking testbench (locked), reset and scan benches, macro models, the open items (`tb/pending`) |
 | `tests/cases/` | generated input and expected vectors with their generator |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | one layout script a stage, with its settings, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `eco/` | the patches of releases 1.1 and 1.2 to the RTL, model and bench of release 1.0 |
-| `signoff/` | sign-off configuration, locked limits, feed points, open items |
+| `signoff/` | sign-off configuration with its two power variants, locked limits, feed points |
 | `runs/` | run table, run records, figures of the last sign-off, layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -180,17 +173,15 @@ RTL. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis and the flow through detailed placement, on the frozen RTL |
-| `make release-1.1` | the routed databases of releases 1.0 and 1.1, each from its release commit |
-| `make route` | on through the metal-only ECO of release 1.2 and its post-route ECO, to the final database, GDS and pictures |
+| `make place` | synthesis and the flow through detailed placement, spare cells included |
+| `make release-1.2` | the routed database and views of release 1.2 from its release commit, which builds releases 1.0 and 1.1 |
+| `make route` | on through the clock tree, routing, leakage recovery and the post-route ECO, to the final database, GDS and pictures |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the spare-cell list in `build/views/` |
 | `make check-views` | the views read back at a small top and against the routed database (runs/views-2.rst) |
 | `make report-port-arcs` | the worst arc of each port group in the Liberty models, for the integration notes |
 | `make check-scan-enable` | `scan_en` timed in shift from its pin at SS and FF |
-| `make report-changed-paths` | setup and hold of every endpoint that the release 1.2 change reaches, before and after |
-| `make check-masks` | the release 1.1 and 1.2 GDS files compared layer by layer; fails outside the metal stack |
-| `make eco-metal-probe` | the metal-only post-route ECO on a planted hold miss and a planted setup miss |
-| `make signoff` | all of the above, the whole sign-off, then the own checks |
+| `make signoff-ir` | sign-off's power and IR drop in the `ir` variant, each macro at its specification figure |
+| `make signoff` | all of the above, the whole sign-off in both power variants, then the own checks |
 | `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run: every check again, with the faults that need the routed database planted |
 
 An own check runs on the files as built, without remaking them, with

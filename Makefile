@@ -423,7 +423,8 @@ SIGNOFF_STEPS := signoff-run signoff-ir check-feed-points check-floorplan-routed
   xcheck scan-routed check-clocks check-scan-enable check-views
 
 .PHONY: signoff signoff-build signoff-run
-signoff-build: synth route views
+# the frozen check compares the layout with the release 1.2 database
+signoff-build: synth route views release-1.2
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -594,7 +594,9 @@ of release 1.2 (specification, section Power) shows the nine macros drawing
 pins, which the macro view charges on every edge, for 0.12 accesses a cycle
 in all. R52 records that change. The changed specification was then read
 against the requirements alone, before the RTL change was committed, and
-R53 to R58 are its findings.
+R53 to R58 are its findings. Release 1.2.1 folds the patches of R48 into the
+sources, and the mask and changed-path checks of R50 and R51 stay with the
+release 1.2 commit, which runs them.
 
 .. list-table::
    :header-rows: 1

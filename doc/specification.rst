@@ -752,8 +752,15 @@ pin shapes, the pin order and the outline.
 Closure
 -------
 
-The routed block is closed by an ECO on the routed database, one session a
-mode, ``func`` first and ``shift`` on its result, since each mode has its own
+Detailed routing continues from its own wires while a violation is left.
+The wires of the nets that the violation names are removed and routed again,
+and from the second round those of every cell within 2 um of it, which gives
+the router room to move the others (run layout-1.2.1). The stage fails if a
+violation is left after three rounds.
+
+From release 1.2.1 the leakage recovery of section Power runs next, on the
+routed database. The routed block is then closed by an ECO on the routed
+database, one session a mode, ``func`` first and ``shift`` on its result, since each mode has its own
 constraints. Each session extracts the parasitics at SS and FF and reads them
 for each corner. A repair starts at any setup or limit violation, or at hold
 below 2 ps, because the flow's extraction reads hold at FF up to 1.8 ps
@@ -1050,8 +1057,8 @@ release 1.1 inverter ``id_take_n_gate`` is released: its input joins the
 nearest spare tie-low net and its output is open, so it can serve as a spare
 inverter. The revision bits 0 and 1 move to their other tie cell.
 
-The ECO runs as stages of the flow in a folder of its own, on the routed
-database of release 1.1:
+The release 1.2 commit runs the ECO as stages of the flow in a folder of its
+own, on the routed database of release 1.1:
 
 #. The release 1.2 RTL is synthesized. This netlist is the reference for the
    equivalence checks, which prove the final netlist equal to it and to the

@@ -288,3 +288,53 @@ verdict of the DRC deck.
      - 0
      - 18,716 (54%)
      - `release-1.2 <release-1.2.rst>`_
+   * - layout-1.2.1 (1)
+     - b87f678 (earlier form)
+     - detailed routing, one short left after three more calls
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 1
+     - not reached
+     - `layout-1.2.1 <layout-1.2.1.rst>`_
+   * - layout-1.2.1 (2)
+     - b87f678 (earlier form)
+     - final database, 9 macro gate outputs over the slew limit
+     - +25.0 (flow)
+     - 0
+     - +2.2 (flow)
+     - 0
+     - 0
+     - not reported
+     - `layout-1.2.1 <layout-1.2.1.rst>`_
+   * - layout-1.2.1 (3)
+     - b87f678
+     - final database, GDS and views
+     - +25.0 (flow)
+     - 0
+     - +6.0 (flow)
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `layout-1.2.1 <layout-1.2.1.rst>`_
+   * - signoff-10
+     - b87f678
+     - make signoff: frozen (path) and record failed, all else passed
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `signoff-10 <signoff-10.rst>`_
+   * - signoff-11
+     - 18de8c6
+     - whole sign-off with --record, SIGNOFF PASS
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `signoff-10 <signoff-10.rst>`_

@@ -622,7 +622,10 @@ and resets), because no register behind it is cleared by a reset. The array
 keeps its contents through a reset (Albula-DMR interface specification,
 section Resets). The behavioural models change ``rd_out`` only at a read, so
 a macro holds its read data between reads, and the gated clock does not
-change the function.
+change the function. For the same reason the testbench cannot see a gate
+whose enable is held on, which clocks its macro in every cycle and changes
+the power alone. Sign-off's power of each macro shows that case, and a gate
+held off fails the testbench at the macro's first access.
 
 The gate is placed beside its macro's clock pin and is fed from the clock
 tree two levels above the nearest register leaf. The macro is then clocked
@@ -718,6 +721,13 @@ variant (section IR analysis) and by the project's threshold-voltage check.
    * - every other target of release 1.2
      - unchanged at SS and FF, with the same uncertainty and 5% OCV
      - met
+
+The layout of release 1.2.1 measures 17.14 mW on the workload, of which the
+macros draw 1.56 mW, with 1.455 mW of leakage at SS (0.295 mW in the standard
+cells) and 4.98% of the cells in SLVT (run signoff-11). The standard cells
+draw 0.97 mW less than predicted, most of it in the combinational group,
+since the raised cells also draw less internal power and the new layout has
+fewer cells and less wire than release 1.2.
 
 IR analysis
 ~~~~~~~~~~~

@@ -2,7 +2,8 @@
 """Deliberate bad inputs for the own checks on the routed DEF, written in place.
 
 moved_register: the first scripted register of the slot map is moved 2 um east.
-slvt: every tenth RVT or LVT cell becomes SLVT, which takes the share past 25%.
+slvt: every third RVT or LVT logic cell becomes SLVT, which takes the share past 25%
+  from the 5% of release 1.2.1 (every tenth did from release 1.2's 17.6%).
 pin_east: pix_in_data[0] is moved from the west edge to the east edge.
 """
 import argparse
@@ -25,8 +26,10 @@ def slvt(text):
 
     def swap(match):
         nonlocal count
+        if re.search(r" (TAPCELL|FILLER|DECAP)\w*$", match.group(1)):
+            return match.group(0)
         count += 1
-        if count % 10:
+        if count % 3:
             return match.group(0)
         return match.group(1) + "_ASAP7_75t_SL "
 

@@ -627,8 +627,10 @@ whose enable is held on, which clocks its macro in every cycle and changes
 the power alone. Sign-off's power of each macro shows that case, and a gate
 held off fails the testbench at the macro's first access.
 
-The gate is placed beside its macro's clock pin and is fed from the clock
-tree two levels above the nearest register leaf. The macro is then clocked
+The gate is placed beside its macro's clock pin, resized to ICGx5, and fed
+from the clock tree two levels above the nearest register leaf. The RTL's
+ICGx1 drove the macro pin at 385 ps at SS, over the library's 320 ps (run
+layout-1.2.1). The macro is then clocked
 at about the time of the registers that capture its read data, as the macro
 clock budget of section Budgets assumes.
 
@@ -813,7 +815,7 @@ of release 1.2, with its spares and revision ties placed by the flow.
      - routed database of 1.1
      - metal-only ECO: wiring and vias only
    * - 1.2.1
-     - named in the README
+     - 098e3f9
      - RTL of 1.2 with the macro clock gates
      - the full flow, on the floorplan of 1.2
 

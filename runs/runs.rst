@@ -338,3 +338,33 @@ verdict of the DRC deck.
      - 0
      - 18,549 (54%)
      - `signoff-10 <signoff-10.rst>`_
+   * - signoff-12
+     - 0e4f504
+     - make signoff on a fresh clone, passed; its release run failed fault slvt_share
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `release-1.2.1 <release-1.2.1.rst>`_
+   * - signoff-13
+     - 098e3f9
+     - make signoff on a fresh clone, SIGNOFF PASS, every own check passed
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `release-1.2.1 <release-1.2.1.rst>`_
+   * - release-1.2.1
+     - 098e3f9
+     - release run after signoff-13, twelve faults planted; released
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,549 (54%)
+     - `release-1.2.1 <release-1.2.1.rst>`_

@@ -20,10 +20,12 @@ paths have slack to spare. The block draws 17.14 mW on the sign-off workload,
 against 45.21 mW in release 1.2, and leaks 1.455 mW at SS, against 1.737 mW.
 Sign-off's frozen check compares the layout with the release 1.2 database,
 which make builds from its release commit, and finds the ports, pin shapes,
-pin order and outline unchanged. The release commit is named in
-runs/release-1.2.1.rst, with its two release runs on a clean checkout,
-`make signoff` and `signoff run signoff/albula_dmr.toml --release`.
-`tb/pending` is empty. The figures below come from run signoff-11, which
+pin order and outline unchanged. Release 1.2.1 is commit 098e3f9. From a
+clean checkout of it, `make signoff` passed with SIGNOFF PASS and every own
+check passing (run signoff-13), and `signoff run signoff/albula_dmr.toml
+--release`, which also plants the twelve faults and allows nothing open,
+passed (run release-1.2.1). runs/release-1.2.1.rst records both runs.
+`tb/pending` is empty. The commits after 098e3f9 change documentation only. The figures below come from run signoff-11, which
 renewed runs/signoff.csv on the same layout, and from run signoff-10, the
 `make signoff` whose own checks they name. The routed picture is
 runs/albula_dmr.routed.png.

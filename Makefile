@@ -1,3 +1,24 @@
+# Speed grades from one RTL: GRADE=1g125 (albula_dmr, 1.125 GHz) builds in
+# build/, GRADE=1g25 (albula_dmr_1g25, 1.25 GHz) in build/1g25/. A grade is
+# its clock periods (constraints/grade_*.sdc, read ahead of func.sdc), its
+# design file and its sign-off configuration.
+GRADES := 1g125 1g25
+GRADE ?= 1g125
+ifeq ($(GRADE),1g125)
+BUILD := build
+GRADE_NAME := albula_dmr
+DESIGN_JSON := design.json
+else ifeq ($(GRADE),1g25)
+BUILD := build/$(GRADE)
+GRADE_NAME := albula_dmr_$(GRADE)
+DESIGN_JSON := design_$(GRADE).json
+else
+$(error GRADE must be one of: $(GRADES))
+endif
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+FUNC_SDC := $(GRADE_SDC) constraints/func.sdc
+SYNTH_CONSTRAINTS := $(FUNC_SDC)
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -11,14 +32,14 @@ FORCE:
 
 # layout, floorplan to routed database and gds
 
-FLOW_DIR := build/flow
+FLOW_DIR := $(BUILD)/flow
 FLOW_DESIGN := albula_dmr
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= $(FUNC_SDC)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
-flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
+flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC="$(FLOW_SDC)" ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
 
 # A stage runs again only when the content of its inputs changes. NAME.inputs
 # holds their hashes and is rewritten only when these differ, so dates alone
@@ -189,7 +210,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # four-state reset check: no control output unknown after reset
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
@@ -205,18 +226,18 @@ xcheck: design.json
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status; exit 1
 
 # sign-off checks that need no layout
-SIGNOFF_CONFIG := signoff/albula_dmr.toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_CORES ?= 4
 
 .PHONY: bench mutants early
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mutants
 
 early: $(FLOW_DIR)/8_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_global_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # own checks
 .PHONY: check-model check-checks check-floorplan-placed check-floorplan check-slots check-vt
@@ -238,13 +259,29 @@ check-slots: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 check-vt: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 	python3 checks/check_vt.py $<
 
+# setup at SS by unit on a stage's database, from placement on
+UNITS_STAGE ?= 12_detail_place
+
+.PHONY: report-units
+report-units: $(call flow_odb,$(UNITS_STAGE))
+	@$(flow_env) UNITS_STAGE=$(UNITS_STAGE) UNITS_REPORT=$(FLOW_DIR)/units_$(UNITS_STAGE).rpt \
+	  $(call run_pnr,checks/report_units.tcl,$(FLOW_DIR)/units_$(UNITS_STAGE).log) > /dev/null \
+	  || { tail -n 20 $(FLOW_DIR)/units_$(UNITS_STAGE).log; exit 1; }
+	@sed -n '1,/^endpoints without/p' $(FLOW_DIR)/units_$(UNITS_STAGE).rpt
+
 # equivalence of the globally placed netlist with the rtl, scan held off
 .PHONY: equiv-placed
 equiv-placed: $(FLOW_DIR)/8_global_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/8_global_place.v EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_CONSTANTS="scan_en: 0"
 
-# continuous integration, one step at a time (.ci/run)
-CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed
+# continuous integration, one step at a time (.ci/run); the 1.25 GHz grade
+# runs the bench at its clocks and the flow through global placement
+CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed \
+  bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25
+
+# STEP-1g25 runs STEP in the 1.25 GHz grade
+%-1g25:
+	$(MAKE) --no-print-directory $* GRADE=1g25
 
 .PHONY: ci ci-steps
 ci-steps:
@@ -253,12 +290,12 @@ ci-steps:
 ci: $(CI_STEPS)
 
 # hand-off views of the routed block
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEWS_DB := $(call flow_odb,20_finish)
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl
-views_env = FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
+views_env = FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) FUNC_SDC="$(FUNC_SDC)" GRADE_SDC=$(GRADE_SDC)
 views_spef = $(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).spef
 VIEWS := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .v .lef .spares.tsv) \
   $(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)) $(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib) \
@@ -290,18 +327,22 @@ $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: flow/views_spef.tcl $(VIEWS_SCRIPTS) $(VIEWS
 
 # The timing models are written without the driving cell of the inputs,
 # because the model would count its delay into every arc from a port.
-$(VIEWS_DIR)/timing_model.sdc: constraints/func.sdc
+$(VIEWS_DIR)/timing_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
+	cat $^ | grep -v '^set_driving_cell' > $@
 
 $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: flow/views_liberty.tcl $(VIEWS_SCRIPTS) $(VIEWS_DIR)/timing_model.sdc $(call views_spef,%)
 	@echo "views: liberty $*"
 	@$(views_env) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/timing_model.sdc $(call run_pnr,$<,$(VIEWS_DIR)/liberty_$*.log) > /dev/null \
 	  || { tail -n 20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).%.sdc: flow/views_sdc.tcl constraints/%.sdc $(VIEWS_SCRIPTS) $(call views_spef,ss)
+# the constraint files of a mode, the grade's periods ahead of func.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+
+.SECONDEXPANSION:
+$(VIEWS_DIR)/$(FLOW_DESIGN).%.sdc: flow/views_sdc.tcl $$(call mode_sdc,$$*) $(VIEWS_SCRIPTS) $(call views_spef,ss)
 	@echo "views: sdc $*"
-	@$(views_env) VIEWS_MODE=$* $(call run_pnr,$<,$(VIEWS_DIR)/sdc_$*.log) > /dev/null \
+	@$(views_env) VIEWS_MODE=$* VIEWS_MODE_SDC="$(call mode_sdc,$*)" $(call run_pnr,$<,$(VIEWS_DIR)/sdc_$*.log) > /dev/null \
 	  || { tail -n 20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 .PHONY: views
@@ -311,7 +352,7 @@ views: $(VIEWS)
 # routed database, the netlist linked, and each Liberty at a small top against
 # the flat timing of the same corner. The flat step of a corner runs first,
 # because the top takes its clock arrivals.
-VIEWS_CHECK_DIR := build/views_check
+VIEWS_CHECK_DIR := $(BUILD)/views_check
 VIEWS_CHECK_STEPS := lef netlist flat_ss model_ss flat_ff model_ff
 
 # $(call check_views,VIEWS_DIR,CHECK_DIR)
@@ -335,7 +376,7 @@ endef
 report-port-arcs: $(call as_built,$(VIEWS))
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; for corner in $(VIEWS_CORNERS); do \
-	  FLOW_DIR=$(FINAL_DIR) ARCS_VIEWS=$(VIEWS_DIR) ARCS_CORNER=$$corner ARCS_REPORT=$(VIEWS_CHECK_DIR)/arcs_$$corner.rpt \
+	  FLOW_DIR=$(FINAL_DIR) GRADE_SDC=$(GRADE_SDC) ARCS_VIEWS=$(VIEWS_DIR) ARCS_CORNER=$$corner ARCS_REPORT=$(VIEWS_CHECK_DIR)/arcs_$$corner.rpt \
 	    $(call run_pnr,checks/report_port_arcs.tcl,$(VIEWS_CHECK_DIR)/arcs_$$corner.log) > /dev/null || status=1; \
 	  cat $(VIEWS_CHECK_DIR)/arcs_$$corner.rpt 2>/dev/null || { echo "port arcs $$corner: no report"; status=1; }; \
 	done; exit $$status
@@ -346,20 +387,20 @@ check-views: $(call as_built,$(VIEWS))
 
 # Bad input for the views check, expected to fail: the LEF with one pixel
 # input pin moved, beside the other views as built.
-VIEWS_FAULT_DIR := build/faults/views
+VIEWS_FAULT_DIR := $(BUILD)/faults/views
 check-views-fault: $(VIEWS)
 	@rm -rf $(VIEWS_FAULT_DIR) && mkdir -p $(VIEWS_FAULT_DIR)
 	@for view in $(filter-out %.lef,$(VIEWS)); do ln -s $(abspath $$view) $(VIEWS_FAULT_DIR)/; done
 	@FAULT_LEF_IN=$(VIEWS_DIR)/$(FLOW_DESIGN).lef FAULT_LEF_OUT=$(VIEWS_FAULT_DIR)/$(FLOW_DESIGN).lef \
-	  $(call run_pnr,tests/faults/moved_pin.tcl,build/faults/moved_pin.log) | grep '^fault'
-	$(call check_views,$(VIEWS_FAULT_DIR),build/faults/views_check)
+	  $(call run_pnr,tests/faults/moved_pin.tcl,$(BUILD)/faults/moved_pin.log) | grep '^fault'
+	$(call check_views,$(VIEWS_FAULT_DIR),$(BUILD)/faults/views_check)
 
 # clock trees of the routed block, one corner a session
-CLOCK_CHECK_DIR := build/signoff_setup/clocks
+CLOCK_CHECK_DIR := $(BUILD)/signoff_setup/clocks
 CLOCK_DB ?= $(VIEWS_DB)
 CLOCK_PARASITICS ?= extracted
 CLOCK_LIMIT_PS ?=
-clock_env = FLOW_DIR=$(FLOW_DIR) SDC=$(FLOW_SDC) CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_LIMIT_PS),CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS))
+clock_env = FLOW_DIR=$(FLOW_DIR) SDC="$(FLOW_SDC)" CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_LIMIT_PS),CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS))
 
 .PHONY: check-clocks
 check-clocks: $(call as_built,$(CLOCK_DB) $(if $(filter extracted,$(CLOCK_PARASITICS)),$(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))))
@@ -374,7 +415,7 @@ check-clocks: $(call as_built,$(CLOCK_DB) $(if $(filter extracted,$(CLOCK_PARASI
 	done; exit $$status
 
 # scan_en timed in shift from its pin to every scan flop and clock gate, one corner a session
-SCAN_ENABLE_DIR := build/signoff_setup/scan_enable
+SCAN_ENABLE_DIR := $(BUILD)/signoff_setup/scan_enable
 SCAN_ENABLE_SDC ?= constraints/shift.sdc
 
 .PHONY: check-scan-enable
@@ -396,10 +437,11 @@ check-floorplan-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_floorplan.py $(FINAL_DEF) --routed
 
 check-slots-routed: $(call as_built,$(FINAL_DEF))
-	python3 checks/check_slots.py $(FINAL_DEF) --slots $(FINAL_DIR)/slots.tsv --report build/signoff_setup/slot_deviation.tsv
+	python3 checks/check_slots.py $(FINAL_DEF) --slots $(FINAL_DIR)/slots.tsv --report $(BUILD)/signoff_setup/slot_deviation.tsv
 
-# release 1.2.1 keeps the SLVT share of release 1.2 at most
-SLVT_GOAL_PCT := 17.6
+# The 1.125 GHz grade keeps the SLVT share of release 1.2 at most, and the
+# 1.25 GHz grade the requirements' cap.
+SLVT_GOAL_PCT := $(if $(filter 1g125,$(GRADE)),17.6,25)
 
 check-vt-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_vt.py $(FINAL_DEF) --goal-pct $(SLVT_GOAL_PCT)
@@ -407,18 +449,18 @@ check-vt-routed: $(call as_built,$(FINAL_DEF))
 check-feed-points: $(call as_built,$(FINAL_DEF))
 	python3 signoff/feed_points.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG) --check
 
-SCAN_ROUTED_DIR ?= build/signoff_setup/scan
+SCAN_ROUTED_DIR ?= $(BUILD)/signoff_setup/scan
 
 scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR) \
 	  SCAN_RECORD=$(FINAL_DIR)/scan_chains.tsv
 
-# Sign-off from a clean checkout: every stage to gds and the views, then the
-# sign-off command and the own checks. Each check runs even when one before
-# it failed, and the target fails if any did. The command needs up to 36 GB,
-# so only one whole run may go at a time.
+# Sign-off from a clean checkout, both grades one after the other: every
+# stage to gds and the views, then the sign-off command and the own checks.
+# Each check runs even when one before it failed, and the target fails if any
+# did. The command needs up to 36 GB, so only one whole run may go at a time.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_LOGS := build/signoff_setup/steps
+SIGNOFF_LOGS := $(BUILD)/signoff_setup/steps
 SIGNOFF_STEPS := signoff-run signoff-ir check-feed-points check-floorplan-routed check-slots-routed check-vt-routed \
   xcheck scan-routed check-clocks check-scan-enable check-views
 
@@ -440,23 +482,32 @@ signoff-run:
 .PHONY: signoff-ir
 signoff-ir:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CONFIG) -D power=ir --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/ir \
+	signoff run $(SIGNOFF_CONFIG) -D power=ir --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ir \
 	  > $(SIGNOFF_LOGS)/signoff_ir.out 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/signoff_ir.out; tail -n 1 $(SIGNOFF_LOGS)/signoff_ir.out; \
 	  test $$status -eq 0 && grep -q '^PASS  ir ' $(SIGNOFF_LOGS)/signoff_ir.out && ! grep -q '^FAIL' $(SIGNOFF_LOGS)/signoff_ir.out
 
-signoff: signoff-build
+signoff:
+	@failed=""; for grade in $(GRADES); do \
+	  echo "grade $$grade"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in grade$${failed}"; exit 1; fi; \
+	echo "make signoff: PASS, grades $(GRADES)"
+
+.PHONY: signoff-grade
+signoff-grade: signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; \
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  printf '%-24s %-5s %s\n' $$step $$result "$$(grep -v '^make: \*\*\* \[' $(SIGNOFF_LOGS)/$$step.log | grep . | tail -n 1)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# }), logs in $(SIGNOFF_LOGS)"; exit 1; fi; \
-	echo "make signoff: PASS"
+	if [ -n "$$failed" ]; then echo "make signoff $(GRADE): FAIL ($${failed# }), logs in $(SIGNOFF_LOGS)"; exit 1; fi; \
+	echo "make signoff $(GRADE): PASS"
 
 # scan shift through every chain of the placed netlist
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/$(FLOW_DESIGN).placed.v
 SCAN_RECORD ?= $(FLOW_DIR)/scan_chains.tsv
 SCAN_SEED ?= 1
@@ -532,18 +583,18 @@ scan-fault-place: $(call as_built,$(SCAN_NETLIST)) $(SCAN_DIR)/cell_flavors.v
 # Bad input for the clock check, expected to fail: four buffers delay the
 # clock of one rank-1 register.
 .PHONY: check-clocks-fault
-build/faults/delayed_port_clock.odb: tests/faults/delayed_port_clock.tcl $(call as_built,$(VIEWS_DB))
-	@mkdir -p build/faults
+$(BUILD)/faults/delayed_port_clock.odb: tests/faults/delayed_port_clock.tcl $(call as_built,$(VIEWS_DB))
+	@mkdir -p $(BUILD)/faults
 	@CLOCK_DB_IN=$(VIEWS_DB) CLOCK_DB_OUT=$@ $(flow_env) \
-	  $(call run_pnr,$<,build/faults/delayed_port_clock.log) > /dev/null
+	  $(call run_pnr,$<,$(BUILD)/faults/delayed_port_clock.log) > /dev/null
 
-check-clocks-fault: build/faults/delayed_port_clock.odb
+check-clocks-fault: $(BUILD)/faults/delayed_port_clock.odb
 	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$< CLOCK_PARASITICS=estimate
 
 # Bad input for the ECO stage: the routed database with slower cells on the
 # worst setup path and faster ones on the worst hold path. The stage must find
 # both, repair them and route the change clean.
-ECO_PROBE_DIR ?= build/faults/eco
+ECO_PROBE_DIR ?= $(BUILD)/faults/eco
 eco_clean := setup endpoints 0, hold endpoints 0 \(worst [0-9.]+ ps\), limit pins 0
 
 .PHONY: eco-probe
@@ -566,10 +617,10 @@ eco-probe: $(call flow_odb,16_detail_route)
 # Bad inputs for the placement check and the reset check, expected to fail.
 .PHONY: ci-place-fault xcheck-fault
 ci-place-fault:
-	$(MAKE) --no-print-directory ci-place FLOW_DIR=build/faults/flow FLOW_SDC=tests/faults/unmatched.sdc
+	$(MAKE) --no-print-directory ci-place FLOW_DIR=$(BUILD)/faults/flow FLOW_SDC=tests/faults/unmatched.sdc
 
 xcheck-fault:
-	rm -rf build/faults/xcheck && mkdir -p build/faults
-	git worktree add --detach build/faults/xcheck HEAD > /dev/null
-	cd build/faults/xcheck && git apply $(CURDIR)/tests/faults/sticky_without_reset.patch && $(MAKE) --no-print-directory xcheck; \
-	  status=$$?; cd $(CURDIR) && git worktree remove --force build/faults/xcheck; exit $$status
+	rm -rf $(BUILD)/faults/xcheck && mkdir -p $(BUILD)/faults
+	git worktree add --detach $(BUILD)/faults/xcheck HEAD > /dev/null
+	cd $(BUILD)/faults/xcheck && git apply $(CURDIR)/tests/faults/sticky_without_reset.patch && $(MAKE) --no-print-directory xcheck; \
+	  status=$$?; cd $(CURDIR) && git worktree remove --force $(BUILD)/faults/xcheck; exit $$status

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] report.tcl]
 
 # inputs
 set libraries [dict create ss $slow_libs ff $fast_libs]
-set inputs [list $database $env(SDC)]
+set inputs [list $database {*}$env(SDC)]
 if {$parasitics ne "estimate"} {
   lappend inputs $parasitics
 }
@@ -39,13 +39,13 @@ set ::clock_tree_built 1
 if {$parasitics eq "estimate"} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
-  read_sdc $env(SDC)
+  read_constraints $env(SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   line "parasitics: estimated from placement"
 } else {
   read_spef $parasitics
-  read_sdc $env(SDC)
+  read_constraints $env(SDC)
   set_propagated_clock [all_clocks]
   read_spef $parasitics
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -240,9 +240,9 @@ switch $step {
   flat {
     # port slack of the routed database with the extracted parasitics
     set spef [view _$corner.spef]
-    inputs [list $::env(VIEWS_DB) $spef constraints/func.sdc]
+    inputs [list $::env(VIEWS_DB) $spef {*}$::env(FUNC_SDC)]
     read_views_design $corner
-    read_views_timing constraints/func.sdc $spef
+    read_views_timing $::env(FUNC_SDC) $spef
     set facts {}
     dict for {name value} [port_slacks] {
       dict set facts bound,$name $value
@@ -310,7 +310,7 @@ switch $step {
         set ::${name}_$side [dict get $flat $side,$clock]
       }
     }
-    read_sdc checks/views_top.sdc
+    read_constraints [list $::env(GRADE_SDC) checks/views_top.sdc]
     set untimed [untimed_ports]
     verdict [expr {$untimed eq [dict get $flat untimed]}] \
       "$corner ports without a timed path: model [llength $untimed], flat [llength [dict get $flat untimed]] ([join $untimed {, }])"

@@ -24,7 +24,7 @@ link_design views_top
 foreach name {core_late core_early bus_late bus_early} {
   set $name 0
 }
-read_sdc $checks_dir/views_top.sdc
+read_constraints [list $::env(GRADE_SDC) $checks_dir/views_top.sdc]
 
 set report [open $report_path w]
 set failures 0

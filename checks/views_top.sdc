@@ -1,6 +1,6 @@
 # clocks
-create_clock -name clk -period 888.889 [get_ports clk]
-create_clock -name axi_clk -period 1777.778 [get_ports axi_clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

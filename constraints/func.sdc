@@ -1,6 +1,7 @@
 # clocks
-create_clock -name clk -period 888.889 [get_ports clk]
-create_clock -name axi_clk -period 1777.778 [get_ports axi_clk]
+# The periods come from the speed grade's file (grade_*.sdc), read first.
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -63,6 +64,6 @@ set_input_delay {*}$bus 0 [get_ports axi_rst_n]
 set reset_inputs [get_ports {rst_n axi_rst_n}]
 # each reset pin is asynchronous and reaches only the first stage of its own synchronizer,
 # so its setup is bounded to one core cycle without clock latency.
-set_max_delay -ignore_clock_latency 888.889 -from $reset_inputs
+set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
 # the synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
 set_false_path -hold -from $reset_inputs

@@ -688,3 +688,103 @@ the counts. Left to runs: whether sign-off's power counts the gated edges at
 the macro clock pins rather than the clock's rate, the macro clock arrival
 and hold at the macro inputs, the port register skew after swaps of rank 1
 and 13 flops, and whether the leakage target can be reached at the margins.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 changes the RTL after its freeze a second time, for the 1.25 GHz
+speed grade ``albula_dmr_1g25``, which both grades then share. R59 records
+that change and its cause, run speed-1. The changed specification (section
+Speed grades) was then read against the requirements alone, before the RTL
+change was committed, and R60 to R65 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R59. Four units leave no slack for the leakage stage at 800 ps.
+     - Run speed-1, the RTL of release 1.2.1 at 800 ps: the memory access
+       read lane misses by 4.1 ps at placement, and after routing the
+       horizontal evaluator (+18.6 ps), the gray interpolator (+20.1 ps)
+       and the vertical evaluator (+21.8 ps) hold paths below the leakage
+       stage's 25 ps margin.
+     - serious (speed grade)
+     - One-hot read selects in the memory access unit, Booth codes of the
+       weight halves at rank 3 and of the fraction parts at rank 7, and the
+       vertical product over two cycles. Function, ports, ``ID`` and the
+       13 ranks stay as in release 1.2.1.
+     - the locked bench at both periods; ``equiv``; the unit report of the
+       new layouts (run speed-2)
+   * - R60. The rule that picks the limiting units did not fit the trial.
+     - The plan called a unit limiting below 30 ps placed, the 25 ps margin
+       plus what routing took. Routing took up to 13.5 ps (gray
+       interpolator, 33.6 to 20.1 ps), so the rule missed a unit that then
+       routed below 25 ps, and the Power section gave the leakage stage
+       the ECO's 10 ps margin instead of its 25 ps.
+     - serious
+     - The units are chosen by their routed slack: the one that missed at
+       placement and the three below 22 ps after routing. The Power
+       section states the 25 ps setup and 10 ps hold margins.
+     - the unit report placed and routed for both grades (run speed-2)
+   * - R61. Sections still gave the 1.125 GHz figures alone.
+     - Clocks and resets gave every crossing 888.889 ps; Modes and Budgets
+       had no 800 ps column (input 417, output 373, AXI 593, crossing 773,
+       macro capture 533.2 ps); the macro power for IR analysis stayed at
+       23 mW (25.57 mW at 1.25 GHz); the interface Ports table gave only
+       1.125 GHz and 562.5 MHz; the Units and Pipeline tables did not name
+       the two-cycle product or the Booth codes.
+     - lesser
+     - Each of these gives both grades.
+     - sign-off ``sdc`` and ``slack`` in both configurations
+   * - R62. The fit of the vertical pass in the line timer was asserted.
+     - At width 512 the 420-cycle timer must hold the pass and its latency;
+       the old text counted seven fetch waits, and the added cycle was not
+       counted.
+     - lesser
+     - The Budgets section derives it: the last column word is taken 398
+       cycles after the pass starts, plus at most one refused write, 21
+       cycles inside the timer at 5 nodes (99 and 177 at 4 and 3).
+     - the locked bench's lines of width 512 at 530 cycles, bit-exact at
+       both periods
+   * - R63. The scan budget of 444 ps was not derived.
+     - The section named 444 ps without saying what it bounds; at 800 ps a
+       ``scan_out`` path keeps 800 - 444 - 27 = 329 ps.
+     - lesser
+     - The section states that it is the external delay of the scan ports
+       in ``func``, kept in both grades, and the 2 ns of ``shift``.
+     - sign-off ``slack`` in ``func`` and ``shift`` in both configurations
+   * - R64. The one-hot memory read left the refused and exception reads
+       unstated.
+     - A read of ``u_cp0`` with the engine enabled must answer SLVERR with
+       zero data, although a pass has left a word in its capture register.
+     - lesser
+     - The section states that a refused request answers from ``done_q``
+       with zero data whatever the selects hold, that ``read_lane_q``
+       loads only on a grid read or an exception reply, and that the
+       exception unit picks the even or odd macro. The reply cycles are
+       those of release 1.2.1.
+     - the locked bench (``reset_axi``, ``settings`` and the memory reads
+       of every run) at both periods; ``equiv``
+   * - R65. The new grade's other limits and the release were missing.
+     - The grade table gave only leakage, SLVT and the macro figures; the
+       67,000 cells, 30 mW, 3% drop and the frozen check of both grades
+       were not stated, nor release 1.3 and its ``ID``.
+     - lesser
+     - The section lists the shared targets, and each configuration runs
+       the frozen check against release 1.2. Release 1.3 reads ``ID``
+       0xD3A1_0012 like release 1.2.1 (section Releases).
+     - sign-off ``lock``, ``frozen`` and ``goals`` in both configurations
+
+Cases of the same review that held: the Booth digits of 0, 32, 63, 64, 96
+and 127, the stored plus zero of the triple 111, and the widths of the
+products at a digit of -2 with the largest surface difference; the port
+budgets at 800 ps; the 240 Hz arithmetic and the line of at most 1,627
+cycles; the macro figures scaled by 10/9; the leakage and power headroom of
+both grades; hold at FF, which the period does not change and the recoders
+lengthen only on copy paths; and the reply cycles of the memory access
+unit.

@@ -27,12 +27,12 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz (``albula_dmr``) or 1.25 GHz (``albula_dmr_1g25``)
    * - ``axi_clk``
      - 1
      - in
      -
-     - AXI clock, 562.5 MHz, rising edges aligned with every second ``clk`` edge
+     - AXI clock, 562.5 MHz or 625 MHz, rising edges aligned with every second ``clk`` edge
    * - ``rst_n``
      - 1
      - in

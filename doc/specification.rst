@@ -2,7 +2,9 @@ Albula-DMR specification
 ========================
 
 Albula-DMR is the spline demura engine of a phone OLED display driver. It is
-hardened as one flat ASAP7 block, ``albula_dmr``, clocked at 1.125 GHz. Pixels
+hardened as one flat ASAP7 block in two speed grades from one RTL,
+``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz (section
+Speed grades). Pixels
 arrive on the west edge from the decompression stage, one per ``clk`` cycle,
 pass west to east through a pipeline of 13 register ranks, and leave on the
 east edge toward dither and gamma. The chip's MCU loads control points and
@@ -66,7 +68,8 @@ are instantiated only through their wrappers.
    * - vertical evaluator
      - ``dmr_vertical_eval``
      - reads four control rows of a column at once, selects each 8-bit field
-       next to its macro, runs one 4-tap multiply-add a cycle and writes a
+       next to its macro, runs one 4-tap multiply-add a cycle (each product
+       over two cycles from release 1.3) and writes a
        180-bit column word to the line buffer (columns 0 to 3 also to the
        start window)
    * - pixel pipeline
@@ -134,13 +137,14 @@ have the same latency.
      - bracket compares, weight lookup, raster index
    * - 3
      - window selects, offset, reciprocal select, exception compare and
-       advance, exception node select
+       advance, exception node select, Booth codes of the weight halves
    * - 4, 5
      - 24 multipliers in two stages, fraction multiply
    * - 6
      - 4-term sums rounded to surface values, fraction rounded and clamped
    * - 7
-     - exception substitution, difference of the two surfaces
+     - exception substitution, difference of the two surfaces, Booth codes
+       of the fraction parts
    * - 8, 9
      - blend multiply in two stages
    * - 10
@@ -199,7 +203,8 @@ Clocks and resets
 Both clocks come from one source outside the block and reach its pins with
 aligned rising edges, ``axi_clk`` at half the rate of ``clk``. They are
 defined at their ports and timed together, so every path between the two
-domains is a single-cycle path of one ``clk`` period (888.889 ps). There are
+domains is a single-cycle path of one ``clk`` period (888.889 ps, or 800 ps
+in the 1.25 GHz grade). There are
 no asynchronous clocks and no synchronizers on data. An event passed from
 ``clk`` to ``axi_clk`` is held as a level or for two ``clk`` cycles, so that an
 ``axi_clk`` edge samples it. A value launched by ``axi_clk`` is stable for two
@@ -238,8 +243,8 @@ Modes
      - ``axi_clk``
      - ``scan_en``, ``scan_mode``
    * - ``func``
-     - 888.889 ps
-     - 1777.778 ps
+     - 888.889 ps (800 ps at 1.25 GHz)
+     - 1777.778 ps (1600 ps at 1.25 GHz)
      - 0, 0
    * - ``shift``
      - 5 ns (200 MHz)
@@ -638,8 +643,8 @@ Leakage recovery
 ~~~~~~~~~~~~~~~~
 
 A scripted stage after detailed routing swaps standard cells to a higher
-threshold voltage, SLVT to LVT and LVT to RVT, wherever setup at SS and hold
-at FF keep the margins of section Closure. The three flavours of a cell share
+threshold voltage, SLVT to LVT and LVT to RVT, wherever setup at SS keeps
+25 ps and hold at FF the flow's 10 ps hold margin. The three flavours of a cell share
 its footprint and pins, so a swap changes no wire. The stage never swaps the
 clock tree, the clock gates, the spare cells, the tie cells, the lockup
 latches or the reset synchronizers, whose recovery from a metastable state
@@ -760,6 +765,219 @@ Reference layout
 The release 1.2 database stays the reference for the chip. The frozen check
 of sign-off compares the layout of release 1.2.1 with it on the ports, the
 pin shapes, the pin order and the outline.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL. They have the same
+function, ports, ``ID``, latency in cycles, outline and floorplan, and they
+are pin-compatible with release 1.2, so the chip takes either in its place.
+The 240 Hz panel mode needs 0.64 x 240/144 x 1.125 = 1.20 Gpixel/s, which
+only the 1.25 GHz grade carries (96% of its cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``, ``axi_clk``
+     - Sign-off configuration
+     - Build folder
+     - Leakage at SS
+     - SLVT
+     - Macro figures for IR analysis
+   * - ``albula_dmr``
+     - 888.889 ps, 1,777.778 ps
+     - ``signoff/albula_dmr.toml``
+     - ``build/``
+     - at most 1.50 mW
+     - at most 17.6%
+     - 2.5 mW and 3 mW, 23 mW in all
+   * - ``albula_dmr_1g25``
+     - 800 ps, 1,600 ps
+     - ``signoff/albula_dmr_1g25.toml``
+     - ``build/1g25/``
+     - at most 2.00 mW
+     - at most 25%
+     - 2.78 mW and 3.33 mW, 25.57 mW in all
+
+Both grades share every other target: at most 67,000 cells, at most
+30.0 mW on the workload, a static drop of at most 3% a rail (18.9 mV), the
+port budgets, one pixel a cycle at a fixed latency of 13 cycles, the
+outline, and the frozen ports, pin shapes, pin order and outline of release
+1.2, which each configuration checks. The macro figures of the 1.25 GHz
+grade are those of the requirements scaled by 10/9 to its clock.
+
+A grade is selected by ``GRADE`` (``1g125`` or ``1g25``) in make. Its clock
+periods stand in ``constraints/grade_1g125.sdc`` or
+``constraints/grade_1g25.sdc``, which every tool reads ahead of
+``constraints/func.sdc``. The shift mode runs at 200 MHz in both grades.
+The port budgets are absolute (356, 400 and 980 ps), because the
+neighbours' clock-to-pin delays do not shrink with the period. At 800 ps the
+input path therefore keeps 800 - 356 - 27 = 417 ps and the output path
+373 ps, and the rank 1 and rank 13 registers stay at the edges. Every path
+between ``clk`` and ``axi_clk`` is a single-cycle path of 800 ps. The scan
+ports keep their external delay of 444 ps in ``func`` in both grades, half
+a cycle of the 1.125 GHz grade. There they reach only the first and last
+flops of each chain, whose scan paths are held by ``scan_en`` at 0, so at
+800 ps a ``scan_out`` path keeps 800 - 444 - 27 = 329 ps for a flop and a
+port buffer. In ``shift`` they have 2 ns of the 5 ns cycle in both grades.
+
+The vertical pass keeps its 390 cycles at 5 nodes. From release 1.3 its
+product takes two cycles, so the last column word is taken 26 x 15 + 8 =
+398 cycles after the pass starts, plus one cycle at most for a write that
+the window fetch refused (the fetch never refuses two cycles in a row). The
+399 cycles lie 21 cycles inside the 420-cycle line completeness timer at
+5 nodes, and 99 and 177 cycles inside it at 4 and 3 nodes. A 1440x3200 line at 240 Hz lasts at most 1.25 GHz /
+(240 x 3200) = 1,627 cycles, and the shortest legal line 512 cycles, so the
+pass fits either grade.
+
+Trial at 800 ps
+~~~~~~~~~~~~~~~
+
+The RTL of release 1.2.1 was synthesized for 800 ps and laid out with the
+flow as it stood (run speed-1). Synthesis estimated a miss of 9 ps at the
+pixel output flags, with 31,886 cells. Placement reached 36,079 cells with
+15.8% SLVT, timed at SS with scan flops, clock gates, OCV and uncertainty in
+and ideal clocks. Setup slack by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Worst (ps)
+     - Below 50 ps
+     - Below 25 ps
+     - Below 0
+     - Below -25 ps
+     - Below -50 ps
+   * - memory access
+     - 396
+     - -4.1
+     - 2
+     - 2
+     - 1
+     - 0
+     - 0
+   * - vertical evaluator
+     - 2,516
+     - 26.1
+     - 15
+     - 0
+     - 0
+     - 0
+     - 0
+   * - horizontal evaluator
+     - 3,212
+     - 26.5
+     - 77
+     - 0
+     - 0
+     - 0
+     - 0
+   * - gray interpolator
+     - 1,356
+     - 33.6
+     - 19
+     - 0
+     - 0
+     - 0
+     - 0
+   * - pixel pipeline (position, ranks)
+     - 1,236
+     - 42.6
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0
+   * - exception unit
+     - 2,276
+     - 48.1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - every other unit and port
+     - 6,416
+     - 68.3 or more
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Routed, with the tree, the leakage stage and both ECO sessions, the trial
+closed at +18.6 ps setup at SS and +9.8 ps hold at FF (flow extraction),
+with 9.3% SLVT. The leakage stage found no slack above its 25 ps margin
+on the worst paths, and the horizontal evaluator (+18.6 ps, 296 endpoints
+below 50 ps), the gray interpolator (+20.1 ps, 114) and the vertical
+evaluator (+21.8 ps, 57) held the worst of them. The paths of release 1.2
+therefore do not miss at 800 ps once synthesis targets that period, but
+three units leave no slack for leakage recovery and one misses at
+placement.
+
+Changes of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The units changed are the one that missed at placement and the three that
+held the worst routed paths, each below 22 ps and so below the leakage
+stage's 25 ps margin. The column window (+25.3 ps routed) and the scan
+outputs (+24.2 ps) are left as they are, since their paths are a 4:1 select
+and a port budget. Each change keeps the function and the 13 ranks. The
+predictions are placed slack at 800 ps for the same netlist sizes; synthesis
+spends part of any gain on smaller and slower cells, so the gain shows as
+well in the SLVT share and the leakage. The new grade is judged on its
+routed slack, which the leakage stage brings down to its 25 ps margin where
+it can.
+
+The memory access unit keeps its reply cycles. The one-hot selects are set
+with ``error_q`` for every memory request, and ``read_lane_q`` loads only on
+a grid read or an exception reply, as before. A refused request (engine
+enabled or busy) answers SLVERR with zero data from ``done_q``, whatever the
+selects hold. The exception word comes from the exception unit, which has
+already chosen the even or odd macro by the entry's lowest bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and path
+     - Cause
+     - Change
+     - Predicted slack
+   * - memory access, macro capture to ``read_lane_q``
+     - a 3-bit compare of ``macro_q`` for each of the six macros, a 6:1
+       select across the macro row and the 4:1 lane select in one cycle
+     - the macro and lane are stored one-hot when the request is taken, and
+       the read lane is an AND-OR of the six captured words, with the
+       exception word as a seventh input
+     - about +35 ps
+   * - horizontal evaluator, rank 3 to the rank 4 half products
+     - each 12 x 6 multiplier starts with the radix-4 Booth recoding of its
+       weight half (about 110 ps on the worst path)
+     - the weight halves are recoded at rank 3 from the rank 2 weight, a
+       path with 572 ps to spare, and the rank 4 multipliers take the
+       Booth digits
+     - about +100 ps
+   * - gray interpolator, rank 7 to the rank 8 blend products
+     - the same recoding of the fraction parts heads each 13 x 7 multiplier
+     - the fraction parts are recoded at rank 7 from the rank 6 fraction,
+       a copy path with 622 ps to spare
+     - about +90 ps
+   * - vertical evaluator, ``tap_q`` to ``product_q``
+     - a whole 8 x 12 multiplier in one cycle
+     - the product is formed in two cycles, two 8 x 6 half products
+       registered and summed in the next cycle, which adds one cycle to
+       the pass latency
+     - about +150 ps for the half products, +60 ps for their sum
+
+The Booth digit of each pair of multiplier bits is kept as its sign, one
+and two selects, and the last digit of a half, which can only be 0 or 1
+(0 to 2 for the 7-bit fraction part), as its one or two bits. A digit
+whose three multiplier bits are all one is stored as plus zero, so no
+digit is a negative zero. The recoded registers are per channel, as the
+weights and fractions before them, and join the bit slices of their rank.
 
 Closure
 -------
@@ -1117,27 +1335,33 @@ setup time come off it as well.
    * - Path
      - Derivation
      - Budget
+     - At 1.25 GHz
    * - pin to rank 1 (pixel input)
      - 888.889 - 356 - 27 ps
      - 505.889 ps
+     - 417 ps
    * - rank 13 to pin (pixel output)
      - 888.889 - 400 - 27 ps
      - 461.889 ps
+     - 373 ps
    * - AXI pin to register, register to pin
      - 1777.778 - 980 - 27 ps
      - 770.778 ps
+     - 593 ps
    * - ``clk`` to ``axi_clk``, either way
      - 888.889 - 27 ps
      - 861.889 ps
+     - 773 ps
    * - macro clock to capture register
      - 888.889 - 218 x 1.10 - 27 ps
      - 622.089 ps
+     - 533.2 ps
 
 The input and output budgets leave no room for a wire across the block, so
 the input register sits at the west edge and the output register at the east
 edge. The AXI output budget rules out a path from a ``clk`` register. Such a
 path, launched at a ``clk`` edge between two ``axi_clk`` edges, would have
-888.889 - 980 ps, which is negative, so every AXI output comes from an
+888.889 - 980 ps (800 - 980 ps at 1.25 GHz), which is negative, so every AXI output comes from an
 ``axi_clk`` register. The macros have a typical timing view only, so their
 218 ps clock-to-output time gets a 10% derate in place of 5%. The read data
 is captured next to the macro, so the rest of the budget covers only a short
@@ -1170,13 +1394,14 @@ wire and the setup time.
      - minimum width 512 at one pixel a cycle
      - 512 cycles
 
-The pass fits within the 420-cycle timer with 30 cycles to spare. The spare
-covers the pass's read and multiply latency and its waits for window fetches.
-A fetch takes the line buffer once every 64 pixels, which is at most seven
-waits in 420 cycles. The timer in turn lies 92 cycles inside the shortest
-legal line, so a stream of lines of the programmed width always completes the
-next line. A 1440x3200 panel at 144 Hz has lines of up to 2,441 cycles, far
-longer than either.
+The pass of 390 cycles fits within the 420-cycle timer. Its last column
+word is taken 398 cycles after the pass starts (397 up to release 1.2.1),
+plus one cycle at most for a write that a window fetch refused,
+since a fetch never refuses two cycles in a row. That leaves 21 cycles. The
+timer in turn lies 92 cycles inside the shortest legal line, so a stream of
+lines of the programmed width always completes the next line. A 1440x3200
+panel at 144 Hz has lines of up to 2,441 cycles, and at 240 Hz in the
+1.25 GHz grade up to 1,627 cycles, far longer than either.
 
 **Sizes.**
 
@@ -1229,8 +1454,9 @@ longer than either.
      - 3% per rail, shared with the chip level
      - 18.9 mV at 0.63 V
    * - macro power for IR analysis
-     - 8 x 2.5 mW + 3 mW, at one access a cycle
-     - 23 mW (estimate)
+     - 8 x 2.5 mW + 3 mW, at one access a cycle (8 x 2.78 + 3.33 mW at
+       1.25 GHz)
+     - 23 mW, 25.57 mW at 1.25 GHz (estimates)
    * - register slot deviation
      - after all repair
      - at most 1.5 um

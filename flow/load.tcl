@@ -30,7 +30,7 @@ proc read_stage {name {corners slow}} {
 # M8 and M9 have no resistance in the platform's values, which stops the
 # supply analysis, so they get the extraction rules' figures.
 proc read_timing {} {
-  read_sdc $::env(SDC)
+  read_constraints $::env(SDC)
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
@@ -45,7 +45,7 @@ proc read_tree_timing {parasitics} {
   set_wire_rc -clock -layer $::clock_wire_layer
   set_propagated_clock [all_clocks]
   {*}$parasitics
-  read_sdc $::env(SDC)
+  read_constraints $::env(SDC)
   set_propagated_clock [all_clocks]
 }
 

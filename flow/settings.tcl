@@ -3,6 +3,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 set threads 4
 
+# A mode reads its constraint files in order, the speed grade's periods
+# (constraints/grade_*.sdc) ahead of func.sdc.
+proc read_constraints {files} {
+  foreach file $files {
+    read_sdc $file
+  }
+}
+
 # libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]

@@ -23,7 +23,7 @@ proc read_views_design {{corner ss}} {
 proc read_views_timing {sdc spef} {
   set ::clock_tree_built 1
   read_spef $spef
-  read_sdc $sdc
+  read_constraints $sdc
   set_propagated_clock [all_clocks]
   read_spef $spef
 }

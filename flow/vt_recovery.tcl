@@ -25,9 +25,9 @@ proc read_routed_spef {} {
 # swaps move a little, so each mode reads its constraints again at the end.
 proc read_mode_sdc {mode file} {
   set_mode $mode
-  read_sdc $file
+  read_constraints $file
   set_propagated_clock [all_clocks]
-  read_sdc $file
+  read_constraints $file
   set_propagated_clock [all_clocks]
   set_mode func
 }

@@ -368,3 +368,13 @@ verdict of the DRC deck.
      - 0
      - 18,549 (54%)
      - `release-1.2.1 <release-1.2.1.rst>`_
+   * - speed-1
+     - 098e3f9
+     - GDS at 800 ps, RTL of release 1.2.1, flow extraction, no sign-off
+     - +18.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,650 (54%)
+     - `speed-1 <speed-1.rst>`_

@@ -16,7 +16,7 @@ CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(
 MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_64x256.lib
 
 # synthesis
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_SDC = $(SYNTH_DIR)/$(TOP).synth.sdc
 SYNTH_CONSTRAINTS ?= constraints/func.sdc
@@ -34,18 +34,20 @@ $(SYNTH_DIR)/synth.inputs: tools/synth.tcl tools/tools.mk $(SYNTH_CONSTRAINTS) $
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs | $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_CONSTRAINTS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" TOOL_THREADS=$(TOOL_THREADS) \
 	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
 	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
+# gatesyn reads each constraint file in a scope of its own, so the files
+# are joined into one
 $(SYNTH_SDC): $(SYNTH_CONSTRAINTS)
 	@mkdir -p $(SYNTH_DIR)
-	cp $< $@
+	cat $^ > $@
 
 # equivalence of a netlist with the rtl
 # the checker refuses paths through the build link and inputs in its own folder, so it runs in the

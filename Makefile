@@ -259,12 +259,14 @@ check-slots: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 check-vt: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 	python3 checks/check_vt.py $<
 
-# setup at SS by unit on a stage's database, from placement on
+# setup at SS by unit on a stage's database, from placement on; a routed
+# stage reads its extracted parasitics, UNITS_SPEF=$(FLOW_DIR)/STAGE.slow.spef
 UNITS_STAGE ?= 12_detail_place
+UNITS_SPEF ?=
 
 .PHONY: report-units
 report-units: $(call flow_odb,$(UNITS_STAGE))
-	@$(flow_env) UNITS_STAGE=$(UNITS_STAGE) UNITS_REPORT=$(FLOW_DIR)/units_$(UNITS_STAGE).rpt \
+	@$(flow_env) UNITS_STAGE=$(UNITS_STAGE) $(if $(UNITS_SPEF),UNITS_SPEF=$(UNITS_SPEF)) UNITS_REPORT=$(FLOW_DIR)/units_$(UNITS_STAGE).rpt \
 	  $(call run_pnr,checks/report_units.tcl,$(FLOW_DIR)/units_$(UNITS_STAGE).log) > /dev/null \
 	  || { tail -n 20 $(FLOW_DIR)/units_$(UNITS_STAGE).log; exit 1; }
 	@sed -n '1,/^endpoints without/p' $(FLOW_DIR)/units_$(UNITS_STAGE).rpt

@@ -1,4 +1,6 @@
-module dmr_gray_interp (
+module dmr_gray_interp
+  import dmr_booth::*;
+(
   input  logic             rank4_clk,
   input  logic             rank5_clk,
   input  logic             rank6_clk,
@@ -34,16 +36,12 @@ module dmr_gray_interp (
     clamped_fraction = (rounded > 22'd4096) ? 13'd4096 : rounded[12:0];
   endfunction
 
-  // signed 13-bit difference by one unsigned part of the fraction
+  // signed 13-bit difference by one part of the fraction, given as its Booth code
   function automatic logic [19:0] blend_product(
     input logic [12:0] difference,
-    input logic [6:0]  fraction_part
+    input logic [10:0] code
   );
-    logic signed [19:0] extended_difference;
-    logic signed [19:0] extended_fraction;
-    extended_difference = {{7{difference[12]}}, difference};
-    extended_fraction = {13'd0, fraction_part};
-    blend_product = extended_difference * extended_fraction;
+    blend_product = booth_product({{7{difference[12]}}, difference}, code);
   endfunction
 
   // fraction multiply halves
@@ -168,9 +166,23 @@ module dmr_gray_interp (
   logic [12:0] rank7_difference_r_q;
   logic [12:0] rank7_difference_g_q;
   logic [12:0] rank7_difference_b_q;
-  logic [12:0] rank7_fraction_r_q;
-  logic [12:0] rank7_fraction_g_q;
-  logic [12:0] rank7_fraction_b_q;
+  logic [20:0] rank7_fraction_code_r_q;
+  logic [20:0] rank7_fraction_code_g_q;
+  logic [20:0] rank7_fraction_code_b_q;
+
+  // The fraction parts, bits 6:0 and 12:7, are recoded here, where the path
+  // is a copy, so that the multipliers of rank 8 start at their selects.
+  logic [2:0][12:0] rank6_fraction;
+  logic [2:0][20:0] fraction_codes;
+
+  assign rank6_fraction = {rank6_fraction_b_q, rank6_fraction_g_q, rank6_fraction_r_q};
+
+  for (genvar ch = 0; ch < 3; ch++) begin : g_code
+    logic [10:0] high_code;
+
+    assign high_code = booth_code({1'b0, rank6_fraction[ch][12:7]});
+    assign fraction_codes[ch] = {high_code[9:0], booth_code(rank6_fraction[ch][6:0])};
+  end
 
   always_ff @(posedge rank7_clk) begin
     rank7_base_r_q <= base[0];
@@ -179,23 +191,23 @@ module dmr_gray_interp (
     rank7_difference_r_q <= difference[0];
     rank7_difference_g_q <= difference[1];
     rank7_difference_b_q <= difference[2];
-    rank7_fraction_r_q <= rank6_fraction_r_q;
-    rank7_fraction_g_q <= rank6_fraction_g_q;
-    rank7_fraction_b_q <= rank6_fraction_b_q;
+    rank7_fraction_code_r_q <= fraction_codes[0];
+    rank7_fraction_code_g_q <= fraction_codes[1];
+    rank7_fraction_code_b_q <= fraction_codes[2];
   end
 
-  // blend multiply halves, fraction bits 6:0 and 12:7
+  // blend multiply halves
   logic [2:0][12:0] rank7_difference;
-  logic [2:0][12:0] rank7_fraction;
+  logic [2:0][20:0] rank7_fraction_code;
   logic [2:0][19:0] blend_low;
   logic [2:0][19:0] blend_high;
 
   assign rank7_difference = {rank7_difference_b_q, rank7_difference_g_q, rank7_difference_r_q};
-  assign rank7_fraction = {rank7_fraction_b_q, rank7_fraction_g_q, rank7_fraction_r_q};
+  assign rank7_fraction_code = {rank7_fraction_code_b_q, rank7_fraction_code_g_q, rank7_fraction_code_r_q};
 
   for (genvar ch = 0; ch < 3; ch++) begin : g_blend_product
-    assign blend_low[ch] = blend_product(rank7_difference[ch], rank7_fraction[ch][6:0]);
-    assign blend_high[ch] = blend_product(rank7_difference[ch], {1'b0, rank7_fraction[ch][12:7]});
+    assign blend_low[ch] = blend_product(rank7_difference[ch], rank7_fraction_code[ch][10:0]);
+    assign blend_high[ch] = blend_product(rank7_difference[ch], {1'b0, rank7_fraction_code[ch][20:11]});
   end
 
   logic [19:0] rank8_blend_low_r_q;

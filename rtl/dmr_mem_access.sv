@@ -112,8 +112,8 @@ module dmr_mem_access (
   logic       error_q;
   logic [2:0] grid_read_q;
   logic       exception_wait_q;
-  logic [2:0] macro_q;
-  logic [1:0] lane_q;
+  logic [5:0] macro_select_q;
+  logic [3:0] lane_select_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -131,31 +131,37 @@ module dmr_mem_access (
     end
   end
 
+  // The macro and lane are kept one-hot, so that the read lane below is one
+  // level of AND-OR after the macro captures. Macro numbers 6 and 7 name the
+  // exception memory and select no grid word.
   always_ff @(posedge clk) begin
     if (memory_request) begin
       error_q <= locked;
-      macro_q <= macro;
-      lane_q <= lane;
-    end
-  end
-
-  // read data
-  logic [127:0] grid_word;
-  logic [127:0] read_word;
-  logic [31:0]  read_lane;
-
-  // macro numbers 6 and 7 name the exception memory, whose word is taken below
-  always_comb begin
-    grid_word = '0;
-    for (int index = 0; index < 6; index++) begin
-      if (macro_q == 3'(index)) begin
-        grid_word = grid_capture[128*index+:128];
+      for (int index = 0; index < 6; index++) begin
+        macro_select_q[index] <= macro == 3'(index);
+      end
+      for (int index = 0; index < 4; index++) begin
+        lane_select_q[index] <= lane == 2'(index);
       end
     end
   end
 
-  assign read_word = grid_read_q[2] ? grid_word : exc_rdata;
-  assign read_lane = read_word[32*lane_q+:32];
+  // read data
+  logic [31:0] read_lane;
+
+  always_comb begin
+    read_lane = '0;
+    for (int word_lane = 0; word_lane < 4; word_lane++) begin
+      for (int index = 0; index < 6; index++) begin
+        if (grid_read_q[2] & macro_select_q[index] & lane_select_q[word_lane]) begin
+          read_lane |= grid_capture[128*index+32*word_lane+:32];
+        end
+      end
+      if (~grid_read_q[2] & lane_select_q[word_lane]) begin
+        read_lane |= exc_rdata[32*word_lane+:32];
+      end
+    end
+  end
 
   // The selected lane is registered before the reply leaves for the AXI side, so the wide
   // macro and lane select never shares a cycle with the route across the block.

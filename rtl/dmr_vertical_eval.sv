@@ -219,6 +219,30 @@ module dmr_vertical_eval #(
     end
   end
 
+  // half products, the weight's low and high six bits
+  logic        half_valid_q;
+  logic [3:0]  half_value_q;
+  logic [55:0] low_half_q;
+  logic [55:0] high_half_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_abort | pass_start) begin
+      half_valid_q <= 1'b0;
+    end else begin
+      half_valid_q <= tap_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_valid_q) begin
+      half_value_q <= tap_value_q;
+      for (int index = 0; index < 4; index++) begin
+        low_half_q[14*index+:14] <= 14'($signed(tap_q[8*index+:8]) * $signed({1'b0, weight_q[12*index+:6]}));
+        high_half_q[14*index+:14] <= 14'($signed(tap_q[8*index+:8]) * $signed({1'b0, weight_q[12*index+6+:6]}));
+      end
+    end
+  end
+
   // products
   logic        product_valid_q;
   logic [3:0]  product_value_q;
@@ -228,15 +252,15 @@ module dmr_vertical_eval #(
     if (core_reset | pass_abort | pass_start) begin
       product_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= tap_valid_q;
+      product_valid_q <= half_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tap_valid_q) begin
-      product_value_q <= tap_value_q;
+    if (half_valid_q) begin
+      product_value_q <= half_value_q;
       for (int index = 0; index < 4; index++) begin
-        product_q[20*index+:20] <= 20'($signed(tap_q[8*index+:8]) * $signed({1'b0, weight_q[12*index+:12]}));
+        product_q[20*index+:20] <= 20'($signed(high_half_q[14*index+:14]) * 20'sd64 + $signed(low_half_q[14*index+:14]));
       end
     end
   end
@@ -319,7 +343,7 @@ module dmr_vertical_eval #(
     assign lb_wr_data[12*slot+:12] = slot_q;
   end
 
-  // The schedule is fixed: the last column is taken 26 * Values + 7 cycles after pass_start, plus
+  // The schedule is fixed: the last column is taken 26 * Values + 8 cycles after pass_start, plus
   // one refused cycle at most, because the window fetch never refuses two cycles in a row.
   // line-buffer write
   always_ff @(posedge clk) begin

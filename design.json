@@ -1,7 +1,6 @@
 {
   "top": "albula_dmr",
   "files": [
-    "rtl/dmr_booth.sv",
     "rtl/dmr_basis_table.sv",
     "rtl/dmr_clock_gate.sv",
     "rtl/dmr_sram_256x128.sv",

@@ -715,11 +715,13 @@ change was committed, and R60 to R65 are its findings.
        stage's 25 ps margin.
      - serious (speed grade)
      - One-hot read selects in the memory access unit, Booth codes of the
-       weight halves at rank 3 and of the fraction parts at rank 7, and the
-       vertical product over two cycles. Function, ports, ``ID`` and the
-       13 ranks stay as in release 1.2.1.
-     - the locked bench at both periods; ``equiv``; the unit report of the
-       new layouts (run speed-2)
+       fraction parts at rank 7, and the vertical product over two cycles.
+       Function, ports, ``ID`` and the 13 ranks stay as in release 1.2.1.
+       Booth codes of the weight halves at rank 3 were laid out as well and
+       withdrawn, since they broke the 1.125 GHz grade's leakage (run
+       speed-2).
+     - the locked bench at both periods; ``equiv``; the unit reports of
+       runs speed-2 and speed-3
    * - R60. The rule that picks the limiting units did not fit the trial.
      - The plan called a unit limiting below 30 ps placed, the 25 ps margin
        plus what routing took. Routing took up to 13.5 ps (gray

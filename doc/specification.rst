@@ -137,7 +137,7 @@ have the same latency.
      - bracket compares, weight lookup, raster index
    * - 3
      - window selects, offset, reciprocal select, exception compare and
-       advance, exception node select, Booth codes of the weight halves
+       advance, exception node select
    * - 4, 5
      - 24 multipliers in two stages, fraction multiply
    * - 6
@@ -956,10 +956,9 @@ already chosen the even or odd macro by the entry's lowest bit.
    * - horizontal evaluator, rank 3 to the rank 4 half products
      - each 12 x 6 multiplier starts with the radix-4 Booth recoding of its
        weight half (about 110 ps on the worst path)
-     - the weight halves are recoded at rank 3 from the rank 2 weight, a
-       path with 572 ps to spare, and the rank 4 multipliers take the
-       Booth digits
-     - about +100 ps
+     - none in release 1.3: the recoding at rank 3 was tried and withdrawn
+       (below)
+     - about +100 ps planned
    * - gray interpolator, rank 7 to the rank 8 blend products
      - the same recoding of the fraction parts heads each 13 x 7 multiplier
      - the fraction parts are recoded at rank 7 from the rank 6 fraction,
@@ -973,11 +972,24 @@ already chosen the even or odd macro by the entry's lowest bit.
      - about +150 ps for the half products, +60 ps for their sum
 
 The Booth digit of each pair of multiplier bits is kept as its sign, one
-and two selects, and the last digit of a half, which can only be 0 or 1
-(0 to 2 for the 7-bit fraction part), as its one or two bits. A digit
+and two selects, and the last digit of a fraction part, which can only be 0
+or 1 for the 6-bit high part and 0 to 2 for the 7-bit low part, as its one
+or two bits. A digit
 whose three multiplier bits are all one is stored as plus zero, so no
 digit is a negative zero. The recoded registers are per channel, as the
-weights and fractions before them, and join the bit slices of their rank.
+fractions before them, and join the bit slices of rank 7.
+
+The same recoding of the horizontal evaluator's weight halves at rank 3 was
+laid out in both grades (run speed-2). At 1.25 GHz it raised the setup slack
+after routing, before the leakage stage, from +20.4 to +32.4 ps. It also
+added about 1,700 synthesized cells, because the stored digits keep
+synthesis from sharing the recoding, and at 1.125 GHz, where synthesis picks
+smaller cells, the layout grew by 4,100 placed cells and 83,000 um of wire
+(643,300 against 560,100 um), reached only +2.3 ps before the leakage stage
+and leaked 0.40 mW in its standard cells, which breaks the grade's 1.50 mW.
+The change was withdrawn, and the horizontal evaluator keeps the multipliers
+that synthesis builds. At 1.25 GHz it holds the worst paths, which the
+leakage stage leaves at its margin.
 
 Closure
 -------

@@ -482,7 +482,8 @@ recover_round L R
 
 # With the constraints read again, a swap on a failing path steps back one
 # flavour. What fails with no swap on its path was moved by the port delays
-# alone and is listed.
+# alone and is listed. It stops the stage only if it passed before, since a
+# violation that routing left is the post-route ECO's to repair.
 read_mode_sdc func $::env(SDC)
 read_mode_sdc shift $shift_sdc
 set batch [dict create]
@@ -500,7 +501,7 @@ foreach failure [failing_paths] {
   lassign $failure delay end slack required
   puts [format "vt recovery: %s at %s: %.2f ps against %.2f ps, with no swap on its path" \
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_full_name [get_property $end endpoint]] $slack $required]
-  if {$slack < 0} {
+  if {$slack < 0 && $required >= 0} {
     error "vt recovery: [get_full_name [get_property $end endpoint]] fails"
   }
 }

@@ -1,6 +1,4 @@
-module dmr_horizontal_eval
-  import dmr_booth::*;
-#(
+module dmr_horizontal_eval #(
   parameter int GRAY_NODES = 5
 ) (
   input  logic                                rank2_clk,
@@ -33,26 +31,28 @@ module dmr_horizontal_eval
     end
   endfunction
 
-  // signed 12-bit value by one 6-bit half of a weight, given as its Booth code
+  // signed 12-bit value by one unsigned 6-bit half of a weight
   function automatic logic [17:0] half_product(
     input logic [11:0] value,
-    input logic [9:0]  code
+    input logic [5:0]  weight
   );
-    logic [19:0] product;
-    product = booth_product({{8{value[11]}}, value}, {1'b0, code});
-    half_product = product[17:0];
+    logic signed [17:0] extended_value;
+    logic signed [17:0] extended_weight;
+    extended_value = {{6{value[11]}}, value};
+    extended_weight = {12'd0, weight};
+    half_product = extended_value * extended_weight;
   endfunction
 
   // products of both nodes and four taps, node-major
   function automatic logic [143:0] channel_products(
     input logic [47:0] lower,
     input logic [47:0] upper,
-    input logic [79:0] codes,
+    input logic [47:0] weights,
     input int          half
   );
     for (int j = 0; j < 4; j++) begin
-      channel_products[18*j +: 18] = half_product(lower[12*j +: 12], codes[10*(2*j + half) +: 10]);
-      channel_products[18*(4 + j) +: 18] = half_product(upper[12*j +: 12], codes[10*(2*j + half) +: 10]);
+      channel_products[18*j +: 18] = half_product(lower[12*j +: 12], weights[12*j + 6*half +: 6]);
+      channel_products[18*(4 + j) +: 18] = half_product(upper[12*j +: 12], weights[12*j + 6*half +: 6]);
     end
   endfunction
 
@@ -106,17 +106,6 @@ module dmr_horizontal_eval
     rank2_weight_q <= {weight3, weight2, weight1, weight0};
   end
 
-  // The weight halves are recoded here, where the path is a copy, so that the
-  // multipliers of rank 4 start at their partial-product selects.
-  logic [79:0] weight_codes;
-
-  for (genvar part = 0; part < 8; part++) begin : g_code
-    logic [10:0] code;
-
-    assign code = booth_code({1'b0, rank2_weight_q[6*part+:6]});
-    assign weight_codes[10*part+:10] = code[9:0];
-  end
-
   // window selects
   logic [2:0][47:0] lower_taps;
   logic [2:0][47:0] upper_taps;
@@ -132,9 +121,9 @@ module dmr_horizontal_eval
   logic [47:0] rank3_upper_r_q;
   logic [47:0] rank3_upper_g_q;
   logic [47:0] rank3_upper_b_q;
-  logic [79:0] rank3_weight_code_r_q;
-  logic [79:0] rank3_weight_code_g_q;
-  logic [79:0] rank3_weight_code_b_q;
+  logic [47:0] rank3_weight_r_q;
+  logic [47:0] rank3_weight_g_q;
+  logic [47:0] rank3_weight_b_q;
 
   always_ff @(posedge rank3_clk) begin
     rank3_lower_r_q <= lower_taps[0];
@@ -143,25 +132,25 @@ module dmr_horizontal_eval
     rank3_upper_r_q <= upper_taps[0];
     rank3_upper_g_q <= upper_taps[1];
     rank3_upper_b_q <= upper_taps[2];
-    rank3_weight_code_r_q <= weight_codes;
-    rank3_weight_code_g_q <= weight_codes;
-    rank3_weight_code_b_q <= weight_codes;
+    rank3_weight_r_q <= rank2_weight_q;
+    rank3_weight_g_q <= rank2_weight_q;
+    rank3_weight_b_q <= rank2_weight_q;
   end
 
   // multiplier halves
   logic [2:0][47:0] rank3_lower;
   logic [2:0][47:0] rank3_upper;
-  logic [2:0][79:0] rank3_weight_code;
+  logic [2:0][47:0] rank3_weight;
   logic [2:0][143:0] low_products;
   logic [2:0][143:0] high_products;
 
   assign rank3_lower = {rank3_lower_b_q, rank3_lower_g_q, rank3_lower_r_q};
   assign rank3_upper = {rank3_upper_b_q, rank3_upper_g_q, rank3_upper_r_q};
-  assign rank3_weight_code = {rank3_weight_code_b_q, rank3_weight_code_g_q, rank3_weight_code_r_q};
+  assign rank3_weight = {rank3_weight_b_q, rank3_weight_g_q, rank3_weight_r_q};
 
   for (genvar ch = 0; ch < 3; ch++) begin : g_product
-    assign low_products[ch] = channel_products(rank3_lower[ch], rank3_upper[ch], rank3_weight_code[ch], 0);
-    assign high_products[ch] = channel_products(rank3_lower[ch], rank3_upper[ch], rank3_weight_code[ch], 1);
+    assign low_products[ch] = channel_products(rank3_lower[ch], rank3_upper[ch], rank3_weight[ch], 0);
+    assign high_products[ch] = channel_products(rank3_lower[ch], rank3_upper[ch], rank3_weight[ch], 1);
   end
 
   logic [143:0] rank4_low_product_r_q;

@@ -378,3 +378,23 @@ verdict of the DRC deck.
      - 0
      - 18,650 (54%)
      - `speed-1 <speed-1.rst>`_
+   * - speed-2
+     - 8ec72c5
+     - GDS of both grades with the four changes, and layouts without the weight codes; flow extraction
+     - +2.3 (1.125 GHz, before leakage recovery)
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 37,992 placed cells (1.125 GHz)
+     - `speed-2 <speed-2.rst>`_
+   * - signoff-14
+     - 8ec72c5
+     - make signoff-grade GRADE=1g25 in the build folder; 30 passed, record failed (no row yet)
+     - +26.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 38,660 placed cells
+     - `speed-2 <speed-2.rst>`_

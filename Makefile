@@ -449,7 +449,7 @@ check-vt-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_vt.py $(FINAL_DEF) --goal-pct $(SLVT_GOAL_PCT)
 
 check-feed-points: $(call as_built,$(FINAL_DEF))
-	python3 signoff/feed_points.py $(FINAL_DEF) --toml $(SIGNOFF_CONFIG) --check
+	python3 signoff/feed_points.py $(FINAL_DEF) --toml signoff/albula_dmr.grades.toml --check
 
 SCAN_ROUTED_DIR ?= $(BUILD)/signoff_setup/scan
 

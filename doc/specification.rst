@@ -991,6 +991,23 @@ The change was withdrawn, and the horizontal evaluator keeps the multipliers
 that synthesis builds. At 1.25 GHz it holds the worst paths, which the
 leakage stage leaves at its margin.
 
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the three changes, both grades were laid out from one RTL (run
+speed-3). At 1.25 GHz synthesis built 31,043 cells against 31,886 for the
+RTL of release 1.2.1, the leakage stage started at +20.4 ps and left 4.7%
+SLVT (9.3% before) and 0.306 mW of standard-cell leakage (0.356 mW). The
+placed slack of a unit follows what synthesis spends on it more than its
+depth, so the predictions of the table above were not seen at placement:
+the memory access read lane placed at +39.2 ps in one synthesis and at
+-19.8 ps in the next, with the same RTL of that unit, and routing repair
+closed both. After routing the horizontal evaluator (+20.8 ps), the gray
+interpolator's fraction product (+21.1 ps) and the vertical evaluator's half
+products (+22.0 ps) keep the worst paths of the 1.25 GHz grade, below the
+leakage stage's margin. At 1.125 GHz every unit ends at the margin, with
+4.5% SLVT and 0.270 mW of standard-cell leakage.
+
 Closure
 -------
 

@@ -398,3 +398,13 @@ verdict of the DRC deck.
      - 0
      - 38,660 placed cells
      - `speed-2 <speed-2.rst>`_
+   * - speed-3
+     - b81e8e8
+     - GDS of both grades from the release 1.3 RTL; flow extraction
+     - +25.0 (1.125 GHz), +20.8 (1.25 GHz)
+     - 0
+     - +7.5 (1.125 GHz), +5.0 (1.25 GHz)
+     - 0
+     - 0
+     - 35,858 and 37,141 placed cells
+     - `speed-3 <speed-3.rst>`_

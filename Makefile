@@ -248,10 +248,10 @@ check-checks:
 	python3 checks/test_checks.py
 
 check-floorplan-placed: $(FLOW_DIR)/8_global_place.odb
-	python3 checks/check_floorplan.py $(FLOW_DIR)/8_global_place.def --no-chains --unlegalized
+	python3 checks/check_floorplan.py $(FLOW_DIR)/8_global_place.def --no-chains --unlegalized $(FLOORPLAN_GRADE_ARGS)
 
 check-floorplan: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
-	python3 checks/check_floorplan.py $<
+	python3 checks/check_floorplan.py $< $(FLOORPLAN_GRADE_ARGS)
 
 check-slots: $(FLOW_DIR)/$(FLOW_DESIGN).placed.def
 	python3 checks/check_slots.py $< --slots $(FLOW_DIR)/slots.tsv --report $(FLOW_DIR)/slot_deviation.tsv
@@ -435,8 +435,12 @@ check-scan-enable: $(call as_built,$(VIEWS_DB) $(foreach corner,$(VIEWS_CORNERS)
 FINAL_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).final.def
 
 .PHONY: check-floorplan-routed check-slots-routed check-vt-routed check-feed-points scan-routed
+# The 1.25 GHz grade keeps the outline that the 1.125 GHz grade's netlist
+# set at 53%, so its own utilization is reported and not judged.
+FLOORPLAN_GRADE_ARGS := $(if $(filter 1g25,$(GRADE)),--outline-of-other-grade)
+
 check-floorplan-routed: $(call as_built,$(FINAL_DEF))
-	python3 checks/check_floorplan.py $(FINAL_DEF) --routed
+	python3 checks/check_floorplan.py $(FINAL_DEF) --routed $(FLOORPLAN_GRADE_ARGS)
 
 check-slots-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_slots.py $(FINAL_DEF) --slots $(FINAL_DIR)/slots.tsv --report $(BUILD)/signoff_setup/slot_deviation.tsv

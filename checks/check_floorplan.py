@@ -57,7 +57,7 @@ def core_box(layout):
             max(r[3] + r[4] for r in rows) / scale, max(r[2] for r in rows) / scale + layout["row_height"])
 
 
-def check_utilization(report, layout, sizes, classes, conflicts, setting, tolerance):
+def check_utilization(report, layout, sizes, classes, conflicts, setting, tolerance, judged=True):
     cell_area = macro_area = 0.0
     unknown = set()
     for component in layout["components"].values():
@@ -77,9 +77,14 @@ def check_utilization(report, layout, sizes, classes, conflicts, setting, tolera
     left, bottom, right, top = core_box(layout)
     core_area = (right - left) * (top - bottom)
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    detail = (f"{utilization:.2f}% (cells {cell_area:.1f} + macros {macro_area:.1f} over core "
+              f"{core_area:.1f} um2), target {UTILIZATION_PCT:.0f}% +- {tolerance} points, setting {setting}")
+    if not judged:
+        # a speed grade laid out in the outline of another grade
+        report.note("utilization", detail + ", not judged: the outline is the 1.125 GHz grade's")
+        return
     report.item(abs(utilization - UTILIZATION_PCT) <= tolerance and abs(100.0 * setting - UTILIZATION_PCT) < 1e-6,
-                "utilization", f"{utilization:.2f}% (cells {cell_area:.1f} + macros {macro_area:.1f} over core "
-                f"{core_area:.1f} um2), target {UTILIZATION_PCT:.0f}% +- {tolerance} points, setting {setting}")
+                "utilization", detail)
 
 
 def check_macros(report, layout, sizes, classes, settings, lef_dir):
@@ -366,6 +371,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.5, help="utilization tolerance, percentage points")
     parser.add_argument("--no-chains", action="store_true")
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--outline-of-other-grade", action="store_true",
+                        help="report the utilization without judging it")
     parser.add_argument("--unlegalized", action="store_true", help="global placement: judge the halo on rows only")
     args = parser.parse_args()
 
@@ -383,7 +390,8 @@ def main():
         nets = read_nets(layout)
 
         check_outline(report, layout, settings)
-        check_utilization(report, layout, sizes, classes, conflicts, float(settings["utilization"]), args.tolerance)
+        check_utilization(report, layout, sizes, classes, conflicts, float(settings["utilization"]), args.tolerance,
+                          not args.outline_of_other_grade)
         macros, sides = check_macros(report, layout, sizes, classes, settings, args.lef_dir)
         check_keepouts(report, layout, sizes, classes, settings, macros, sides, not args.unlegalized)
         check_pins(report, layout, args.pins_script)

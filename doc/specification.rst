@@ -285,6 +285,8 @@ and reach only the first stage of their synchronizers.
 The block has full scan in eight chains, balanced to within one flop. At the
 planned 7,400 flops a chain holds about 920, and the routed block of run
 signoff-4 has 7,370 scan flops in chains of 922, 922 and six of 921. The
+RTL of release 1.3 has 7,516, in four chains of 940 and four of 939 in both
+speed grades (run signoff-17). The
 chains are stitched by location after the first global placement, so a chain
 follows the placed order of its flops. A lockup latch is inserted wherever a
 chain passes between the ``clk`` and ``axi_clk`` trees. Clock gates are ASAP7
@@ -1027,7 +1029,10 @@ better than sign-off's (run eco-1). Once started, it repairs setup with the
 flow's 10 ps margin and hold to 4 ps, legalizes only new and resized cells,
 and routes only the nets whose pins changed. The scripted registers are
 fixed and the clock nets are not repaired, so the slots, the pin order and
-the port register skew stay as the tree left them. With nothing to repair
+the port register skew stay as the tree left them. The one exception is a
+clock pin whose edge at SS is slower than 78 ps, which would break
+sign-off's 60 ps at TT: the tree buffer that drives it is upsized by one
+size, and its nets are routed again (run signoff-16). With nothing to repair
 the database is left unchanged.
 
 Releases
@@ -1041,6 +1046,9 @@ alone on the routed database of release 1.1, which uses spare cells and the
 revision ties. Release 1.2.1 has the function of release 1.2 and recovers
 power (section Power). It is synthesized and laid out anew on the floorplan
 of release 1.2, with its spares and revision ties placed by the flow.
+Release 1.3 adds the 1.25 GHz speed grade (section Speed grades). Its RTL
+changes three units for speed and keeps the function, and both grades are
+synthesized and laid out anew from it on the floorplan of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1065,6 +1073,10 @@ of release 1.2, with its spares and revision ties placed by the flow.
      - 098e3f9
      - RTL of 1.2 with the macro clock gates
      - the full flow, on the floorplan of 1.2
+   * - 1.3
+     - the release commit named in the README
+     - RTL of 1.2.1 with the changes of section Speed grades
+     - the full flow for each grade, on the floorplan of 1.2
 
 The sources (``rtl/``, ``model/`` and ``tb/``) hold the newest release. The
 RTL, model and testbench changes of releases 1.1 and 1.2 were patches on the
@@ -1077,9 +1089,11 @@ read. A release commit checked out on its own fails sign-off's lock check,
 and that alone, because the lock holds the testbench of release 1.2 and the
 commit's ``tb/`` is that of release 1.0.
 
-Releases 1.2 and 1.2.1 both read ``ID`` 0xD3A1_0012, since the function that
-firmware sees is the same. The layouts differ, and the chip level tells them
-apart by the views that it takes.
+Releases 1.2, 1.2.1 and 1.3, in both grades, read ``ID`` 0xD3A1_0012,
+since the function that firmware sees is the same. The layouts differ, and
+the chip level tells them apart by the views that it takes. A release
+commit checked out on its own also lacks the limits of the 1.25 GHz grade
+in its ``signoff/``, which the lock now holds.
 
 Identification
 ~~~~~~~~~~~~~~

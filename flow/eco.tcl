@@ -77,13 +77,33 @@ report_eco_timing before
 # reset pin in shift. Setup reads worse here than in sign-off.
 set hold_trigger 2.0
 set eco_hold_margin 4.0
+# Sign-off holds every clock pin to 60 ps at TT, about 80 ps at SS, which the
+# tree builder's estimate can miss on a long leaf net (run signoff-16). The
+# tree buffer that drives a slower pin is upsized before the repair.
+set clock_pin_slew 78.0
+proc slow_clock_drivers {} {
+  set drivers [dict create]
+  foreach pin [get_pins -quiet -hierarchical -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] <= $::clock_pin_slew} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] >= 0} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+set slow_clocks [slow_clock_drivers]
+
 set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 set hold_worst [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
 set limits_failing [limit_violation_count]
-puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d" \
-  $mode $setup_failing $hold_failing $hold_worst $limits_failing]
-if {$setup_failing + $limits_failing == 0 && $hold_worst >= $hold_trigger} {
+puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d, slow clock drivers %d" \
+  $mode $setup_failing $hold_failing $hold_worst $limits_failing [llength $slow_clocks]]
+if {$setup_failing + $limits_failing + [llength $slow_clocks] == 0 && $hold_worst >= $hold_trigger} {
   puts "eco $mode: nothing to repair, database unchanged"
   save_stage $stage
   exit
@@ -95,6 +115,13 @@ set pins [net_pins]
 set_routing_layers -signal $routing_signal -clock $routing_clock
 set_global_routing_layer_adjustment $routing_signal $routing_adjustment
 global_route -start_incremental
+foreach inst $slow_clocks {
+  set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+  if {$size < [llength $clock_buffers] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+  }
+}
+set setup_failing [sta::endpoint_violation_count max]
 if {$setup_failing > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
@@ -178,7 +205,8 @@ report_wire_length_total
 
 read_tree_timing read_routed_parasitics
 report_eco_timing after
-puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d" \
-  $mode [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::worst_slack -min] [limit_violation_count]]
+puts [format "eco %s: failing setup endpoints %d, hold endpoints %d (worst %.1f ps), limit pins %d, slow clock drivers %d" \
+  $mode [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::worst_slack -min] [limit_violation_count] \
+  [llength [slow_clock_drivers]]]
 
 save_stage $stage

@@ -4,17 +4,36 @@ albula_dmr,bench_latency_cycles,13
 albula_dmr,bench_pixels_per_cycle,1
 albula_dmr,bench_workload_end_ns,14442.7
 albula_dmr,bench_workload_start_ns,8031.11
-albula_dmr,cell_area_um2,5757.47
+albula_dmr,cell_area_um2,5839.79
 albula_dmr,core_area_um2,34435
 albula_dmr,die_area_um2,36159
 albula_dmr,excepted_endpoints,10
 albula_dmr,exceptions,5
-albula_dmr,hold_slack_ns,0.007325
+albula_dmr,hold_slack_ns,0.009867
 albula_dmr,latency_spread_cycles,0
 albula_dmr,max_delays_ns,0.888889
 albula_dmr,period_ns,0.888889
-albula_dmr,power_mw,17.1353
-albula_dmr,setup_slack_ns,0.022495
-albula_dmr,synth_cells,30055
-albula_dmr,timed_endpoints,39767
-albula_dmr,wire_length_um,561020
+albula_dmr,power_mw,17.2063
+albula_dmr,setup_slack_ns,0.023898
+albula_dmr,synth_cells,30320
+albula_dmr,timed_endpoints,40497
+albula_dmr,wire_length_um,559554
+albula_dmr_1g25,bench_cycles,23576
+albula_dmr_1g25,bench_latency_cycles,13
+albula_dmr_1g25,bench_pixels_per_cycle,1
+albula_dmr_1g25,bench_workload_end_ns,12998.4
+albula_dmr_1g25,bench_workload_start_ns,7228
+albula_dmr_1g25,cell_area_um2,5995.91
+albula_dmr_1g25,core_area_um2,34435
+albula_dmr_1g25,die_area_um2,36159
+albula_dmr_1g25,excepted_endpoints,10
+albula_dmr_1g25,exceptions,5
+albula_dmr_1g25,hold_slack_ns,0.009877
+albula_dmr_1g25,latency_spread_cycles,0
+albula_dmr_1g25,max_delays_ns,0.8
+albula_dmr_1g25,period_ns,0.8
+albula_dmr_1g25,power_mw,19.5195
+albula_dmr_1g25,setup_slack_ns,0.02604
+albula_dmr_1g25,synth_cells,31034
+albula_dmr_1g25,timed_endpoints,40497
+albula_dmr_1g25,wire_length_um,587559

@@ -202,7 +202,7 @@ release = true
 name = "scan_flops_trade_places"
 build = "python3 tests/faults/swap_scan_tails.py --one-flop $build/flow/scan_chains.tsv $build/flow/albula_dmr.final.v $build/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1 GRADE=$grade"
-says = "chain 2: 1 of 921 flops differ from the stitch record"
+says = "chain 2: 1 of 940 flops differ from the stitch record"
 needs = ["$build/flow/albula_dmr.final.v"]
 release = true
 

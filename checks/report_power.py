@@ -128,10 +128,12 @@ def main():
         line_starts = pin(activity, "pix_in_line_start")[0] / 2
         frame_starts = pin(activity, "pix_in_frame_start")[0] / 2
         valid = pin(activity, "pix_in_valid")[1]
-        if not line_starts or not frame_starts:
-            raise LayoutError("no line or frame start in the window")
+        if not line_starts:
+            raise LayoutError("no line start in the window")
+        # at 1.25 GHz the workload's window holds no frame start
+        frames = f"{line_starts / frame_starts:.2f} lines a frame" if frame_starts else "no frame start"
         print(f"\nclk {clock_hz / 1e9:.4f} GHz, {valid * clock_hz / line_starts:.1f} pixels a line, "
-              f"{line_starts / frame_starts:.2f} lines a frame, valid {valid:.6f}")
+              f"{frames}, valid {valid:.6f}")
 
         # macro pins
         print(f"\n{'macro':52} {'ce_in high':>10} {'we_in high':>10} {'clk edges':>9} {'internal mW':>11}")

@@ -408,3 +408,33 @@ verdict of the DRC deck.
      - 0
      - 35,858 and 37,141 placed cells
      - `speed-3 <speed-3.rst>`_
+   * - signoff-15
+     - b81e8e8
+     - make signoff steps, 1.125 GHz; SIGNOFF PASS, feed point check failed
+     - +23.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 35,875 placed cells
+     - `signoff-17 <signoff-17.rst>`_
+   * - signoff-16
+     - b81e8e8
+     - make signoff steps, 1.25 GHz; 29 passed, clocks failed (one pin's slew)
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 37,141 placed cells
+     - `signoff-17 <signoff-17.rst>`_
+   * - signoff-17
+     - 7162453
+     - make signoff, both grades, --record; SIGNOFF PASS twice, one own check reworked
+     - +23.9, +26.0
+     - 0
+     - +9.9, +10.4
+     - 0
+     - 0
+     - 35,875 and 37,217 placed cells
+     - `signoff-17 <signoff-17.rst>`_

@@ -8,35 +8,41 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.2.1, which recovers power. It has the function, the
-ports, the pins and their order, the outline and the ID (0xD3A1_0012) of
-release 1.2, and it is synthesized and laid out anew on the floorplan of
-release 1.2 (section Release 1.2.1 below). Nothing changes at the pins. The
-frozen check of sign-off found the ports, the pin shapes, the pin order and
-the outline equal to those of the release 1.2 database (run signoff-11). The
-block draws 17.14 mW on the sign-off workload, against 45.21 mW in release
-1.2 (section Power).
+This is release 1.3, which comes in two speed grades from one RTL:
+``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for the panel
+modes up to 240 Hz (Albula-DMR specification, section Speed grades). Both have
+the function, the ports, the pins and their order, the outline and the ID
+(0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
+floorplan of release 1.2, so they are pin-compatible with each other and with
+release 1.2. The frozen check of sign-off found the ports, the pin shapes, the
+pin order and the outline of each grade equal to those of the release 1.2
+database (run signoff-17). The module name in the netlist and the LEF macro
+name are ``albula_dmr`` in both grades, and the chip level takes one grade's
+views as a set.
 
-Every cell and signal wire of the layout is new, and so is every view. The
-chip must take the views of release 1.2.1 together, the GDS and the netlist
-included, and must not mix them with those of release 1.2. ``ID`` reads
-0xD3A1_0012 in both releases, so firmware cannot tell release 1.2 from
-release 1.2.1, and the chip level tells them apart by the views that it
-takes.
+Every cell and signal wire of either layout is new, and so is every view.
+The chip must take all the views of one grade together, the GDS and the
+netlist included, and must not mix grades or releases. ``ID`` reads
+0xD3A1_0012 in releases 1.2, 1.2.1 and 1.3 and in both grades, so firmware
+cannot tell them apart, and the chip level tells them apart by the views that
+it takes. The 1.125 GHz views are built in ``build/views/`` and the 1.25 GHz
+views in ``build/1g25/views/``.
 
-Every figure below names the run that made it. Run signoff-10 is the
-``make signoff`` on the release 1.2.1 layout, with the views check, the
-clock check and the scan test that it runs, and run signoff-11 repeats its
-sign-off on the same layout, the frozen check included. Figures of earlier
-releases are marked as such. Run signoff-8 is on release 1.2, runs signoff-7 and
-views-2 on release 1.1, and runs signoff-4 and views-1 on release 1.0.
+Every figure below names the run that made it. Run signoff-17 is the
+``make signoff`` of release 1.3, both grades, with the views check, the
+clock check and the scan test. Where only one grade is given, the figure is
+the 1.125 GHz grade's. Figures of earlier releases are marked as such. Run
+signoff-10 is on release 1.2.1, run signoff-8 on release 1.2, runs
+signoff-7 and views-2 on release 1.1, and runs signoff-4 and views-1 on
+release 1.0.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into
-``build/views``. The make variables ``VIEWS_DB`` and ``VIEWS_DIR`` name the
-database and the folder. Each Liberty view is written in a session of its
+``make views`` writes the views from the routed database into ``build/views``,
+and ``make views GRADE=1g25`` those of the 1.25 GHz grade into
+``build/1g25/views``. The make variables ``VIEWS_DB`` and ``VIEWS_DIR`` name
+the database and the folder. Each Liberty view is written in a session of its
 own, with only its corner's libraries loaded, from the functional constraints
 without their input driving cell.
 
@@ -79,11 +85,12 @@ without their input driving cell.
        (free, used or tie) and the nets of its output and inputs
 
 The kit has one set of extraction rules, so the two SPEF files hold the same
-extraction. In release 1.2.1 they differ in 217 lines, where a few values
-differ slightly or stand in another order. They carry no via resistance.
-Sign-off extracts with via resistance. On release 1.0 the port slack of the
-two extractions differed by at most 4.7 ps (run views-1), and this was not
-measured again for release 1.2.1.
+extraction. In release 1.3 they differ in 310 lines in the 1.125 GHz grade and
+in 514 to 516 lines in the 1.25 GHz grade, where a few values differ in the
+sixth digit or stand in another order (views of run signoff-17). They carry no
+via resistance. Sign-off extracts with via resistance. On release 1.0 the port
+slack of the two extractions differed by at most 4.7 ps (run views-1), and
+this was not measured again for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +120,9 @@ The LEF macro is a block of 268.920 by 134.460 um with its origin at the
 lower left corner of the die. M1 to M8 are obstructed over the whole die, so
 the top level routes no signal across the block. M9 carries no obstruction.
 Its only shapes are the supply pins, which are the block's M9 straps. The
-figures of this section are read from the LEF of release 1.2.1 (run
-signoff-10) and equal those of release 1.2.
+figures of this section are read from the LEF of release 1.3, which is the
+same in both grades (run signoff-17), and equal those of releases 1.2 and
+1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +152,9 @@ Pins
 ----
 
 The signal pins are placed on the west, east and north edges as in release
-1.0 (run signoff-4), and the frozen check of run signoff-11 found them
-unchanged in release 1.2.1. Side pins are 0.4 by 0.024 um on M4, north pins
-0.024 by 0.4 um on M5.
+1.0 (run signoff-4). The frozen check found them unchanged in release 1.2.1
+(run signoff-11) and in both grades of release 1.3 (run signoff-17). Side
+pins are 0.4 by 0.024 um on M4, north pins 0.024 by 0.4 um on M5.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +204,12 @@ unchanged in release 1.2.1. Side pins are 0.4 by 0.024 um on M4, north pins
 Port timing
 -----------
 
-The block is timed with the following conditions at its pins. Each external
-delay counts from the mean clock arrival at the block's registers, so the
-neighbours' registers must be clocked at that arrival (section Clocks). The
-neighbours must meet these budgets.
+The block is timed with the following conditions at its pins. They are
+absolute delays and the same in both grades (Albula-DMR specification,
+section Speed grades). Each external delay counts from the mean clock
+arrival at the block's registers, so the neighbours' registers must be
+clocked at that arrival (section Clocks). The neighbours must meet these
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -232,130 +242,214 @@ neighbours must meet these budgets.
 Every input is driven through a BUFx4 cell and every output drives 5 fF. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 
-The Liberty models of release 1.2.1 give the following slack at these
-budgets, read at the small top of ``make check-views`` (run signoff-10). The
-flat timing of the routed database agrees with each figure within 1.1 ps, the
-largest gap being the setup of the pixel outputs at SS.
+The Liberty models of release 1.3 give the following slack at these budgets,
+read at the small top of ``make check-views`` (run signoff-17). The flat
+timing of the routed database agrees with each figure within 1.3 ps in the
+1.125 GHz grade and 1.8 ps in the 1.25 GHz grade, the largest gap in both
+being the setup of the scan outputs at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
+     - Grade
      - Setup, SS
      - Hold, SS
      - Setup, FF
      - Hold, FF
    * - pixel inputs
-     - +271.6 ps
-     - +88.0 ps
-     - +395.8 ps
-     - +27.4 ps
+     - 1.125 GHz
+     - +286.8 ps
+     - +65.6 ps
+     - +403.4 ps
+     - +18.4 ps
+   * -
+     - 1.25 GHz
+     - +192.7 ps
+     - +74.6 ps
+     - +310.2 ps
+     - +20.8 ps
    * - pixel outputs
-     - +202.7 ps
-     - +97.0 ps
-     - +340.3 ps
-     - +39.8 ps
+     - 1.125 GHz
+     - +243.4 ps
+     - +70.3 ps
+     - +356.7 ps
+     - +27.8 ps
+   * -
+     - 1.25 GHz
+     - +144.0 ps
+     - +88.7 ps
+     - +263.8 ps
+     - +38.0 ps
    * - AXI inputs
-     - +250.0 ps
-     - +33.5 ps
-     - +512.8 ps
-     - +10.7 ps
+     - 1.125 GHz
+     - +323.4 ps
+     - +34.9 ps
+     - +550.1 ps
+     - +9.5 ps
+   * -
+     - 1.25 GHz
+     - +156.2 ps
+     - +34.0 ps
+     - +378.9 ps
+     - +9.7 ps
    * - AXI outputs
-     - +477.4 ps
+     - 1.125 GHz
+     - +496.9 ps
+     - +109.8 ps
+     - +643.7 ps
+     - +46.1 ps
+   * -
+     - 1.25 GHz
+     - +340.0 ps
      - +106.9 ps
-     - +636.0 ps
-     - +45.0 ps
+     - +476.4 ps
+     - +45.3 ps
    * - resets
-     - +716.7 ps
+     - 1.125 GHz
+     - +705.4 ps
      - no check
-     - +784.9 ps
+     - +778.9 ps
+     - no check
+   * -
+     - 1.25 GHz
+     - +594.6 ps
+     - no check
+     - +683.8 ps
      - no check
    * - scan inputs (``func``)
-     - +204.7 ps
-     - +52.6 ps
-     - +309.6 ps
-     - +14.3 ps
+     - 1.125 GHz
+     - +201.6 ps
+     - +35.8 ps
+     - +312.7 ps
+     - +15.9 ps
+   * -
+     - 1.25 GHz
+     - +97.7 ps
+     - +34.6 ps
+     - +217.8 ps
+     - +10.9 ps
    * - scan outputs (``func``)
-     - +94.4 ps
-     - +106.5 ps
-     - +239.6 ps
-     - +42.8 ps
+     - 1.125 GHz
+     - +74.6 ps
+     - +92.1 ps
+     - +230.7 ps
+     - +42.9 ps
+   * -
+     - 1.25 GHz
+     - +17.5 ps
+     - +95.0 ps
+     - +149.4 ps
+     - +38.6 ps
 
-On the release 1.2 database every figure lay within 0.2 ps of those of release
-1.1 (run views-2), except the reset setup, which was 1.1 ps higher at SS and
-0.5 ps higher at FF (run signoff-8). Against release 1.2 the setup slack of
-the AXI inputs is 117 ps lower at SS and 51 ps lower at FF, that of the pixel
-outputs 76 ps and 30 ps lower, and that of the scan outputs 29 ps and 13 ps
-lower. The hold slack of the pixel outputs rose by 35 ps at SS and 14 ps at
-FF, that of the scan outputs by 22 ps and about 7 ps, and the reset setup
-slack by 33 ps and 11 ps. Every other figure moved by 16 ps or less.
+The budgets are the same in both grades, and the periods of the 1.25 GHz
+grade are 88.9 ps (``clk``) and 177.8 ps (``axi_clk``) shorter, so its setup
+slack is lower by about that much. It is 93 to 111 ps lower on the pixel
+ports, the resets and the scan inputs, 157 to 171 ps lower on the AXI ports,
+and 57 ps (SS) and 81 ps (FF) lower on the scan outputs. The least setup
+slack of either grade is that of the scan outputs at SS in the 1.25 GHz
+grade, +17.5 ps. The hold slack of the two grades differs by 5 ps or less,
+except on the pixel inputs at SS (+9.0 ps) and the pixel outputs (+18.4 ps
+at SS, +10.2 ps at FF), where the 1.25 GHz grade has more.
 
-The worst arcs of each group in the models of both releases are listed
-below. ``make report-port-arcs`` read them at the same small top, for
-release 1.2 on views built from its release commit, whose layout is that of
-run signoff-8, and for release 1.2.1 on the views of run signoff-10. They are
-taken at the clock pins' slew of that top, 5 fF of load and the top's 5%
-derates. In release 1.2.1 the slew is 27.9 to 29.7 ps on ``clk`` and 14.5 to
-15.0 ps on ``axi_clk`` at SS, and 13.6 to 14.3 ps and 7.1 to 7.3 ps at FF.
-Release 1.2 lies within 0.8 ps of these. Setup and hold count from the edge at
-the block's ``clk`` or ``axi_clk`` pin, and a negative figure means that the
-internal clock latency exceeds the data path.
+Release 1.2.1 has the clocks of the 1.125 GHz grade (run signoff-10).
+Against it, the 1.125 GHz grade has 73.4 ps (SS) and 37.3 ps (FF) more setup
+slack on the AXI inputs, 40.7 ps and 16.4 ps more on the pixel outputs and
+19.5 ps more on the AXI outputs at SS. The setup slack of the scan outputs
+fell by 19.8 ps at SS, and the hold slack of the pixel inputs by 22.4 ps
+(SS) and 9.0 ps (FF) and that of the pixel outputs by 26.7 ps and 12.0 ps.
+Every other figure moved by 17 ps or less.
+
+The worst arcs of each group in the models of both grades are listed below.
+``make report-port-arcs`` read them at the same small top, on the views of
+run signoff-17. They are taken at the clock pins' slew of that top, 5 fF of
+load and the top's 5% derates. Setup and hold count from the edge at the
+block's ``clk`` or ``axi_clk`` pin, and a negative figure means that the
+internal clock latency exceeds the data path. The slew at the pins is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS, 1.125 GHz
+     - SS, 1.25 GHz
+     - FF, 1.125 GHz
+     - FF, 1.25 GHz
+   * - ``clk``
+     - 28.8 to 30.6 ps
+     - 42.1 to 43.9 ps
+     - 14.0 to 14.7 ps
+     - 19.7 to 20.3 ps
+   * - ``axi_clk``
+     - 14.4 to 14.8 ps
+     - 14.6 to 15.1 ps
+     - 7.1 to 7.3 ps
+     - 7.2 to 7.4 ps
+
+The ``clk`` pin of the 1.25 GHz grade has 9.59 fF of capacitance at SS,
+against 5.69 fF in the 1.125 GHz grade (Liberty views of run signoff-17), so
+the same driver gives it the slower edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
-     - SS, release 1.2
-     - SS, release 1.2.1
-     - FF, release 1.2
-     - FF, release 1.2.1
+     - SS, 1.125 GHz
+     - SS, 1.25 GHz
+     - FF, 1.125 GHz
+     - FF, 1.25 GHz
    * - pixel inputs, setup and hold
-     - 31.7 ps, 76.9 ps
-     - 53.0 ps, 51.8 ps
-     - -11.2 ps, 64.1 ps
-     - 1.8 ps, 52.3 ps
+     - 27.5 ps, 79.4 ps
+     - 23.5 ps, 79.4 ps
+     - -10.4 ps, 65.5 ps
+     - -11.9 ps, 67.1 ps
    * - AXI inputs, setup and hold
-     - 202.7 ps, 129.9 ps
-     - 321.1 ps, 131.5 ps
-     - 90.7 ps, 83.5 ps
-     - 142.2 ps, 82.5 ps
+     - 251.0 ps, 127.2 ps
+     - 210.4 ps, 152.6 ps
+     - 106.9 ps, 82.1 ps
+     - 83.2 ps, 96.0 ps
    * - resets, setup
-     - -13.7 ps
-     - -36.1 ps
-     - -24.2 ps
-     - -31.3 ps
+     - -35.3 ps
+     - -22.6 ps
+     - -29.9 ps
+     - -29.5 ps
    * - scan inputs, setup and hold
-     - 16.9 ps, 96.1 ps
-     - 31.4 ps, 87.5 ps
-     - -9.0 ps, 68.1 ps
-     - -0.2 ps, 65.6 ps
+     - 24.2 ps, 109.6 ps
+     - 29.9 ps, 119.1 ps
+     - -7.8 ps, 68.1 ps
+     - -7.8 ps, 77.4 ps
    * - pixel outputs, clock to output (min to max)
-     - 260.6 to 338.9 ps
-     - 284.9 to 406.0 ps
-     - 145.4 to 184.6 ps
-     - 155.3 to 208.9 ps
+     - 268.5 to 370.5 ps
+     - 296.2 to 390.0 ps
+     - 148.0 to 196.5 ps
+     - 164.0 to 205.5 ps
    * - AXI outputs, clock to output
-     - 310.6 to 453.1 ps
-     - 312.8 to 465.2 ps
-     - 166.3 to 228.1 ps
-     - 167.9 to 235.4 ps
+     - 312.3 to 442.9 ps
+     - 336.6 to 446.1 ps
+     - 166.9 to 226.2 ps
+     - 181.9 to 229.6 ps
    * - scan outputs, clock to output
-     - 290.1 to 449.8 ps
-     - 302.0 to 470.3 ps
-     - 159.5 to 258.5 ps
-     - 162.1 to 265.5 ps
+     - 298.7 to 495.3 ps
+     - 317.3 to 472.6 ps
+     - 167.0 to 278.5 ps
+     - 171.5 to 275.8 ps
 
-The largest changes are on the pixel outputs and the AXI inputs. The clock
-to output maximum of the pixel outputs rose from 338.9 to 406.0 ps at SS and
-from 184.6 to 208.9 ps at FF, and its worst pin is now ``pix_out_valid``. The
-setup of the AXI inputs, worst at ``s_axi_arvalid`` in both releases, rose
-from 202.7 to 321.1 ps at SS and from 90.7 to 142.2 ps at FF. The setup of
-the pixel inputs at FF rose from -11.2 to +1.8 ps, so these inputs, which
-could arrive up to 11.2 ps after the clock edge at the pin in release 1.2,
-must now arrive 1.8 ps before it. A higher setup or clock to output figure
-takes that much more of the neighbour's share of the budget, and the slack
-table above gives what is left. The hold of the pixel inputs fell from 76.9
-to 51.8 ps at SS and from 64.1 to 52.3 ps at FF.
+The arcs of the two grades differ by up to 40.6 ps. The trees of the
+1.25 GHz grade are later (section Clocks), which accounts for much of it.
+Its clock to output minimum is 15 to 28 ps higher on the pixel and AXI
+outputs, and its AXI inputs have 40.6 ps (SS) and 23.7 ps (FF) less setup
+and 25.4 ps and 13.9 ps more hold. The pixel inputs have a negative setup at
+FF in both grades, so they may arrive up to 10.4 ps (1.125 GHz) or 11.9 ps
+(1.25 GHz) after the clock edge at the pin. A higher setup or clock to
+output figure takes that much more of the neighbour's share of the budget,
+and the slack table above gives what is left.
+
+Against release 1.2.1 (run signoff-10) the pixel ports moved most. The setup
+of the pixel inputs at FF is negative again, as in release 1.2 (-11.2 ps),
+where release 1.2.1 had +1.8 ps, and their hold at SS rose from 51.8 ps to
+79.4 ps. The clock to output maximum of the pixel outputs at SS fell from
+406.0 ps to 370.5 ps (1.125 GHz) and 390.0 ps (1.25 GHz), and the setup of
+the AXI inputs at SS from 321.1 ps to 251.0 ps and 210.4 ps.
 
 The models are read as follows:
 
@@ -363,9 +457,10 @@ The models are read as follows:
   output arcs are nominal, so the top's 5% cell derate must apply to the
   block's instance, as a global derate does. No cell-check derate may be set
   on it.
-- On the outputs, a model's slack is up to 20.7 ps (SS) and 11.2 ps (FF)
-  below the port slack that the block's own constraints give on the routed
-  database, both on the AXI outputs (run signoff-10, ``make check-views``).
+- On the outputs, a model's slack is up to 20.2 ps (SS) and 10.9 ps (FF) in
+  the 1.125 GHz grade, and 26.2 ps and 14.4 ps in the 1.25 GHz grade, below
+  the port slack that the block's own constraints give on the routed
+  database, all on the AXI outputs (run signoff-17, ``make check-views``).
   Sign-off and those constraints count the budgets from one register near
   the mean arrival, and credit the clock path that this register shares with
   the port registers. The neighbours share no part of the block's tree, so
@@ -378,12 +473,13 @@ The models are read as follows:
 - ``scan_en`` and ``scan_mode`` are held low in ``func`` and have no arcs.
   The unused address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``,
   the strobes ``s_axi_wstrb`` and the constant ``s_axi_bresp[0]`` and
-  ``s_axi_rresp[0]`` have none either (run signoff-10).
+  ``s_axi_rresp[0]`` have none either, in both grades (run signoff-17).
 - The ``shift`` mode has no model. It is timed at the top with the netlist,
   the SPEF and ``albula_dmr.shift.sdc``.
-- The hold slack of the AXI inputs at FF is 10.7 ps (run signoff-10). Skew
-  between ``axi_clk`` at the MCU's registers and at the block's registers
-  counts against it in full.
+- The hold slack of the AXI inputs at FF is 9.5 ps in the 1.125 GHz grade
+  and 9.7 ps in the 1.25 GHz grade (run signoff-17). Skew between
+  ``axi_clk`` at the MCU's registers and at the block's registers counts
+  against it in full.
 
 Clocks
 ------
@@ -397,45 +493,65 @@ block balanced. Skew between them at the pins counts directly against the
 setup and hold margins of these paths. The insertion delay of each tree
 inside the block, from its pin to the register clock pins, measured on the
 routed database with extracted parasitics and the pins driven by a BUFx4
-cell (run signoff-10, ``make check-clocks``), is:
+cell (run signoff-17, ``make check-clocks``), is:
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
+     - Grade
      - Register sinks
      - SS, min to max (mean)
      - Skew, SS
      - FF, min to max (mean)
      - Skew, FF
    * - ``clk``
-     - 7,271
-     - 162.5 to 210.5 ps (174.0 ps)
-     - 48.0 ps
-     - 93.7 to 120.5 ps (102.5 ps)
-     - 26.8 ps
+     - 1.125 GHz
+     - 7,417
+     - 167.5 to 194.0 ps (182.3 ps)
+     - 26.6 ps
+     - 88.8 to 117.9 ps (107.1 ps)
+     - 29.1 ps
+   * -
+     - 1.25 GHz
+     - 7,417
+     - 178.8 to 232.3 ps (198.5 ps)
+     - 53.5 ps
+     - 95.8 to 144.6 ps (115.5 ps)
+     - 48.8 ps
    * - ``axi_clk``
+     - 1.125 GHz
      - 108
-     - 186.2 to 187.4 ps (187.0 ps)
+     - 182.8 to 184.5 ps (183.8 ps)
+     - 1.7 ps
+     - 105.9 to 107.7 ps (106.9 ps)
+     - 1.8 ps
+   * -
+     - 1.25 GHz
+     - 108
+     - 209.1 to 210.3 ps (209.7 ps)
      - 1.2 ps
-     - 107.9 to 109.5 ps (108.7 ps)
-     - 1.6 ps
+     - 121.3 to 122.6 ps (121.9 ps)
+     - 1.3 ps
 
-The ``clk`` tree is new with the layout. Its mean arrival is 9.2 ps earlier
-at SS and 4.8 ps earlier at FF than the 183.2 ps and 107.3 ps of the release
-1.0 tree that releases 1.1 and 1.2 kept (run signoff-4), so the top's tree
-must be balanced again to the new means. The ``axi_clk`` means moved by
-0.2 ps at SS and 0.1 ps at FF. The views check of run signoff-10 measured the
-same means.
+Each grade has trees of its own. Those of the 1.25 GHz grade arrive later,
+on ``clk`` by 16.2 ps at SS and 8.4 ps at FF and on ``axi_clk`` by 25.9 ps
+and 15.0 ps, so the top's tree must be balanced to the means of the grade
+that the chip takes. The means of the 1.125 GHz grade lie 8.3 ps (SS) and
+4.6 ps (FF) later on ``clk`` and 3.2 ps and 1.8 ps earlier on ``axi_clk``
+than those of release 1.2.1 (run signoff-10). The views check of run
+signoff-17 measured the same means.
 
-The mean arrivals of the two trees differ by 13.0 ps at SS and 6.3 ps at FF,
-``axi_clk`` being the later, where release 1.2 had 3.6 ps and 1.3 ps (run
-signoff-4). The paths between the two domains inside the block are timed
-with the trees as built, so the top still delivers the two clocks balanced at
-the block pins.
+The mean arrivals of the two trees differ by 1.4 ps at SS and 0.2 ps at FF in
+the 1.125 GHz grade, and by 11.2 ps and 6.5 ps in the 1.25 GHz grade.
+``axi_clk`` is the later, except in the 1.125 GHz grade at FF. Release 1.2.1
+had 13.0 ps and 6.3 ps (run signoff-10). The paths between the two domains
+inside the block are timed with the trees as built, so the top still
+delivers the two clocks balanced at the block pins.
 
 Every port register lies within the specification's limit of 30 ps from the
-mean of its tree (run signoff-10, ``make check-clocks``):
+mean of its tree. The farthest of each group lies as follows (run
+signoff-17, ``make check-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -443,51 +559,76 @@ mean of its tree (run signoff-10, ``make check-clocks``):
    * - Port registers
      - Tree
      - Count
-     - Farthest from the mean, SS
-     - Farthest from the mean, FF
+     - SS, 1.125 GHz
+     - FF, 1.125 GHz
+     - SS, 1.25 GHz
+     - FF, 1.25 GHz
    * - pixel inputs (``u_pixel_pipe.rank1_*``)
      - ``clk``
      - 33
-     - +11.4 ps
-     - +9.2 ps
+     - +11.0 ps
+     - +8.2 ps
+     - +12.3 ps
+     - +8.9 ps
    * - pixel outputs (``u_pixel_pipe.*rank13_*``)
      - ``clk``
      - 39
-     - +5.9 ps
-     - +4.1 ps
+     - +7.0 ps
+     - +4.3 ps
+     - +1.5 ps
+     - +1.7 ps
    * - AXI inputs
      - ``axi_clk``
      - 105
-     - -0.8 ps
-     - -0.8 ps
+     - -0.9 ps
+     - -1.1 ps
+     - +0.7 ps
+     - -0.7 ps
    * - AXI outputs
      - ``axi_clk``
      - 39
      - -0.8 ps
-     - -0.8 ps
+     - -0.9 ps
+     - +0.7 ps
+     - -0.7 ps
+
+Sign-off reports a port register skew of 14.3 ps in the 1.125 GHz grade and
+34.4 ps in the 1.25 GHz grade (run signoff-17). It counts other registers
+than this table, and the two figures were not reconciled.
 
 The top's tree must clock the neighbours' port registers at the block pin's
 arrival plus the mean insertion delay of the first table, since the port
 budgets count from that mean. The Liberty models also carry the insertion
 delay, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 clock pin. These are nominal, without derates, and read from the pin at zero
-slew (views of run signoff-10):
+slew (views of run signoff-17):
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
+     - Grade
      - SS, min to max
      - FF, min to max
    * - ``clk``
-     - 139.1 to 198.4 ps
-     - 83.3 to 117.3 ps
+     - 1.125 GHz
+     - 144.7 to 182.7 ps
+     - 79.6 to 114.5 ps
+   * -
+     - 1.25 GHz
+     - 149.6 to 213.7 ps
+     - 83.5 to 139.1 ps
    * - ``axi_clk``
-     - 176.7 to 184.4 ps
-     - 103.6 to 108.2 ps
+     - 1.125 GHz
+     - 173.6 to 181.5 ps
+     - 101.7 to 106.3 ps
+   * -
+     - 1.25 GHz
+     - 199.4 to 207.3 ps
+     - 116.9 to 121.2 ps
 
 They cover other sinks and conditions than the register sinks of the first
-table, and their middle lies up to 6.5 ps from the registers' mean, so the
+table, and their middle lies up to 18.6 ps below the registers' mean, so the
 top balances to the mean of that table.
 
 Resets
@@ -515,7 +656,8 @@ speed is not signed off.
 The tester may switch ``scan_en`` between shift and capture cycles at the
 shift clock. It has 2 ns of the 5 ns cycle on the pin, and the block's tree to
 every scan flop, clock gate and macro chip enable takes the rest, with
-+1,754.5 ps of setup at SS and +28.1 ps of hold at FF (run signoff-10,
++1,775.4 ps of setup at SS and +48.9 ps of hold at FF in the 1.125 GHz grade
+and +1,497.2 ps and +35.6 ps in the 1.25 GHz grade (run signoff-17,
 ``make check-scan-enable``). ``scan_mode`` must be steady for the whole test.
 With ``scan_mode`` high the reset pins are test inputs of their own clock,
 with the same 2 ns as the scan inputs.
@@ -526,40 +668,42 @@ with the same 2 ns as the scan inputs.
    * - Chains
      - Scan flops each
      - Lockup latch
-   * - 0, 1
-     - 922
+   * - 0 to 3
+     - 940
      - none
-   * - 2, 3, 4, 7
-     - 921
+   * - 4, 7
+     - 939
      - none
    * - 5, 6
-     - 921
+     - 939
      - one, where the chain passes from ``clk`` to ``axi_clk``
 
-The chains hold 7,370 scan flops in all, and a full load therefore takes 922
-shift cycles (run signoff-10, ``make scan-routed``). The 39 spare flip-flops
-are in no chain (section Spare cells). The memories keep their contents
-through a shift, but a capture cycle can write them, so the MCU must load
-them again after a scan test.
+Both grades have these lengths, but the order of the flops in a chain differs
+between them, so test patterns are made from the netlist of the grade that the
+chip takes. The chains hold 7,516 scan flops in all, and a full load therefore
+takes 940 shift cycles (run signoff-17, ``make scan-routed``). The 39 spare
+flip-flops are in no chain (section Spare cells). The memories keep their
+contents through a shift, but a capture cycle can write them, so the MCU must
+load them again after a scan test.
 
 Pixel latency
 -------------
 
 A pixel and its flags leave the block 13 ``clk`` cycles after they enter,
-corrected or not. The timing controller matches this with a sync delay of 13
-cycles.
+corrected or not, in both grades. The timing controller matches this with a
+sync delay of 13 cycles.
 
 Power grid
 ----------
 
-M8 and M9 carry the chip grid. The block contains its own M8 and M9 straps
-and exposes its M9 straps as its VDD and VSS pins (section Abstract). The
-chip grid's M8 ends at the block's edge, where M8 is obstructed, and the
-chip grid's M9 straps over the block must lie on the block's M9 pins. The
-chip's bump pitch for the feed points is to be stated by the chip level. The
-block's IR analysis assumes one feed point per bump on the M9 straps, at a
-pitch of 50 um for each rail, which places 18 feed points on VDD and 15 on
-VSS (run signoff-10, ``make check-feed-points``). The straps and the pitch
+M8 and M9 carry the chip grid. The block contains its own M8 and M9 straps and
+exposes its M9 straps as its VDD and VSS pins (section Abstract). The chip
+grid's M8 ends at the block's edge, where M8 is obstructed, and the chip
+grid's M9 straps over the block must lie on the block's M9 pins. The chip's
+bump pitch for the feed points is to be stated by the chip level. The block's
+IR analysis assumes one feed point per bump on the M9 straps, at a pitch of 50
+um for each rail, which places 18 feed points on VDD and 15 on VSS in both
+grades (run signoff-17, ``make check-feed-points``). The straps and the pitch
 are those of release 1.2. The chip level must confirm this pitch, and the
 block's analysis is repeated if it differs.
 
@@ -568,21 +712,27 @@ the supply on each rail, from its M9 pins to its cells. On the workload the
 gated macros draw far less than at one access per cycle, so sign-off judges
 the drop in its ``ir`` variant, which adds each macro's figure of the table
 below to the macro's Liberty power on the workload. Each macro then counts at
-no less than its figure. The ``ir`` variant draws 40.14 mW in all, which is
-not the block's power (run signoff-10).
+no less than its figure. The figures are estimates at one access per cycle,
+and those of the 1.25 GHz grade are the 1.125 GHz grade's scaled by 10/9 to
+its clock (Albula-DMR specification, section Speed grades). The ``ir``
+variant draws 40.21 mW in the 1.125 GHz grade and 45.09 mW in the 1.25 GHz
+grade, which is not the block's power (run signoff-17).
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Count
-     - Power each, an estimate at one access per cycle
+     - Power each, 1.125 GHz
+     - Power each, 1.25 GHz
    * - ``fakeram_256x128``
      - 8
      - 2.5 mW
+     - 2.78 mW
    * - ``fakeram7_64x256``
      - 1
      - 3 mW
+     - 3.33 mW
 
 With the feed above the block's drop is:
 
@@ -592,12 +742,18 @@ With the feed above the block's drop is:
    * - Analysis
      - VDD
      - VSS
-   * - release 1.2.1, ``ir`` variant (run signoff-10)
-     - 2.45% (15.4 mV)
-     - 1.34% (8.46 mV)
-   * - release 1.2.1, workload (run signoff-10)
+   * - 1.125 GHz, ``ir`` variant (run signoff-17)
+     - 2.45% (15.5 mV)
+     - 1.34% (8.42 mV)
+   * - 1.25 GHz, ``ir`` variant (run signoff-17)
+     - 2.71% (17.1 mV)
+     - 1.47% (9.27 mV)
+   * - 1.125 GHz, workload (run signoff-17)
      - 2.10% (13.2 mV)
-     - 1.20% (7.57 mV)
+     - 1.18% (7.42 mV)
+   * - 1.25 GHz, workload (run signoff-17)
+     - 2.32% (14.6 mV)
+     - 1.31% (8.25 mV)
    * - releases 1.0 and 1.1, each macro at the higher of its figure and its
        Liberty power (runs signoff-4 and signoff-7)
      - 2.61% (16.4 mV)
@@ -610,65 +766,72 @@ of the chip's budget.
 Power
 -----
 
-The block draws 17.14 mW on the sign-off workload at SS (0.63 V, 100 C),
-against 45.21 mW in release 1.2. Nearly all of the saving is in the macros,
-whose clocks now run only in the cycles that access them. The figures are
-those of sign-off's workload variant. They are estimates, because the macros
-have a typical view only.
+The block draws 17.21 mW in the 1.125 GHz grade and 19.52 mW in the 1.25 GHz
+grade on the sign-off workload at SS, 0.63 V and 100 C (run signoff-17),
+against 17.14 mW in release 1.2.1 (run signoff-10) and 45.21 mW in release
+1.2 (run signoff-8). Nearly all of the saving against release 1.2 is in the
+macros, whose clocks run only in the cycles that access them. The figures
+are those of sign-off's workload variant. They are estimates, because the
+macros have a typical view only. The power window of the 1.25 GHz grade
+holds four line starts and no frame start, where that of the 1.125 GHz grade
+holds five line starts and a frame start.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Release 1.2 (run signoff-8)
-     - Release 1.2.1 (run signoff-10)
+     - 1.125 GHz (run signoff-17)
+     - 1.25 GHz (run signoff-17)
    * - macros
-     - 28.425 mW
      - 1.558 mW
+     - 1.602 mW
    * - clock
-     - 2.296 mW
-     - 2.120 mW
+     - 2.059 mW
+     - 2.342 mW
    * - sequential
-     - 7.185 mW
-     - 6.981 mW
+     - 7.019 mW
+     - 7.870 mW
    * - combinational
-     - 7.305 mW
-     - 6.476 mW
+     - 6.571 mW
+     - 7.706 mW
    * - block on the workload
-     - 45.21 mW
-     - 17.14 mW
+     - 17.21 mW
+     - 19.52 mW
    * - leakage at SS, included above
-     - 1.737 mW
-     - 1.455 mW
+     - 1.452 mW
+     - 1.494 mW
 
-With the clocks stopped the block draws its leakage alone, 1.455 mW at SS
-(run signoff-10). A stage of the flow after routing raised cells whose paths
-had slack to spare to a higher threshold voltage, which gives the following
-mix of the placed standard cells, spares included and fill, decap and tap
-cells left out:
+With the clocks stopped the block draws its leakage alone, 1.452 mW in the
+1.125 GHz grade and 1.494 mW in the 1.25 GHz grade at SS (run signoff-17).
+A stage of the
+flow after routing raised cells whose paths had slack to spare to a higher
+threshold voltage, which gives the following mix of the placed standard
+cells, spares included and fill, decap and tap cells left out (run
+signoff-17, ``make check-vt-routed``):
 
 .. list-table::
    :header-rows: 1
 
    * - Threshold voltage
-     - Release 1.2 (run signoff-8)
-     - Release 1.2.1 (run signoff-10)
+     - 1.125 GHz
+     - 1.25 GHz
    * - SLVT
-     - 6,343 (17.63%)
-     - 1,771 (4.98%)
+     - 1,597 (4.45%)
+     - 1,729 (4.65%)
    * - LVT
-     - 10,484 (29.14%)
-     - 10,301 (28.94%)
+     - 10,912 (30.42%)
+     - 13,018 (34.98%)
    * - RVT
-     - 19,156 (53.24%)
-     - 23,518 (66.08%)
+     - 23,366 (65.13%)
+     - 22,470 (60.38%)
    * - standard cells
-     - 35,983
-     - 35,590
+     - 35,875
+     - 37,217
 
 The macro clock pins toggle only in the cycles that access the macro, where
 in release 1.2 they toggled twice in every cycle (run signoff-8). On the
-sign-off workload they toggle as follows (run signoff-10):
+sign-off workload they toggle as follows, alike in both grades (run
+signoff-17):
 
 .. list-table::
    :header-rows: 1
@@ -695,19 +858,21 @@ Spare cells
 -----------
 
 The block holds 39 clusters of 16 spare cells, 624 cells in all, for later
-fixes in the metal layers alone. No spare is used in release 1.2.1. Each
-cluster holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one
-OAI21x1, one OAI22x1 (with an inverter, a 2:1 mux) and one SDFHx1, all RVT,
-and four TIELOx1 cells that hold every input low, clock pins included. The
-outputs are open, and the spare flip-flops are in no scan chain. The flow
-places the clusters before global placement, each cell in the free site
-nearest its cluster's centre, and fixes them (Albula-DMR specification,
+fixes in the metal layers alone. No spare is used in release 1.3, in either
+grade. Each cluster holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one
+AOI21x1, one OAI21x1, one OAI22x1 (with an inverter, a 2:1 mux) and one
+SDFHx1, all RVT, and four TIELOx1 cells that hold every input low, clock pins
+included. The outputs are open, and the spare flip-flops are in no scan chain.
+The flow places the clusters before global placement, each cell in the free
+site nearest its cluster's centre, and fixes them (Albula-DMR specification,
 section Spare cells). A cell is named ``spare_<cluster>_<cell>``.
 
 ``albula_dmr.spares.tsv`` goes with the views. It lists every spare with its
 cluster, master, lower left corner, orientation, use and tie nets, and marks
-468 cells free and 156 as ties (run signoff-10). The clusters lie as
-follows, each position being the middle of the cluster's cells:
+468 cells free and 156 as ties (run signoff-17). The list is the same in
+both grades, and the spares stand where they stood in release 1.2.1. The
+clusters lie as follows, each position being the middle of the cluster's
+cells:
 
 .. list-table::
    :header-rows: 1
@@ -794,22 +959,47 @@ and ``u_regfile.g_revision[<n>].u_tie.u_low``. The pairs abut in rows at
 x = 134.4 to 135.3 um, y = 123.7 to 125.0 um, below the bus pins, and each
 bit's net is joined to the cell that gives revision 0x12 (run signoff-10).
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second speed grade from the same RTL, ``albula_dmr_1g25``
+at 1.25 GHz, beside ``albula_dmr`` at 1.125 GHz. Only the 1.25 GHz grade
+carries the pixel rate of the 240 Hz panel modes, so a chip that must run
+them takes that grade (Albula-DMR specification, section Speed grades).
+
+The RTL differs from that of release 1.2.1 in three units, to give the
+1.25 GHz grade its margins (Albula-DMR specification, section Speed grades).
+The memory access unit stores its read selects one-hot, the gray
+interpolator takes the Booth codes of its fraction parts at rank 7, and the
+vertical evaluator forms its product over two cycles. The function, the
+latency of 13 cycles and ``ID`` (0xD3A1_0012) are those of release 1.2.1.
+
+Both grades were synthesized and laid out anew on the floorplan of release
+1.2. The frozen check of sign-off compared each configuration with the release
+1.2 database and found no change in the ports, the pin shapes, the pin order
+or the outline (run signoff-17), so the grades are pin-compatible with release
+1.2 and with each other. The LEF and the spare cell list are the same in both
+grades, and the revision tie pairs stand where they stood in release 1.2.1.
+Every other view differs between the grades, so the views of the two grades
+must not be mixed. The masks were not compared with those of an earlier
+release.
+
 Estimates from the memories' views
 ----------------------------------
 
 The memories have one typical timing and power view, which every corner
 reads. The following rest on it and are estimates:
 
-- the block's power on the workload (17.14 mW, of which 1.558 mW in the
-  macros), its leakage and the static IR drop of both power variants (run
-  signoff-10);
+- the block's power on the workload (17.21 mW at 1.125 GHz and 19.52 mW at
+  1.25 GHz, of which 1.558 mW and 1.602 mW in the macros), its leakage and
+  the static IR drop of both power variants (run signoff-17);
 - the internal paths that start or end at a memory, which sign-off times with
   a 10% derate on the memories in place of 5%, and the block's setup slack at
   SS that includes them.
 
 On release 1.0 no port path started or ended at a memory (run views-1), so
 the port figures of its models did not rest on the memories' views. This was
-not checked again for release 1.2.1.
+not checked again for release 1.3.
 
 MCU load sequence
 -----------------
@@ -820,9 +1010,9 @@ Memories). The registers named below are described in section Registers,
 and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
-   release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2 or
-   1.2.1, which behave alike at the registers. Only releases 1.2 and 1.2.1
-   answer a write to ``CONFIG`` or ``ID`` with SLVERR.
+   release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2,
+   1.2.1 or 1.3 in either grade, which behave alike at the registers. From
+   release 1.2 on, a write to ``CONFIG`` or ``ID`` is answered with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes
    ending with lane 3.

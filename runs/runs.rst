@@ -438,3 +438,23 @@ verdict of the DRC deck.
      - 0
      - 35,875 and 37,217 placed cells
      - `signoff-17 <signoff-17.rst>`_
+   * - signoff-18
+     - 7162453
+     - make signoff on a fresh clone, both grades; SIGNOFF PASS twice, every own check passed
+     - +23.9, +26.0
+     - 0
+     - +9.9, +10.4
+     - 0
+     - 0
+     - 35,875 and 37,217 placed cells
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - 7162453
+     - release runs of both grades after signoff-18, twelve faults each; released
+     - +23.9, +26.0
+     - 0
+     - +9.9, +10.4
+     - 0
+     - 0
+     - 35,875 and 37,217 placed cells
+     - `release-1.3 <release-1.3.rst>`_

@@ -22,12 +22,17 @@ vertical evaluator's product takes two cycles (specification, section Speed
 grades). Both grades are synthesized and laid out anew on the floorplan of
 release 1.2, and sign-off's frozen check finds the ports, pin shapes, pin
 order and outline of each unchanged against the release 1.2 database, which
-make builds from its release commit, so the grades are pin-compatible. Release 1.3 is
-commit 7162453. In its working build, `make signoff` passed for both grades
-with SIGNOFF PASS and every own check passing, and renewed runs/signoff.csv
-(run signoff-17). The figures below come from that run; runs/signoff-17.rst
-records it with the runs before it, and runs/release-1.3.rst the release
-runs from a clean checkout. `tb/pending` is empty.
+make builds from its release commit, so the grades are pin-compatible.
+Release 1.3 is commit 7162453. From a clean checkout of it, `make signoff`
+passed for both grades with SIGNOFF PASS and every own check passing (run
+signoff-18), and `signoff run signoff/albula_dmr.toml --release` and
+`signoff run signoff/albula_dmr_1g25.toml --release`, which also plant the
+twelve faults and allow nothing open, both passed (run release-1.3).
+runs/release-1.3.rst records these runs. `tb/pending` is empty. The commits
+after 7162453 change documentation, run records, pictures and the power
+report script only. The figures below come from run signoff-17, which
+renewed runs/signoff.csv on the same layouts (bit-identical to those of
+signoff-18), and its own checks (runs/signoff-17.rst).
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) |
 |---|---|---|---|
@@ -152,6 +157,11 @@ Open and noted:
   loaded again after one (design review, cases of R33 to R35).
 - The spare-cell stage does not judge the spares' share of the placed cells,
   since it runs before repair and the clock tree add theirs.
+- Sign-off's RTL check proves the netlist against the RTL but for about
+  1,100 of 24,015 compare points, the memory access unit's read lane among
+  them, which it covers by 20,000 random cycles, as in release 1.2.1 (run
+  release-1.3). Equivalence of the final netlist with the synthesized one
+  is a full proof.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository

@@ -1,9 +1,14 @@
-# Speed grades from one RTL: GRADE=1g125 (albula_dmr, 1.125 GHz) builds in
-# build/, GRADE=1g25 (albula_dmr_1g25, 1.25 GHz) in build/1g25/. A grade is
-# its clock periods (constraints/grade_*.sdc, read ahead of func.sdc), its
-# design file and its sign-off configuration.
-GRADES := 1g125 1g25
+# Levels from one RTL: the speed grades GRADE=1g125 (albula_dmr, 1.125 GHz)
+# in build/ and GRADE=1g25 (albula_dmr_1g25, 1.25 GHz) in build/1g25/, and
+# the compact derivative GRADE=compact (albula_dmr_compact), the 1.125 GHz
+# grade in a smaller outline, in build/compact/. A level is its clock periods
+# (constraints/grade_*.sdc, read ahead of func.sdc), its design file, its
+# sign-off configuration and, for the derivative, its layout settings
+# (flow/compact.tcl over flow/settings.tcl).
+GRADES := 1g125 1g25 compact
 GRADE ?= 1g125
+PERIODS := $(GRADE)
+FLOW_LEVEL :=
 ifeq ($(GRADE),1g125)
 BUILD := build
 GRADE_NAME := albula_dmr
@@ -12,10 +17,17 @@ else ifeq ($(GRADE),1g25)
 BUILD := build/$(GRADE)
 GRADE_NAME := albula_dmr_$(GRADE)
 DESIGN_JSON := design_$(GRADE).json
+else ifeq ($(GRADE),compact)
+BUILD := build/$(GRADE)
+GRADE_NAME := albula_dmr_$(GRADE)
+DESIGN_JSON := design.json
+PERIODS := 1g125
+FLOW_LEVEL := compact
 else
 $(error GRADE must be one of: $(GRADES))
 endif
-GRADE_SDC := constraints/grade_$(GRADE).sdc
+export FLOW_LEVEL
+GRADE_SDC := constraints/grade_$(PERIODS).sdc
 FUNC_SDC := $(GRADE_SDC) constraints/func.sdc
 SYNTH_CONSTRAINTS := $(FUNC_SDC)
 
@@ -36,7 +48,7 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_DESIGN := albula_dmr
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl)
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC="$(FLOW_SDC)" ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
@@ -163,6 +175,30 @@ $(eval $(call flow_picture,placed,$(FLOW_DIR)/$(FLOW_DESIGN).placed.def,-rd smal
 $(eval $(call flow_picture,routed,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,,$(FINAL_DIR)))
 $(eval $(call flow_picture,release,$(FINAL_DIR)/$(FLOW_DESIGN).final.def,-rd small=$(FINAL_DIR)/$(FLOW_DESIGN).release.small.png,$(FINAL_DIR)))
 
+# The global router's congestion over the placed layout, with the slice band
+# outlined, and its figures in congestion.txt.
+CONGESTION_INPUTS := flow/congestion_picture.py $(FLOW_DIR)/$(FLOW_DESIGN).placed.def $(FLOW_DIR)/15_global_route.congestion.rpt \
+  $(FLOW_DIR)/slots.tsv
+
+$(FLOW_DIR)/15_global_route.congestion.rpt: $(call flow_odb,15_global_route)
+	@test -s $@
+
+$(FLOW_DIR)/slots.tsv: $(call flow_odb,6_slices)
+	@test -s $@
+
+$(FLOW_DIR)/congestion_picture.inputs: $(CONGESTION_INPUTS) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/$(FLOW_DESIGN).congestion.png: $(FLOW_DIR)/congestion_picture.inputs
+	@echo "layout: congestion picture"
+	@$(KLAYOUT) -zz -r flow/congestion_picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd def_file=$(FLOW_DIR)/$(FLOW_DESIGN).placed.def -rd congestion=$(FLOW_DIR)/15_global_route.congestion.rpt \
+	  -rd slots=$(FLOW_DIR)/slots.tsv -rd png=$@ > $(FLOW_DIR)/congestion.txt 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/congestion.txt; exit 1; }
+	@grep -E '^(congestion|band):' $(FLOW_DIR)/congestion.txt
+	@test -s $@
+
 # the small pictures, the release one for the readme, come with the full ones
 $(FLOW_DIR)/$(FLOW_DESIGN).placed.small.png: $(FLOW_DIR)/$(FLOW_DESIGN).placed.png
 	@test -s $@
@@ -171,7 +207,7 @@ $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png: $(FINAL_DIR)/$(FLOW_DESIGN).relea
 	@test -s $@
 
 .PHONY: floorplan macros pins pdn scan-swap slices global-place scan-stitch repair-design repair-timing detail-place place
-.PHONY: clock-tree tree-repair global-route detail-route eco vt-recovery finish route gds
+.PHONY: clock-tree tree-repair global-route detail-route eco vt-recovery finish route gds congestion
 floorplan: $(call flow_odb,1_floorplan)
 macros: $(call flow_odb,2_macros)
 pins: $(call flow_odb,3_pins)
@@ -193,7 +229,8 @@ eco: $(call flow_odb,19_eco_shift)
 finish: $(call flow_odb,20_finish)
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).final.gds
 route: $(FINAL_DIR)/$(FLOW_DESIGN).final.def $(FINAL_DIR)/$(FLOW_DESIGN).final.v gds $(FINAL_DIR)/$(FLOW_DESIGN).routed.png \
-  $(FINAL_DIR)/$(FLOW_DESIGN).release.png $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png
+  $(FINAL_DIR)/$(FLOW_DESIGN).release.png $(FINAL_DIR)/$(FLOW_DESIGN).release.small.png $(FLOW_DIR)/$(FLOW_DESIGN).congestion.png
+congestion: $(FLOW_DIR)/$(FLOW_DESIGN).congestion.png
 
 # placement check for ci: constraints, macros and supplies after global placement
 .PHONY: ci-place
@@ -247,6 +284,12 @@ check-model:
 check-checks:
 	python3 checks/test_checks.py
 
+# The 1.25 GHz grade keeps the outline that the 1.125 GHz grade's netlist
+# set at 53%, so its own utilization is reported and not judged. The compact
+# derivative is judged against its own outline and utilization.
+FLOORPLAN_GRADE_ARGS := $(if $(filter 1g25,$(GRADE)),--outline-of-other-grade) \
+  $(if $(FLOW_LEVEL),--derivative flow/$(FLOW_LEVEL).tcl)
+
 check-floorplan-placed: $(FLOW_DIR)/8_global_place.odb
 	python3 checks/check_floorplan.py $(FLOW_DIR)/8_global_place.def --no-chains --unlegalized $(FLOORPLAN_GRADE_ARGS)
 
@@ -277,13 +320,18 @@ equiv-placed: $(FLOW_DIR)/8_global_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/8_global_place.v EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_CONSTANTS="scan_en: 0"
 
 # continuous integration, one step at a time (.ci/run); the 1.25 GHz grade
-# runs the bench at its clocks and the flow through global placement
+# runs the bench at its clocks and the flow through global placement, and the
+# compact derivative its configuration's bench and the flow in its outline
 CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed \
-  bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25
+  bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25 \
+  bench-compact ci-place-compact check-floorplan-placed-compact early-compact equiv-placed-compact
 
-# STEP-1g25 runs STEP in the 1.25 GHz grade
+# STEP-1g25 runs STEP in the 1.25 GHz grade, STEP-compact in the derivative
 %-1g25:
 	$(MAKE) --no-print-directory $* GRADE=1g25
+
+%-compact:
+	$(MAKE) --no-print-directory $* GRADE=compact
 
 .PHONY: ci ci-steps
 ci-steps:
@@ -296,7 +344,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_DB := $(call flow_odb,20_finish)
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func shift
-VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl
+VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl $(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl)
 views_env = FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) FUNC_SDC="$(FUNC_SDC)" GRADE_SDC=$(GRADE_SDC)
 views_spef = $(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).spef
 VIEWS := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .v .lef .spares.tsv) \
@@ -435,9 +483,6 @@ check-scan-enable: $(call as_built,$(VIEWS_DB) $(foreach corner,$(VIEWS_CORNERS)
 FINAL_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).final.def
 
 .PHONY: check-floorplan-routed check-slots-routed check-vt-routed check-feed-points scan-routed
-# The 1.25 GHz grade keeps the outline that the 1.125 GHz grade's netlist
-# set at 53%, so its own utilization is reported and not judged.
-FLOORPLAN_GRADE_ARGS := $(if $(filter 1g25,$(GRADE)),--outline-of-other-grade)
 
 check-floorplan-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_floorplan.py $(FINAL_DEF) --routed $(FLOORPLAN_GRADE_ARGS)
@@ -448,12 +493,13 @@ check-slots-routed: $(call as_built,$(FINAL_DEF))
 # The 1.125 GHz grade keeps the SLVT share of release 1.2 at most, and the
 # 1.25 GHz grade the requirements' cap.
 SLVT_GOAL_PCT := $(if $(filter 1g125,$(GRADE)),17.6,25)
+FEED_POINTS_TOML := $(if $(FLOW_LEVEL),signoff/$(GRADE_NAME).toml,signoff/albula_dmr.grades.toml)
 
 check-vt-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_vt.py $(FINAL_DEF) --goal-pct $(SLVT_GOAL_PCT)
 
 check-feed-points: $(call as_built,$(FINAL_DEF))
-	python3 signoff/feed_points.py $(FINAL_DEF) --toml signoff/albula_dmr.grades.toml --check
+	python3 signoff/feed_points.py $(FINAL_DEF) --toml $(FEED_POINTS_TOML) --check
 
 SCAN_ROUTED_DIR ?= $(BUILD)/signoff_setup/scan
 
@@ -461,7 +507,7 @@ scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(FINAL_DIR)/$(FLOW_DESIGN).final.v SCAN_DIR=$(SCAN_ROUTED_DIR) \
 	  SCAN_RECORD=$(FINAL_DIR)/scan_chains.tsv
 
-# Sign-off from a clean checkout, both grades one after the other: every
+# Sign-off from a clean checkout, every level one after the other: every
 # stage to gds and the views, then the sign-off command and the own checks.
 # Each check runs even when one before it failed, and the target fails if any
 # did. The command needs up to 36 GB, so only one whole run may go at a time.
@@ -495,11 +541,11 @@ signoff-ir:
 
 signoff:
 	@failed=""; for grade in $(GRADES); do \
-	  echo "grade $$grade"; \
+	  echo "level $$grade"; \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed="$$failed $$grade"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in grade$${failed}"; exit 1; fi; \
-	echo "make signoff: PASS, grades $(GRADES)"
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$${failed}"; exit 1; fi; \
+	echo "make signoff: PASS, levels $(GRADES)"
 
 .PHONY: signoff-grade
 signoff-grade: signoff-build

@@ -7,8 +7,9 @@ import sys
 from layout import LayoutError, Report, bounds_um, read_def, read_lef_sizes, read_nets, read_settings, read_text
 
 PAIRED_MACRO = "fakeram_256x128"
-MIN_PIN_CHANNEL = 14.0
-UTILIZATION_PCT = 53.0
+# aspect, starting utilization and narrowest pin channel of the speed grades
+# and of the compact derivative
+TARGETS = {"grade": (2.0, 53.0, 14.0), "derivative": (1.5, 63.0, 7.5)}
 TOP_SIGNAL_LAYER = 7
 NORTH_PINS = re.compile(r"^(s_axi_\w+|clk|axi_clk|rst_n|axi_rst_n|scan_\w+)(\[\d+\])?$")
 NORTH_SINGLES = ["clk", "axi_clk", "rst_n", "axi_rst_n", "scan_en", "scan_mode"]
@@ -41,12 +42,13 @@ def layer_range(value):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
-def check_outline(report, layout, settings):
+def check_outline(report, layout, settings, aspect):
     x0, y0, x1, y1 = (v / layout["dbu"] for v in layout["die"])
     width, height = x1 - x0, y1 - y0
     pitch = float(settings["row_height"])
-    report.item(abs(width - 2 * height) <= pitch + 1e-6, "outline 2:1",
-                f"{width:.3f} x {height:.3f} um, width - 2 x height = {width - 2 * height:.3f} um (allowed {pitch} um)")
+    label = {2.0: "2:1", 1.5: "3:2"}.get(aspect, f"{aspect:g}:1")
+    report.item(abs(width - aspect * height) <= pitch + 1e-6, f"outline {label}",
+                f"{width:.3f} x {height:.3f} um, width - {aspect:g} x height = {width - aspect * height:.3f} um (allowed {pitch} um)")
 
 
 def core_box(layout):
@@ -57,7 +59,7 @@ def core_box(layout):
             max(r[3] + r[4] for r in rows) / scale, max(r[2] for r in rows) / scale + layout["row_height"])
 
 
-def check_utilization(report, layout, sizes, classes, conflicts, setting, tolerance, judged=True):
+def check_utilization(report, layout, sizes, classes, conflicts, setting, tolerance, judged, target):
     cell_area = macro_area = 0.0
     unknown = set()
     for component in layout["components"].values():
@@ -78,16 +80,16 @@ def check_utilization(report, layout, sizes, classes, conflicts, setting, tolera
     core_area = (right - left) * (top - bottom)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     detail = (f"{utilization:.2f}% (cells {cell_area:.1f} + macros {macro_area:.1f} over core "
-              f"{core_area:.1f} um2), target {UTILIZATION_PCT:.0f}% +- {tolerance} points, setting {setting}")
+              f"{core_area:.1f} um2), target {target:.1f}% +- {tolerance} points, setting {setting}")
     if not judged:
         # a speed grade laid out in the outline of another grade
         report.note("utilization", detail + ", not judged: the outline is the 1.125 GHz grade's")
         return
-    report.item(abs(utilization - UTILIZATION_PCT) <= tolerance and abs(100.0 * setting - UTILIZATION_PCT) < 1e-6,
+    report.item(abs(utilization - target) <= tolerance and abs(100.0 * setting - target) < 1e-6,
                 "utilization", detail)
 
 
-def check_macros(report, layout, sizes, classes, settings, lef_dir):
+def check_macros(report, layout, sizes, classes, settings, lef_dir, min_channel):
     macros = []
     for name, component in layout["components"].items():
         if classes.get(component["master"], "").startswith("BLOCK"):
@@ -99,13 +101,30 @@ def check_macros(report, layout, sizes, classes, settings, lef_dir):
     macros.sort()
     left, bottom, right, top = core_box(layout)
 
-    # one row on the south edge
-    problems = [f"{name} at y {box[1]:.3f}" for box, name, _ in macros if abs(box[1] - bottom) > 1e-3]
-    problems += [f"{a[1]} overlaps {b[1]}" for a, b in zip(macros, macros[1:]) if b[0][0] < a[0][2]]
+    # one row on the south edge, and the corner macros that the settings name
+    corners = corner_places(settings)
+    row = [macro for macro in macros if abs(macro[0][1] - bottom) <= 1e-3]
+    problems = [f"{a[1]} overlaps {b[1]}" for a, b in zip(row, row[1:]) if b[0][0] < a[0][2]]
+    off_row = [macro for macro in macros if macro not in row]
+    for box, name, component in off_row:
+        wanted = [place for place in corners if place[0] == component["master"]]
+        if not wanted:
+            problems.append(f"{name} at y {box[1]:.3f}")
+            continue
+        corners.remove(wanted[0])
+        _, place, orient = wanted[0]
+        room = top - box[3]
+        at_side = (box[0] - left if place == "north_west" else right - box[2]) < float(settings["site_width"])
+        if not at_side or room < float(settings["corner_room"]) - 1e-3 or room > float(settings["corner_room"]) + float(settings["corner_y_step"]) + 1e-3:
+            problems.append(f"{name} at x {box[0]:.3f}, {room:.3f} um below the core top, not at the {place} corner")
+        if component["place"][2] != {"R0": "N", "MY": "FN"}.get(orient):
+            problems.append(f"{name} {component['place'][2]}, the settings give {orient}")
+    problems += [f"no {master} at the {place} corner" for master, place, _ in corners]
     if len(macros) != 9:
         problems.append(f"{len(macros)} macros, expected 9")
-    report.item(not problems, "macro row", "; ".join(problems) or f"9 macros at y {bottom:.3f} um, "
-                f"x {macros[0][0][0]:.3f} to {macros[-1][0][2]:.3f} um")
+    report.item(not problems, "macro row", "; ".join(problems) or f"{len(row)} macros at y {bottom:.3f} um, "
+                f"x {row[0][0][0]:.3f} to {row[-1][0][2]:.3f} um" + "".join(
+                    f", {name} at ({box[0]:.3f}, {box[1]:.3f}) um" for box, name, _ in off_row))
 
     wrong = [f"{name} {component['place'][2]}" for _, name, component in macros if component["place"][2] not in ("N", "FN")]
     report.item(not wrong, "macro orientation R0 or MY", ", ".join(wrong) or "all N or FN")
@@ -119,30 +138,44 @@ def check_macros(report, layout, sizes, classes, settings, lef_dir):
         if component["place"][2] == "FN":
             side = "east" if side == "west" else "west"
         sides[name] = side
-    for index, (box, name, component) in enumerate(macros):
+    for box, name, component in macros:
+        level = beside(macros, box)
+        index = level.index((box, name, component))
         step = -1 if sides[name] == "west" else 1
         neighbour = index + step
-        if 0 <= neighbour < len(macros):
-            other_box, other, other_component = macros[neighbour]
+        if 0 <= neighbour < len(level):
+            other_box, other, other_component = level[neighbour]
             width = box[0] - other_box[2] if step < 0 else other_box[0] - box[2]
             facing = sides[other] != sides[name]
         else:
             other, other_component, facing = "core edge", None, False
             width = box[0] - left if step < 0 else right - box[2]
         widths.append(width)
-        if width < MIN_PIN_CHANNEL - 1e-6:
+        if width < min_channel - 1e-6:
             problems.append(f"{name} has {width:.3f} um in front of its pins")
         paired = component["master"] == PAIRED_MACRO
         if paired and not (facing and other_component["master"] == PAIRED_MACRO):
             problems.append(f"{name} faces {other}, not the pin edge of another {PAIRED_MACRO}")
         if not paired and facing:
             problems.append(f"{name} shares its pin channel with {other}")
-    report.item(not problems, f"pin channels of at least {MIN_PIN_CHANNEL} um",
+    report.item(not problems, f"pin channels of at least {min_channel} um",
                 "; ".join(problems) or f"narrowest {min(widths):.3f} um")
     return macros, sides
 
 
-def check_keepouts(report, layout, sizes, classes, settings, macros, sides, legal):
+def corner_places(settings):
+    # kind, corner and orientation of each macro off the row
+    masters = {"line": "fakeram7_64x256", "control": PAIRED_MACRO, "exception": PAIRED_MACRO}
+    return [(masters[kind], place, orient)
+            for kind, place, orient in re.findall(r"\{(\w+) (\w+) (\w+)\}", settings.get("corner_macros", ""))]
+
+
+def beside(macros, box):
+    # the macros whose height overlaps this one's, west to east
+    return [macro for macro in macros if macro[0][1] < box[3] - 1e-6 and macro[0][3] > box[1] + 1e-6]
+
+
+def check_keepouts(report, layout, sizes, classes, settings, macros, sides, legal, min_channel):
     halo = float(settings["macro_row_halo"])
     scale = layout["dbu"]
     boxes = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo, name) for box, name, _ in macros]
@@ -169,13 +202,17 @@ def check_keepouts(report, layout, sizes, classes, settings, macros, sides, lega
     site = float(settings["site_width"])
     blockages = [tuple(v / scale for v in box) for box in layout["blockages"]]
     left, bottom, right, top = core_box(layout)
-    edges = [left] + [x for box, _, _ in macros for x in (box[0], box[2])] + [right]
     missing = []
     for box, name, _ in macros:
+        edges = [left] + [x for other, _, _ in beside(macros, box) for x in (other[0], other[2])] + [right]
         if sides[name] == "west":
             span = (max(x for x in edges if x < box[0] - 1e-6), box[0])
         else:
             span = (box[2], min(x for x in edges if x > box[2] + 1e-6))
+        # a corner macro faces the open core, and its channel has the settings' width
+        if abs(box[1] - bottom) > 1e-3 and span[1] - span[0] > 2 * min_channel:
+            channel = float(settings["corner_channel"])
+            span = (span[1] - channel, span[1]) if sides[name] == "west" else (span[0], span[0] + channel)
         covered = any(b[0] < span[0] + site and b[2] > span[1] - site and b[1] <= box[1] + 1e-3 and b[3] >= box[3] - 1e-3
                       for b in blockages)
         if not covered:
@@ -366,6 +403,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", default="build/flow/albula_dmr.placed.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--derivative", help="settings of the compact derivative, read after --settings, whose targets then apply")
     parser.add_argument("--pins-script", default="flow/pins.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "$FLOW_HOME"), "platforms/asap7/lef"))
     parser.add_argument("--tolerance", type=float, default=1.5, help="utilization tolerance, percentage points")
@@ -379,6 +417,8 @@ def main():
     report = Report("floorplan check")
     try:
         settings = read_settings(args.settings)
+        if args.derivative:
+            settings.update(read_settings(args.derivative))
         absent = [key for key in ("utilization", "row_height", "macro_row_halo", "site_width", "scan_chains", "scan_in_port",
                                   "scan_out_port", "lockup_master", "tech_lef", "routing_signal", "routing_clock")
                   if key not in settings]
@@ -389,11 +429,12 @@ def main():
         layout["row_height"] = float(settings["row_height"])
         nets = read_nets(layout)
 
-        check_outline(report, layout, settings)
+        aspect, utilization, min_channel = TARGETS["derivative" if args.derivative else "grade"]
+        check_outline(report, layout, settings, aspect)
         check_utilization(report, layout, sizes, classes, conflicts, float(settings["utilization"]), args.tolerance,
-                          not args.outline_of_other_grade)
-        macros, sides = check_macros(report, layout, sizes, classes, settings, args.lef_dir)
-        check_keepouts(report, layout, sizes, classes, settings, macros, sides, not args.unlegalized)
+                          not args.outline_of_other_grade, utilization)
+        macros, sides = check_macros(report, layout, sizes, classes, settings, args.lef_dir, min_channel)
+        check_keepouts(report, layout, sizes, classes, settings, macros, sides, not args.unlegalized, min_channel)
         check_pins(report, layout, args.pins_script)
         if args.no_chains:
             report.note("scan chains", "--no-chains given")

@@ -1,13 +1,25 @@
 # The slice band sits above the macro row. Rows in it are counted from its
-# south edge; the shared fields take the south rows, then B, G and R.
+# south edge; the shared fields take the south rows, then B, G and R. A macro
+# in a north corner shortens the band by its width and pin channel.
 proc band_geometry {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_bottom [to_um [$core yMin]]
   set macro_top $core_bottom
+  set left [to_um [$core xMin]]
+  set right [to_um [$core xMax]]
+  set middle [expr {($left + $right) / 2.0}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set macro_top [expr {max($macro_top, [to_um [[$inst getBBox] yMax]])}]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+      set macro_top [expr {max($macro_top, [to_um [$box yMax]])}]
+    } elseif {[to_um [$box xMax]] < $middle} {
+      set left [expr {max($left, [to_um [$box xMax]] + $::corner_channel)}]
+    } else {
+      set right [expr {min($right, [to_um [$box xMin]] - $::corner_channel)}]
     }
   }
   set first_row [expr {int(ceil(($macro_top + $::band_gap - $core_bottom) / $::row_height - 1e-6))}]
@@ -19,7 +31,7 @@ proc band_geometry {} {
     b [list $::shared_rows $channel_rows] \
     g [list [expr {$::shared_rows + $channel_rows}] $channel_rows] \
     r [list [expr {$::shared_rows + 2 * $channel_rows}] $channel_rows]]
-  return [dict create bottom $bottom rows $rows groups $groups]
+  return [dict create bottom $bottom rows $rows groups $groups left $left right $right]
 }
 
 # Row (from the band's south edge) of bit 'bit' of a field 'width' bits wide,

@@ -40,15 +40,37 @@ if {$macro_count != 9} {
   error "the netlist holds $macro_count macros, expected 9"
 }
 
-# One row along the south edge, west to east: line buffer, control pair,
-# exception pair, two control pairs. Each 256x128 pair faces a shared pin
-# channel, and the line buffer has its own channel on its west side.
-set units [list \
-  [list single [lindex $line_buffer 0]] \
-  [list pair [lrange $controls 0 1]] \
-  [list pair $exceptions] \
-  [list pair [lrange $controls 2 3]] \
-  [list pair [lrange $controls 4 5]]]
+# The south row, west to east, as the settings list it: the line buffer
+# alone, or a pair of 256x128 macros whose pin edges face a shared channel.
+# The line buffer has its own channel on its west side.
+set pools [dict create line $line_buffer control $controls exception $exceptions]
+
+proc take {kind count} {
+  set pool [dict get $::pools $kind]
+  if {[llength $pool] < $count} {
+    error "no $kind macro left for the floorplan"
+  }
+  dict set ::pools $kind [lrange $pool $count end]
+  return [lrange $pool 0 [expr {$count - 1}]]
+}
+
+set units {}
+foreach kind $macro_row {
+  if {$kind eq "line"} {
+    lappend units [list single [take line 1]]
+  } else {
+    lappend units [list pair [take $kind 2]]
+  }
+}
+set corners {}
+foreach corner $corner_macros {
+  lappend corners [concat [take [lindex $corner 0] 1] [lrange $corner 1 end]]
+}
+dict for {kind pool} $pools {
+  if {[llength $pool] > 0} {
+    error "the floorplan places no [lmap inst $pool {$inst getName}]"
+  }
+}
 
 set core [$block getCoreArea]
 set core_left [to_um [$core xMin]]
@@ -100,11 +122,43 @@ if {$x - $back_gap > $core_left + $core_width} {
   error "the macro row runs past the core's east edge"
 }
 
+# A macro off the row stands in a north corner, below a few free rows for
+# its clock gate, with its pin channel facing the core.
+set core_top [to_um [$core yMax]]
+foreach corner $corners {
+  lassign $corner inst place orient
+  set master [$inst getMaster]
+  set width [to_um [$master getWidth]]
+  set height [to_um [$master getHeight]]
+  set y [expr {$core_bottom + floor(($core_top - $corner_room - $height - $core_bottom) / $corner_y_step) * $corner_y_step}]
+  switch $place {
+    north_west { set x $core_left }
+    north_east { set x [expr {$core_left + floor(($core_width - $width) / $site_width) * $site_width}] }
+    default { error "no corner $place" }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "  %-28s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] $orient \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+  if {($place eq "north_west") == ($orient eq "MY")} {
+    set left [to_um [$box xMax]]
+    set right [expr {$left + $corner_channel}]
+  } else {
+    set right [to_um [$box xMin]]
+    set left [expr {$right - $corner_channel}]
+  }
+  lappend channels [list $left $right $height [to_um [$box yMin]]]
+}
+
 # Soft blockages keep the placer out of the pin channels, so that their
 # mouths stay routable and repair buffers still find room there.
 foreach span $channels {
-  lassign $span left right height
-  create_blockage -region [list $left $core_bottom $right [expr {$core_bottom + $height}]] -soft
+  lassign $span left right height bottom
+  if {$bottom eq ""} {
+    set bottom $core_bottom
+  }
+  create_blockage -region [list $left $bottom $right [expr {$bottom + $height}]] -soft
 }
 
 foreach inst [$block getInsts] {

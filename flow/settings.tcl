@@ -47,6 +47,15 @@ set exception_pattern {u_exc}
 set line_master fakeram7_64x256
 set min_pin_channel 14.0
 set back_gap 1.0
+# the south row from west to east
+set macro_row {line control exception control control}
+# macros off the row: kind, corner, orientation
+set corner_macros {}
+set corner_room 2.7
+# Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, so a macro off
+# the row is placed on that step to keep its pins on tracks.
+set corner_y_step 2.16
+set corner_channel 14.0
 
 # pins
 set side_pin_layer M4
@@ -86,6 +95,9 @@ set scan_row_band 5.4
 set async_inputs {rst_n axi_rst_n}
 # held at 0 by the functional constraints
 set test_ports {scan_en scan_mode}
+
+# spare cell clusters on a grid over the free areas
+set spare_clusters 39
 
 # port buffers
 set port_buffer BUFx2_ASAP7_75t_R
@@ -136,4 +148,10 @@ foreach flavour {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# A derivative in another outline names its own settings, which follow
+# these (FLOW_LEVEL=compact reads flow/compact.tcl).
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_LEVEL).tcl]
 }

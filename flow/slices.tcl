@@ -5,8 +5,8 @@ read_stage 5_scan
 set block [ord::get_db_block]
 set band [band_geometry]
 set core [$block getCoreArea]
-set core_left [to_um [$core xMin]]
-set core_right [to_um [$core xMax]]
+set band_left [dict get $band left]
+set band_right [dict get $band right]
 set slot_master [[ord::get_db] findMaster $slice_master]
 set slot_pitch [expr {[to_um [$slot_master getWidth]] + $slot_spacing_sites * $site_width}]
 puts [format "band: %d rows from y %.3f um" [dict get $band rows] [dict get $band bottom]]
@@ -84,7 +84,7 @@ foreach stage $stages {
 }
 
 # Stage columns run west to east in rank order. Rank 1 and rank 13 stand at
-# the core edges, behind the room for the port buffers, the windows over the
+# the band's ends, behind the room for the port buffers, the windows over the
 # line buffer, and rank 6 over the middle of the exception pair; the stages
 # between them are spread evenly.
 proc macro_centre {master pattern} {
@@ -108,10 +108,10 @@ proc stage_width {stage} {
 }
 
 set anchors [dict create \
-  [lsearch $stages rank1] [expr {$core_left + $edge_room + [stage_width rank1] / 2.0}] \
+  [lsearch $stages rank1] [expr {$band_left + $edge_room + [stage_width rank1] / 2.0}] \
   [lsearch $stages window] [macro_centre $line_master .] \
   [lsearch $stages rank6] [macro_centre $exception_master $exception_pattern] \
-  [lsearch $stages rank13] [expr {$core_right - $edge_room - [stage_width rank13] / 2.0}]]
+  [lsearch $stages rank13] [expr {$band_right - $edge_room - [stage_width rank13] / 2.0}]]
 set centres {}
 set anchor_list [lsort -integer [dict keys $anchors]]
 for {set i 0} {$i < [llength $stages]} {incr i} {
@@ -135,7 +135,7 @@ for {set i 1} {$i < [llength $stages]} {incr i} {
     lset lefts $i $limit
   }
 }
-set limit [expr {$core_right - $edge_room}]
+set limit [expr {$band_right - $edge_room}]
 for {set i [expr {[llength $stages] - 1}]} {$i >= 0} {incr i -1} {
   set stage [lindex $stages $i]
   if {[lindex $lefts $i] + [stage_width $stage] > $limit} {
@@ -143,8 +143,8 @@ for {set i [expr {[llength $stages] - 1}]} {$i >= 0} {incr i -1} {
   }
   set limit [expr {[lindex $lefts $i] - $stage_gap}]
 }
-if {[lindex $lefts 0] < $core_left + $edge_room} {
-  error "the stage columns need more than the core width"
+if {[lindex $lefts 0] < $band_left + $edge_room} {
+  error "the stage columns need more than the band's width"
 }
 
 # free places in the band's rows, around taps and placed cells
@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
 
 proc free_place {x y width} {
   set step [um $::site_width]
-  for {set offset 0} {$offset < 40} {incr offset} {
+  for {set offset 0} {$offset < 100} {incr offset} {
     foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
       set orient ""
       foreach piece [dict get $::rows $y] {
@@ -226,7 +226,7 @@ foreach stage $stages left $lefts {
 }
 close $slot_file
 
-# Each pixel port gets its buffer on the row of its pin, at the core edge,
+# Each pixel port gets its buffer on the row of its pin, at the band's end,
 # fixed like the registers, so that it stands between the pin and its rank 1
 # or rank 13 register.
 set buffer_master [[ord::get_db] findMaster $port_buffer]
@@ -239,9 +239,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set y [expr {[$core yMin] + (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_dbu * $row_dbu}]
   if {[$box xMin] < [$core xMin]} {
-    set x [$core xMin]
+    set x [expr {max([$core xMin], [um $band_left])}]
   } else {
-    set x [expr {[$core xMax] - [$buffer_master getWidth]}]
+    set x [expr {min([$core xMax], [um $band_right]) - [$buffer_master getWidth]}]
   }
   lassign [free_place $x $y [$buffer_master getWidth]] x orient
   set buffer [buffer_port $bterm $buffer_master]

@@ -21,12 +21,53 @@ foreach inst [$block getInsts] {
   }
 }
 set band_y0 $core_y0
+set row_boxes {}
+set corner_boxes {}
 foreach box $macro_boxes {
-  set band_y0 [expr {max($band_y0, [lindex $box 3])}]
+  if {abs([lindex $box 1] - $core_y0) < 1e-6} {
+    set band_y0 [expr {max($band_y0, [lindex $box 3])}]
+    lappend row_boxes $box
+  } else {
+    lappend corner_boxes $box
+  }
 }
-set free_areas [list [list $core_x0 $band_y0 $core_x1 $core_y1]]
+
+# above the row, the band is cut around the corner macros
+set strip_edges [list $core_x0 $core_x1]
+foreach box $corner_boxes {
+  lappend strip_edges [lindex $box 0] [lindex $box 2]
+}
+set strip_edges [lsort -real -unique $strip_edges]
+set free_areas {}
+foreach x0 [lrange $strip_edges 0 end-1] x1 [lrange $strip_edges 1 end] {
+  set spans [list [list $band_y0 $core_y1]]
+  foreach box $corner_boxes {
+    lassign $box macro_x0 macro_y0 macro_x1 macro_y1
+    if {$macro_x0 < $x1 && $macro_x1 > $x0} {
+      set cut {}
+      foreach span $spans {
+        lassign $span low high
+        if {$macro_y0 > $low} {
+          lappend cut [list $low [expr {min($high, $macro_y0)}]]
+        }
+        if {$macro_y1 < $high} {
+          lappend cut [list [expr {max($low, $macro_y1)}] $high]
+        }
+      }
+      set spans $cut
+    }
+  }
+  foreach span $spans {
+    lassign $span low high
+    if {$x1 - $x0 >= $spare_min_width && $high - $low >= $spare_min_width} {
+      lappend free_areas [list $x0 $low $x1 $high]
+    }
+  }
+}
+
+# below the band, each stretch of the core between row macros
 set edges [list $core_x0 $core_x1]
-foreach box $macro_boxes {
+foreach box $row_boxes {
   lappend edges [lindex $box 0] [lindex $box 2]
 }
 set edges [lsort -real -unique $edges]
@@ -35,7 +76,7 @@ foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
     continue
   }
   set y0 $core_y0
-  foreach box $macro_boxes {
+  foreach box $row_boxes {
     lassign $box macro_x0 macro_y0 macro_x1 macro_y1
     if {$macro_x0 < $x1 && $macro_x1 > $x0} {
       set y0 [expr {max($y0, $macro_y1)}]
@@ -81,7 +122,6 @@ foreach centre $centres {
   }
   set largest_nearest [expr {max($largest_nearest, $nearest)}]
 }
-set spare_clusters 39
 set spare_neighbour_limit 30.0
 puts [format "spares: %d free areas, %d clusters, largest step between grid neighbours %.3f um, largest distance to the nearest centre %.3f um" \
   [llength $free_areas] [llength $centres] $largest_step $largest_nearest]

@@ -48,7 +48,9 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_DESIGN := albula_dmr
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl)
+# a trial arrangement's settings read those of the derivative
+LEVEL_SETTINGS := $(if $(filter compact,$(FLOW_LEVEL)),flow/compact.tcl,$(if $(FLOW_LEVEL),$(wildcard flow/compact*.tcl)))
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LEVEL_SETTINGS)
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC="$(FLOW_SDC)" ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
@@ -344,7 +346,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_DB := $(call flow_odb,20_finish)
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func shift
-VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl $(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl)
+VIEWS_SCRIPTS := flow/settings.tcl flow/views_load.tcl $(LEVEL_SETTINGS)
 views_env = FLOW_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) FUNC_SDC="$(FUNC_SDC)" GRADE_SDC=$(GRADE_SDC)
 views_spef = $(VIEWS_DIR)/$(FLOW_DESIGN)_$(1).spef
 VIEWS := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .v .lef .spares.tsv) \
@@ -494,12 +496,13 @@ check-slots-routed: $(call as_built,$(FINAL_DEF))
 # 1.25 GHz grade the requirements' cap.
 SLVT_GOAL_PCT := $(if $(filter 1g125,$(GRADE)),17.6,25)
 FEED_POINTS_TOML := $(if $(FLOW_LEVEL),signoff/$(GRADE_NAME).toml,signoff/albula_dmr.grades.toml)
+FEED_POINTS_ARGS := $(if $(FLOW_LEVEL),--on-crossings)
 
 check-vt-routed: $(call as_built,$(FINAL_DEF))
 	python3 checks/check_vt.py $(FINAL_DEF) --goal-pct $(SLVT_GOAL_PCT)
 
 check-feed-points: $(call as_built,$(FINAL_DEF))
-	python3 signoff/feed_points.py $(FINAL_DEF) --toml $(FEED_POINTS_TOML) --check
+	python3 signoff/feed_points.py $(FINAL_DEF) --toml $(FEED_POINTS_TOML) $(FEED_POINTS_ARGS) --check
 
 SCAN_ROUTED_DIR ?= $(BUILD)/signoff_setup/scan
 

@@ -790,3 +790,96 @@ cycles; the macro figures scaled by 10/9; the leakage and power headroom of
 both grades; hold at FF, which the period does not change and the recoders
 lengthen only on copy paths; and the reply cycles of the memory access
 unit.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds the compact derivative ``albula_dmr_compact`` from the RTL
+of release 1.3 (specification, section Compact derivative). The section was
+read against the requirements alone once the arrangements had been laid out
+for comparison, and before the derivative's layout was fixed and signed off.
+R66 to R73 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R66. The drop was planned at the limit.
+     - Scaling the grade's 2.45% by the bump count gives 2.94%, and by the
+       local density of the band and the macro row, a quarter higher,
+       3.01 to 3.09%.
+     - serious
+     - Sign-off's drop was run on the routed derivative before release. With
+       the grades' feed points it read VSS at 3.38%, caused by points
+       between the M8 crossings of their rail. The feed points now stand on
+       the nearest crossing (1.61% and 1.50%).
+     - run compact-2; sign-off ``ir`` in the ``ir`` variant
+   * - R67. The feed points assume the best alignment with the chip's bumps.
+     - Over 214 um a 50 um bump grid gives five VDD columns only if one lies
+       within 14.2 um of the west edge; with four columns and three rows
+       the count rule gives 3.68%.
+     - serious
+     - The integration notes state the bump places that the analysis
+       assumes, as a condition on the chip, and that the analysis is
+       repeated for another alignment.
+     - integration notes, section Compact derivative; ``make
+       check-feed-points``
+   * - R68. The requirements' 2:1 outline at 53% is replaced silently.
+     - The largest 3:2 core inside 30,700 um\ :sup:`2` is about 29,170
+       um\ :sup:`2`, so 18,233 um\ :sup:`2` starts at no less than 62.5%.
+     - moderate
+     - The section says that the derivative's locked limits take the place
+       of that clause for this level, and the README's target table gives
+       the derivative's outline row.
+     - sign-off ``goals`` (``die_area_um2``, ``die_aspect``); the floorplan
+       check
+   * - R69. The 14 um channel rule and the 7.5 um rule disagree.
+     - A tap is 0.108 um wide, so tap room never set 14 um; the grades'
+       channels are 18.576 um, not 14 um.
+     - moderate
+     - The section derives the channel from what it holds (taps, about three
+       hold buffers a macro input, spares) and gives the grades' real width;
+       the derivative's floor of 7.5 um keeps a fifth of its row for the
+       hold buffers.
+     - run compact-1 (cells in the channels, hold at FF); the floorplan
+       check
+   * - R70. Hand-off documents name two grades only.
+     - The interface specification's clock row, the specification's opening
+       and the integration notes left the derivative out.
+     - moderate
+     - Each names the derivative. The integration notes give its outline,
+       pins, feed points, port arcs and what differs from the grades.
+     - integration notes; the views check of the derivative
+   * - R71. The core is off the site grid.
+     - A die of 214.245 um put the core's west edge at 2.174 um, 0.014 um
+       off the grades' phase, so every M1 pin lay off its track.
+     - lesser
+     - The die is 214.272 um wide, 3,888 sites with margins of 2.16 um
+       (30,604.5 um\ :sup:`2`, width 1.5002 times the height).
+     - the floorplan check; sign-off ``routing`` and ``drc``
+   * - R72. The SLVT target is looser than the grade's 17.6%.
+     - 25% SLVT would leak about 1.67 mW, over the 1.50 mW goal.
+     - lesser
+     - The derivative keeps the requirements' 25% cap, and the section
+       states that its leakage goal of 1.50 mW binds first.
+     - sign-off ``leakage_power_mw``; ``make check-vt-routed``
+   * - R73. The trial record misstated the corner arrangements' loss.
+     - The text gave a loss of 13 to 16 ps between global and detailed
+       routing against a table that showed other figures.
+     - lesser
+     - The arrangements were laid out again on the final outline and the
+       text follows the table.
+     - run compact-1
+
+Cases of the same review that held: the outline and rows on the 0.27 um
+grid, the macro row's width with its snaps (ending at 211.78 um inside the
+core), the band of 166 rows over the exception pair at ranks 5 to 7, the
+35 spare clusters at steps of at most 28 um, the 136 north pins in 52 um at
+0.384 um, the pixel pins over 44.8 um, the 15 and 12 feed points, and the
+clocks, uncertainty, port budgets, cell ceiling, layers and latency goals,
+which are those of the 1.125 GHz grade.

@@ -27,7 +27,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.125 GHz (``albula_dmr``) or 1.25 GHz (``albula_dmr_1g25``)
+     - core clock, 1.125 GHz (``albula_dmr`` and ``albula_dmr_compact``) or 1.25 GHz (``albula_dmr_1g25``)
    * - ``axi_clk``
      - 1
      - in

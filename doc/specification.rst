@@ -4,7 +4,8 @@ Albula-DMR specification
 Albula-DMR is the spline demura engine of a phone OLED display driver. It is
 hardened as one flat ASAP7 block in two speed grades from one RTL,
 ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz (section
-Speed grades). Pixels
+Speed grades), and in the compact derivative ``albula_dmr_compact``, the
+1.125 GHz grade in a smaller 3:2 outline (section Compact derivative). Pixels
 arrive on the west edge from the decompression stage, one per ``clk`` cycle,
 pass west to east through a pipeline of 13 register ranks, and leave on the
 east edge toward dither and gamma. The chip's MCU loads control points and
@@ -809,7 +810,8 @@ outline, and the frozen ports, pin shapes, pin order and outline of release
 1.2, which each configuration checks. The macro figures of the 1.25 GHz
 grade are those of the requirements scaled by 10/9 to its clock.
 
-A grade is selected by ``GRADE`` (``1g125`` or ``1g25``) in make. Its clock
+A grade is selected by ``GRADE`` (``1g125`` or ``1g25``, and ``compact`` for
+the derivative of section Compact derivative) in make. Its clock
 periods stand in ``constraints/grade_1g125.sdc`` or
 ``constraints/grade_1g25.sdc``, which every tool reads ahead of
 ``constraints/func.sdc``. The shift mode runs at 200 MHz in both grades.
@@ -1009,6 +1011,275 @@ interpolator's fraction product (+21.1 ps) and the vertical evaluator's half
 products (+22.0 ps) keep the worst paths of the 1.25 GHz grade, below the
 leakage stage's margin. At 1.125 GHz every unit ends at the margin, with
 4.5% SLVT and 0.270 mW of standard-cell leakage.
+
+Compact derivative
+------------------
+
+The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
+smaller die, for a driver whose slot for the block is three halves as wide
+as tall. It is built from the same RTL and the same constraints as
+``albula_dmr``, so its function, ports, ``ID``, clocks and latency in cycles
+are those of the grade. Its outline and pin shapes are its own, so it is not
+pin-compatible with the speed grades. The ports and their order along each
+edge are those of release 1.2.
+
+For this level the derivative's limits take the place of the requirements'
+outline of twice the width over the height at 53% starting utilization. The
+largest 3:2 core inside 30,700 um\ :sup:`2` is about 29,170
+um\ :sup:`2`, so the 18,233 um\ :sup:`2` of cells and macros start at no
+less than 62.5%.
+
+The level is selected by ``GRADE=compact`` in make. Its layout settings
+stand in ``flow/compact.tcl``, which ``flow/settings.tcl`` reads after its
+own when ``FLOW_LEVEL`` names it. It builds in ``build/compact/`` and signs
+off with ``signoff/albula_dmr_compact.toml``.
+
+Area budget
+~~~~~~~~~~~
+
+The limit is a die of at most 30,700 um\ :sup:`2` with a width of 1.49 to
+1.51 times its height. With the cells and macros of section Floorplan
+(5,441 and 12,792 um\ :sup:`2`) the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - largest height
+     - the square root of 30,700 / 1.5
+     - 143.06 um
+   * - core height
+     - the rows that fit inside the 2.16 um margins, 513 of 0.27 um
+     - 138.51 um
+   * - core width
+     - 3,888 sites of 0.054 um, with the margins of 2.16 um that keep the
+       rows in the phase of the grades' tracks
+     - 209.952 um
+   * - outline
+     - the core and its margins
+     - 214.272 x 142.830 um, 30,604.5 um\ :sup:`2`, width 1.5002 x height
+   * - core area
+     - 
+     - 29,080.5 um\ :sup:`2`
+   * - starting utilization
+     - 18,233 um\ :sup:`2` of section Floorplan over the core
+     - 62.7%
+   * - starting utilization of the release 1.3 netlist
+     - 5,352.1 um\ :sup:`2` of cells at scan-flop area, 155.5 um\ :sup:`2` of
+       taps and the macros over the core (``outline.txt`` of the floorplan
+       stage)
+     - 62.93%
+
+The outline is 15.4% smaller than the grades' 36,159 um\ :sup:`2`. The
+floorplan check judges the starting utilization against 63% within 1.5
+points, and the outline against a width of 1.5 times the height within one
+row height.
+
+The macro row of the grades takes 8 x 16.72 + 33.25 = 167.01 um of macros,
+four 1 um gaps and five pin channels. With channels of at least 14 um it
+needs 241 um, and the core is 209.95 um wide. The macros cannot stack
+either, since two 256x128 macros are 168 um tall against a core of 138.51
+um, and the datapath band needs 45 um of height over the length of the
+pipeline. The row therefore fits only with narrower channels, or with a
+macro moved out of it.
+
+Pin channels
+~~~~~~~~~~~~
+
+The Floorplan section asks for channels of at least 14 um. In the grades
+the row spreads the spare width over the channels, which are 18.576 um wide,
+with row pieces of 14.526 um between the 2 um halos. A channel must hold the
+taps, the hold buffers of the macro inputs that face it, the macro clock
+gates (which stand above the macros) and the spare cells near it. A pair of
+256x128 macros has 276 inputs in its channel, and at FF each needs two to
+three buffers of about 0.3 um of row to meet the macro's hold, about
+224 um of row. A channel of 7.668 um keeps row pieces of 3.618 um on the
+site grid, 3.402 um inside the end caps, or 1,058 um of row over the
+macros' 84 um, so the buffers take about a fifth of it. The derivative
+therefore requires channels of at least 7.5 um. In the chosen layout the
+five channels hold 390 buffers, 197 inverters and 2,989 taps below the band
+(run compact-1).
+
+Arrangements
+~~~~~~~~~~~~
+
+Three arrangements that follow the data flow were laid out with the flow of
+the grades on this outline through detailed routing (run compact-1). Each
+keeps the pixels west to east in the band, AXI and the register file at the
+north and the control-grid pairs next to the vertical evaluator in the
+south row.
+
+* **One row** (``flow/compact.tcl``): the row of the grades, line buffer at
+  the west under the column window, exception pair under ranks 5 to 7, with
+  channels of 7.668 um. The band spans the core.
+* **Corner** (``flow/compact_corner.tcl``): the line buffer in the
+  north-west corner, its pins facing east across a 14 um channel to the
+  column window, and the four pairs in the south row with channels of
+  18.144 um. The band starts east of the line buffer's channel, so it is
+  162 um long, and the exception pair lies under ranks 3 and 4.
+* **Corner, exception third** (``flow/compact_corner_late.tcl``): the
+  corner arrangement with the exception pair third in the row, under ranks 5
+  to 7.
+
+Setup is the worst slack at SS with scan flops, clock gates, OCV and
+uncertainty in, after detailed placement with ideal clocks, after the tree,
+at global routing before and after its repair, and after detailed routing
+ahead of the leakage stage. The band's local utilization counts the
+standard cells inside the bounding box of the slot registers, taps and
+fillers left out, over that box less any macro area. The congestion figures
+are the global router's, on the edges where the demand exceeds the capacity
+as reduced by the layer adjustment. In each arrangement every such edge
+still had free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One row
+     - Corner
+     - Corner, exception third
+   * - pin channels
+     - 7.668 um
+     - 18.144 um
+     - 18.144 um
+   * - band
+     - x 2.70 to 211.46 um
+     - x 49.95 to 211.46 um
+     - x 49.95 to 211.46 um
+   * - band local utilization (placed)
+     - 50.7%
+     - 65.7%
+     - 65.7%
+   * - setup, detailed placement
+     - +18.7 ps
+     - +13.5 ps
+     - +18.3 ps
+   * - setup after the tree and its repair
+     - +23.7 ps
+     - +23.8 ps
+     - +21.2 ps
+   * - setup at global routing, before and after repair
+     - -2.0 / +22.5 ps
+     - -328.5 / -73.6 ps
+     - -56.1 / -12.5 ps
+   * - edges over the adjusted capacity, global routing
+     - 1,040
+     - 2,168
+     - 1,702
+   * - boxes in the congestion report, worst excess
+     - 485, 7 tracks
+     - 1,235, 7 tracks
+     - 1,033, 6 tracks
+   * - detailed routing violations left
+     - 0
+     - 0
+     - 0
+   * - wire length
+     - 502,359 um
+     - 521,315 um
+     - 535,288 um
+   * - setup after detailed routing
+     - +35.7 ps
+     - +23.9 ps
+     - +7.5 ps
+
+In the corner arrangements the band holds the same registers and logic in
+162 um instead of 210 um, at two thirds local utilization, and the
+congestion concentrates over ranks 4 and 5, where the horizontal
+evaluator's products cross. Their pixel inputs also cross the line buffer on
+M5 to M7. Both end global routing with setup still failing, on one gray
+interpolator path (-73.6 ps) and on the exception unit's corrections
+(-12.5 ps), so by the rule of section Closure neither would go on to
+detailed routing. In the first trial of the corner arrangement the line
+buffer stood on the row grid at y 90.99 um, which put its M4 pins off the M4
+tracks, and detailed routing found no access point for 445 of them. Macros
+off the row therefore stand on a 2.16 um step from the core's south edge,
+where the rows (0.27 um) and the M4 tracks (0.048 um) coincide.
+
+The one row is chosen. It keeps the floorplan of the grades, with the line
+buffer under the column window and the exception pair under ranks 5 to 7,
+and it has the least congestion, the shortest wire and the best setup at
+every stage from the tree on. Its price is the narrower channels of the
+section above.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 214.272 x 142.830 um, 30,604.5 um\ :sup:`2`
+   * - core
+     - 2.160 to 212.112 um by 2.160 to 140.670 um
+   * - macro row
+     - at y 2.16 um, west to east: line buffer, control pair 0 and 1,
+       exception pair, control pairs 2 and 3, 4 and 5, channels of 7.668 um
+   * - datapath band
+     - 166 rows from y 88.56 um, the full core width
+   * - pins
+     - as in section Floorplan: pixel pins on the rows of their slices on the
+       west and east edges, AXI, clocks, resets and scan at the middle of the
+       north edge
+   * - spare cell clusters
+     - 35, on a grid of at most 28 um over the free areas
+   * - power grid
+     - as in section Power grid, with the M8 and M9 straps at 12.5 um
+
+Supply feed
+~~~~~~~~~~~
+
+The chip grid feeds the M9 straps from bumps 50 um apart for each rail, as
+for the grades (Albula-DMR integration notes, section Power grid). Over this
+outline that gives 15 feed points on VDD and 12 on VSS, against 18 and 15 in
+the grades, and ``signoff/feed_points.py`` writes them into
+``signoff/albula_dmr_compact.toml``. Scaled from the 1.125 GHz grade's
+2.45% and 1.34% in the ``ir`` variant (run signoff-17) by the local density,
+which is a quarter higher in the band and along the macro row, the drop was
+predicted at up to 3.1% on VDD and 1.7% on VSS.
+
+With the points placed as for the grades, on their straps and centred in
+rows 25 um apart, sign-off read VDD at 1.48% and VSS at 3.38%, over the 3%
+limit (run compact-2). Every VSS point then lay 2.75 um from the nearest
+crossing of its M9 strap with a VSS M8 strap, while the VDD points lay on
+VDD crossings. The supply solver reads a point between two crossings as far
+more resistive than the metal between them: the 1.6 um strap over 2.75 um is
+about 0.7 ohm, worth at most 4 mV at the 5 mA of a bump, while moving the
+VSS points onto the crossings alone took that rail from 21.3 to 8.4 mV. A
+bump's pad covers several such crossings. The derivative's feed points are
+therefore placed at the crossing of their rail nearest each bump's row
+(``--on-crossings``), which gives VDD 1.61% and VSS 1.50% (run compact-2).
+The grades keep the points of their release. Their VDD points lie 5 um from
+the VDD crossings, so their VDD figure is read with the same pessimism.
+
+The analysis holds for the chip's bumps at the places that it assumes. VDD
+bumps must stand over x = 9.76 + 50 k um and y = 9.76 + 50 k um from the
+block's origin, and VSS bumps over x = 31.16 + 50 k um and y = 31.16 + 50
+k um, each within half the strap pitch. A bump grid shifted across the block
+can leave four VDD columns instead of five, and the analysis must then be
+repeated (Albula-DMR integration notes, section Compact derivative).
+
+Targets
+~~~~~~~
+
+The derivative's limits are those of the 1.125 GHz grade, with the outline
+of this section: clocks of 888.889 and 1,777.778 ps in ``func`` and 5 ns in
+``shift``, uncertainty of 8 and 27 ps, the same port budgets, at most
+67,000 cells, a static drop of at most 3% a rail, routing on M1 to M7, one
+pixel a cycle at a fixed latency of at most 13 cycles, a die of at most
+30,700 um\ :sup:`2` and a width of 1.49 to 1.51 times the height. Its
+configuration adds at most 30.0 mW on the workload, a leakage of at most
+1.50 mW at SS, the macro figures of the 1.125 GHz grade in the ``ir``
+variant, and the ports and pin order of release 1.2 in ``[frozen]``. The
+own checks judge an SLVT share of at most 25%, the requirements' cap, a slot
+deviation of at most 1.5 um after routing, the pin order, the port register
+skew, ``scan_en`` in ``shift``, eight balanced chains, the clock pin slew
+and the views' read-back, as for the grades. The leakage goal binds before
+the SLVT cap: at 57 nW a SLVT cell, 25% SLVT would leak about 1.67 mW.
 
 Closure
 -------

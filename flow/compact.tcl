@@ -6,7 +6,7 @@
 # floorplan
 set aspect_ratio 1.5
 set utilization 0.630
-set frozen_die {214.245 142.830}
+set frozen_die {214.272 142.830}
 
 # macros
 set min_pin_channel 7.5

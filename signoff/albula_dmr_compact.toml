@@ -19,9 +19,9 @@ reason = "the compact derivative has the ports and the pin order of release 1.2 
 
 [power]
 # feed points, written by signoff/feed_points.py from the M9 straps
-# (one feed point a bump, 50 um bump pitch for each rail); do not edit by hand
-sources.VDD = [["M9", 9.814, 8.915], ["M9", 9.814, 58.915], ["M9", 9.814, 108.915], ["M9", 59.814, 8.915], ["M9", 59.814, 58.915], ["M9", 59.814, 108.915], ["M9", 109.814, 8.915], ["M9", 109.814, 58.915], ["M9", 109.814, 108.915], ["M9", 159.814, 8.915], ["M9", 159.814, 58.915], ["M9", 159.814, 108.915], ["M9", 209.814, 8.915], ["M9", 209.814, 58.915], ["M9", 209.814, 108.915]]
-sources.VSS = [["M9", 31.214, 33.915], ["M9", 31.214, 83.915], ["M9", 31.214, 133.915], ["M9", 81.214, 33.915], ["M9", 81.214, 83.915], ["M9", 81.214, 133.915], ["M9", 131.214, 33.915], ["M9", 131.214, 83.915], ["M9", 131.214, 133.915], ["M9", 181.214, 33.915], ["M9", 181.214, 83.915], ["M9", 181.214, 133.915]]
+# (one feed point a bump, 50 um bump pitch for each rail, each at its rail's nearest M8 crossing); do not edit by hand
+sources.VDD = [["M9", 9.760, 9.760], ["M9", 9.760, 59.760], ["M9", 9.760, 109.760], ["M9", 59.760, 9.760], ["M9", 59.760, 59.760], ["M9", 59.760, 109.760], ["M9", 109.760, 9.760], ["M9", 109.760, 59.760], ["M9", 109.760, 109.760], ["M9", 159.760, 9.760], ["M9", 159.760, 59.760], ["M9", 159.760, 109.760], ["M9", 209.760, 9.760], ["M9", 209.760, 59.760], ["M9", 209.760, 109.760]]
+sources.VSS = [["M9", 31.160, 31.160], ["M9", 31.160, 81.160], ["M9", 31.160, 131.160], ["M9", 81.160, 31.160], ["M9", 81.160, 81.160], ["M9", 81.160, 131.160], ["M9", 131.160, 31.160], ["M9", 131.160, 81.160], ["M9", 131.160, 131.160], ["M9", 181.160, 31.160], ["M9", 181.160, 81.160], ["M9", 181.160, 131.160]]
 # end of feed points
 
 [[fault]]

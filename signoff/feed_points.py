@@ -9,6 +9,11 @@ offset from the VDD grid by half a pitch in both directions. Bump columns are
 every 25 um from the west, VDD bumps on the VDD strap of every second such
 pair and VSS bumps on the VSS strap of the others. The rows, 25 um apart and
 alternating between VDD and VSS, are centred on the straps' length.
+
+With --on-crossings each point then moves along its strap to the nearest
+crossing with an M8 strap of its rail. The supply solver reads a point
+between two such crossings as far more resistive than the metal between
+them (Albula-DMR specification, section Compact derivative).
 """
 
 import argparse
@@ -19,6 +24,39 @@ BUMP_PITCH = 50.0
 LAYER = "M9"
 BEGIN = "# feed points, written by signoff/feed_points.py from the M9 straps"
 END = "# end of feed points"
+
+
+def read_crossings(path):
+    # y of each rail's horizontal M8 straps, with their x extent
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+    rows = {}
+    for net in re.split(r"^\s*- ", special.group(0), flags=re.M)[1:]:
+        name = net.split()[0]
+        for x1, y1, x2, y2 in re.findall(
+                r"M8 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", net):
+            if y2 not in ("*", y1):
+                sys.exit(f"{path}: {name} has an M8 strap that is not horizontal")
+            x2 = x1 if x2 == "*" else x2
+            low, high = sorted((int(x1), int(x2)))
+            rows.setdefault(name, []).append((int(y1) / units, low / units, high / units))
+    for name in ("VDD", "VSS"):
+        if not rows.get(name):
+            sys.exit(f"{path}: no M8 straps on {name}")
+    return rows
+
+
+def on_crossings(points, rows):
+    moved = {}
+    for rail, entries in points.items():
+        moved[rail] = []
+        for x, y in entries:
+            crossing = [row[0] for row in rows[rail] if row[1] <= x <= row[2]]
+            if not crossing:
+                sys.exit(f"{rail} point at x {x:.3f} um crosses no M8 strap of its rail")
+            moved[rail].append((x, round(min(crossing, key=lambda row_y: abs(row_y - y)), 3)))
+    return moved
 
 
 def read_straps(path):
@@ -81,10 +119,15 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/flow/albula_dmr.placed.def")
     parser.add_argument("--toml", help="replace the feed-point block of this configuration")
     parser.add_argument("--check", action="store_true", help="fail if the block in --toml differs")
+    parser.add_argument("--on-crossings", action="store_true", help="move each point to its rail's nearest M8 crossing")
     args = parser.parse_args()
 
     points = feed_points(read_straps(args.def_file))
-    block = toml_block(points, "one feed point a bump, 50 um bump pitch for each rail")
+    source = "one feed point a bump, 50 um bump pitch for each rail"
+    if args.on_crossings:
+        points = on_crossings(points, read_crossings(args.def_file))
+        source += ", each at its rail's nearest M8 crossing"
+    block = toml_block(points, source)
     for rail in ("VDD", "VSS"):
         print(f"{rail}: {len(points[rail])} feed points")
     if not args.toml:

@@ -8,31 +8,38 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.3, which comes in two speed grades from one RTL:
-``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for the panel
-modes up to 240 Hz (Albula-DMR specification, section Speed grades). Both have
-the function, the ports, the pins and their order, the outline and the ID
+This is release 1.3, which comes in three levels from one RTL. The two speed
+grades are ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for
+the panel modes up to 240 Hz (Albula-DMR specification, section Speed grades).
+The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
+smaller outline of 3:2, for a chip with less room for the block, and it is
+not pin-compatible with the grades (section Compact derivative). Both grades
+have the function, the ports, the pins and their order, the outline and the ID
 (0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
 floorplan of release 1.2, so they are pin-compatible with each other and with
 release 1.2. The frozen check of sign-off found the ports, the pin shapes, the
 pin order and the outline of each grade equal to those of the release 1.2
 database (run signoff-17). The module name in the netlist and the LEF macro
-name are ``albula_dmr`` in both grades, and the chip level takes one grade's
-views as a set.
+name are ``albula_dmr`` in every level, the derivative included, and the chip
+level takes the views of one level as a set.
 
-Every cell and signal wire of either layout is new, and so is every view.
-The chip must take all the views of one grade together, the GDS and the
-netlist included, and must not mix grades or releases. ``ID`` reads
-0xD3A1_0012 in releases 1.2, 1.2.1 and 1.3 and in both grades, so firmware
+Every cell and signal wire of each layout is new, and so is every view.
+The chip must take all the views of one level together, the GDS and the
+netlist included, and must not mix levels or releases. ``ID`` reads
+0xD3A1_0012 in releases 1.2, 1.2.1 and 1.3 and in every level, so firmware
 cannot tell them apart, and the chip level tells them apart by the views that
-it takes. The 1.125 GHz views are built in ``build/views/`` and the 1.25 GHz
-views in ``build/1g25/views/``.
+it takes. The 1.125 GHz views are built in ``build/views/``, the 1.25 GHz
+views in ``build/1g25/views/`` and those of the derivative in
+``build/compact/views/``.
 
 Every figure below names the run that made it. Run signoff-17 is the
 ``make signoff`` of release 1.3, both grades, with the views check, the
-clock check and the scan test. Where only one grade is given, the figure is
-the 1.125 GHz grade's. Figures of earlier releases are marked as such. Run
-signoff-10 is on release 1.2.1, run signoff-8 on release 1.2, runs
+clock check and the scan test. Run signoff-20 is the sign-off of the
+derivative with the same checks, and run compact-2 its supply drop analysis.
+A figure of the derivative says so, and most of them stand in section Compact
+derivative. Where only one grade is given, the figure is the 1.125 GHz
+grade's. Figures of earlier releases are marked as such. Run signoff-10 is on
+release 1.2.1, run signoff-8 on release 1.2, runs
 signoff-7 and views-2 on release 1.1, and runs signoff-4 and views-1 on
 release 1.0.
 
@@ -40,8 +47,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database into ``build/views``,
-and ``make views GRADE=1g25`` those of the 1.25 GHz grade into
-``build/1g25/views``. The make variables ``VIEWS_DB`` and ``VIEWS_DIR`` name
+``make views GRADE=1g25`` those of the 1.25 GHz grade into
+``build/1g25/views`` and ``make views GRADE=compact`` those of the derivative
+into ``build/compact/views``. Every level has the same set of views, with the
+same file names. The make variables ``VIEWS_DB`` and ``VIEWS_DIR`` name
 the database and the folder. Each Liberty view is written in a session of its
 own, with only its corner's libraries loaded, from the functional constraints
 without their input driving cell.
@@ -87,7 +96,8 @@ without their input driving cell.
 The kit has one set of extraction rules, so the two SPEF files hold the same
 extraction. In release 1.3 they differ in 310 lines in the 1.125 GHz grade and
 in 514 to 516 lines in the 1.25 GHz grade, where a few values differ in the
-sixth digit or stand in another order (views of run signoff-17). They carry no
+sixth digit or stand in another order (views of run signoff-17). The
+derivative's differ in 316 lines (views of run signoff-20). They carry no
 via resistance. Sign-off extracts with via resistance. On release 1.0 the port
 slack of the two extractions differed by at most 4.7 ps (run views-1), and
 this was not measured again for release 1.3.
@@ -122,7 +132,7 @@ the top level routes no signal across the block. M9 carries no obstruction.
 Its only shapes are the supply pins, which are the block's M9 straps. The
 figures of this section are read from the LEF of release 1.3, which is the
 same in both grades (run signoff-17), and equal those of releases 1.2 and
-1.2.1.
+1.2.1. The derivative's abstract is given in section Compact derivative.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +164,9 @@ Pins
 The signal pins are placed on the west, east and north edges as in release
 1.0 (run signoff-4). The frozen check found them unchanged in release 1.2.1
 (run signoff-11) and in both grades of release 1.3 (run signoff-17). Side
-pins are 0.4 by 0.024 um on M4, north pins 0.024 by 0.4 um on M5.
+pins are 0.4 by 0.024 um on M4, north pins 0.024 by 0.4 um on M5. The
+derivative has the same edges, order and pin sizes at other places (section
+Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +217,11 @@ Port timing
 -----------
 
 The block is timed with the following conditions at its pins. They are
-absolute delays and the same in both grades (Albula-DMR specification,
-section Speed grades). Each external delay counts from the mean clock
-arrival at the block's registers, so the neighbours' registers must be
-clocked at that arrival (section Clocks). The neighbours must meet these
-budgets.
+absolute delays and the same in every level (Albula-DMR specification,
+sections Speed grades and Compact derivative). Each external delay counts from
+the mean clock arrival at the block's registers, so the neighbours' registers
+must be clocked at that arrival (section Clocks). The neighbours must meet
+these budgets.
 
 .. list-table::
    :header-rows: 1
@@ -534,13 +546,14 @@ cell (run signoff-17, ``make check-clocks``), is:
      - 121.3 to 122.6 ps (121.9 ps)
      - 1.3 ps
 
-Each grade has trees of its own. Those of the 1.25 GHz grade arrive later,
-on ``clk`` by 16.2 ps at SS and 8.4 ps at FF and on ``axi_clk`` by 25.9 ps
-and 15.0 ps, so the top's tree must be balanced to the means of the grade
-that the chip takes. The means of the 1.125 GHz grade lie 8.3 ps (SS) and
-4.6 ps (FF) later on ``clk`` and 3.2 ps and 1.8 ps earlier on ``axi_clk``
-than those of release 1.2.1 (run signoff-10). The views check of run
-signoff-17 measured the same means.
+Each level has trees of its own, and those of the derivative are given in
+section Compact derivative. Those of the 1.25 GHz grade arrive later than
+those of the 1.125 GHz grade, on ``clk`` by 16.2 ps at SS and 8.4 ps at FF and
+on ``axi_clk`` by 25.9 ps and 15.0 ps, so the top's tree must be balanced to
+the means of the level that the chip takes. The means of the 1.125 GHz grade
+lie 8.3 ps (SS) and 4.6 ps (FF) later on ``clk`` and 3.2 ps and 1.8 ps earlier
+on ``axi_clk`` than those of release 1.2.1 (run signoff-10). The views check
+of run signoff-17 measured the same means.
 
 The mean arrivals of the two trees differ by 1.4 ps at SS and 0.2 ps at FF in
 the 1.125 GHz grade, and by 11.2 ps and 6.5 ps in the 1.25 GHz grade.
@@ -678,19 +691,19 @@ with the same 2 ns as the scan inputs.
      - 939
      - one, where the chain passes from ``clk`` to ``axi_clk``
 
-Both grades have these lengths, but the order of the flops in a chain differs
-between them, so test patterns are made from the netlist of the grade that the
-chip takes. The chains hold 7,516 scan flops in all, and a full load therefore
-takes 940 shift cycles (run signoff-17, ``make scan-routed``). The 39 spare
-flip-flops are in no chain (section Spare cells). The memories keep their
-contents through a shift, but a capture cycle can write them, so the MCU must
-load them again after a scan test.
+Every level has these lengths, but the order of the flops in a chain differs
+between the levels, so test patterns are made from the netlist of the level
+that the chip takes. The chains hold 7,516 scan flops in all, and a full load
+therefore takes 940 shift cycles (run signoff-17, ``make scan-routed``). The
+39 spare flip-flops, 35 in the derivative, are in no chain (section Spare
+cells). The memories keep their contents through a shift, but a capture cycle
+can write them, so the MCU must load them again after a scan test.
 
 Pixel latency
 -------------
 
 A pixel and its flags leave the block 13 ``clk`` cycles after they enter,
-corrected or not, in both grades. The timing controller matches this with a
+corrected or not, in every level. The timing controller matches this with a
 sync delay of 13 cycles.
 
 Power grid
@@ -704,19 +717,23 @@ bump pitch for the feed points is to be stated by the chip level. The block's
 IR analysis assumes one feed point per bump on the M9 straps, at a pitch of 50
 um for each rail, which places 18 feed points on VDD and 15 on VSS in both
 grades (run signoff-17, ``make check-feed-points``). The straps and the pitch
-are those of release 1.2. The chip level must confirm this pitch, and the
-block's analysis is repeated if it differs.
+are those of release 1.2. At the same pitch the derivative has 15 feed points
+on VDD and 12 on VSS, each at its rail's nearest M8 crossing, and its analysis
+holds only for the bump places given in section Compact derivative (run
+signoff-20). The chip level must confirm this pitch for the level that it
+takes, and the block's analysis is repeated if it differs.
 
-The static IR drop is shared between the levels. The block takes up to 3% of
-the supply on each rail, from its M9 pins to its cells. On the workload the
-gated macros draw far less than at one access per cycle, so sign-off judges
-the drop in its ``ir`` variant, which adds each macro's figure of the table
-below to the macro's Liberty power on the workload. Each macro then counts at
-no less than its figure. The figures are estimates at one access per cycle,
-and those of the 1.25 GHz grade are the 1.125 GHz grade's scaled by 10/9 to
-its clock (Albula-DMR specification, section Speed grades). The ``ir``
-variant draws 40.21 mW in the 1.125 GHz grade and 45.09 mW in the 1.25 GHz
-grade, which is not the block's power (run signoff-17).
+The static IR drop is shared between the chip and the block. The block takes
+up to 3% of the supply on each rail, from its M9 pins to its cells. On the
+workload the gated macros draw far less than at one access per cycle, so
+sign-off judges the drop in its ``ir`` variant, which adds each macro's figure
+of the table below to the macro's Liberty power on the workload. Each macro
+then counts at no less than its figure. The figures are estimates at one
+access per cycle, and those of the 1.25 GHz grade are the 1.125 GHz grade's
+scaled by 10/9 to its clock (Albula-DMR specification, section Speed grades).
+The derivative takes the figures of the 1.125 GHz grade. The ``ir`` variant
+draws 40.21 mW in the 1.125 GHz grade and 45.09 mW in the 1.25 GHz grade,
+which is not the block's power (run signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +751,8 @@ grade, which is not the block's power (run signoff-17).
      - 3 mW
      - 3.33 mW
 
-With the feed above the block's drop is:
+With the feed above, the grades' drop is as follows. That of the derivative
+is given in section Compact derivative.
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +792,8 @@ macros, whose clocks run only in the cycles that access them. The figures
 are those of sign-off's workload variant. They are estimates, because the
 macros have a typical view only. The power window of the 1.25 GHz grade
 holds four line starts and no frame start, where that of the 1.125 GHz grade
-holds five line starts and a frame start.
+holds five line starts and a frame start. The derivative's power is given in
+section Compact derivative.
 
 .. list-table::
    :header-rows: 1
@@ -857,9 +876,10 @@ not derive it from the rate of ``clk``.
 Spare cells
 -----------
 
-The block holds 39 clusters of 16 spare cells, 624 cells in all, for later
-fixes in the metal layers alone. No spare is used in release 1.3, in either
-grade. Each cluster holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one
+Each grade holds 39 clusters of 16 spare cells, 624 cells in all, and the
+derivative 35 clusters, 560 cells (run signoff-20), for later fixes in the
+metal layers alone. No spare is used in release 1.3, in any
+level. Each cluster holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one
 AOI21x1, one OAI21x1, one OAI22x1 (with an inverter, a 2:1 mux) and one
 SDFHx1, all RVT, and four TIELOx1 cells that hold every input low, clock pins
 included. The outputs are open, and the spare flip-flops are in no scan chain.
@@ -871,8 +891,9 @@ section Spare cells). A cell is named ``spare_<cluster>_<cell>``.
 cluster, master, lower left corner, orientation, use and tie nets, and marks
 468 cells free and 156 as ties (run signoff-17). The list is the same in
 both grades, and the spares stand where they stood in release 1.2.1. The
-clusters lie as follows, each position being the middle of the cluster's
-cells:
+derivative's list holds 35 clusters at places of its own (section Compact
+derivative). The clusters of the grades lie as follows, each position being
+the middle of the cluster's cells:
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +986,9 @@ Release 1.3
 Release 1.3 adds a second speed grade from the same RTL, ``albula_dmr_1g25``
 at 1.25 GHz, beside ``albula_dmr`` at 1.125 GHz. Only the 1.25 GHz grade
 carries the pixel rate of the 240 Hz panel modes, so a chip that must run
-them takes that grade (Albula-DMR specification, section Speed grades).
+them takes that grade (Albula-DMR specification, section Speed grades). The
+release also adds the compact derivative of the 1.125 GHz grade (section
+Compact derivative).
 
 The RTL differs from that of release 1.2.1 in three units, to give the
 1.25 GHz grade its margins (Albula-DMR specification, section Speed grades).
@@ -984,6 +1007,395 @@ Every other view differs between the grades, so the views of the two grades
 must not be mixed. The masks were not compared with those of an earlier
 release.
 
+Compact derivative
+------------------
+
+``albula_dmr_compact`` is the 1.125 GHz grade of release 1.3 in a 3:2
+outline, for a chip whose slot for the block is one and a half times as wide
+as tall (Albula-DMR specification, section Compact derivative). It is built
+from the RTL and the constraints of ``albula_dmr`` by ``make GRADE=compact``
+into ``build/compact/``. Its function, ports, ``ID`` (0xD3A1_0012), clocks,
+port budgets (section Port timing), scan chain lengths and latency of 13
+cycles are those of the 1.125 GHz grade, and its module and LEF macro are named
+``albula_dmr`` as in the grades.
+
+The derivative is not pin-compatible with the grades. Its ports and their
+order along each edge are those of release 1.2, and the frozen check of
+sign-off found no change in either against the release 1.2 database (run
+signoff-20). Its outline, supply straps and pin places are its own, so it
+drops into a slot of its own and cannot take the place of a grade. The chip
+connects it edge by edge as it connects a grade.
+
+Run signoff-20 passed every check with SIGNOFF PASS and wrote the
+derivative's figures into ``runs/signoff.csv``.
+
+Outline and abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The LEF macro is a block of 214.272 by 142.830 um (30,604.5 um\ :sup:`2`)
+with its origin at the lower left corner of the die, and the core spans
+x = 2.160 to 212.112 um and y = 2.160 to 140.670 um. As in the grades, M1 to
+M8 are obstructed over the whole die and M9 carries only the supply pins
+(views of run signoff-20, ``make check-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - First strap (left edge)
+   * - ``VSS``
+     - M9
+     - 17
+     - 1.6 um
+     - 12.5 um
+     - x = 5.36 um
+   * - ``VDD``
+     - M9
+     - 17
+     - 1.6 um
+     - 12.5 um
+     - x = 8.96 um
+
+Every strap runs from y = 2.151 um to y = 140.679 um.
+
+Pin places
+~~~~~~~~~~
+
+The pixel pins stand on the west and east edges at the heights of their
+slice rows, and the AXI, clock, reset and scan pins in one run at the middle
+of the north edge. Pin sizes, layers and the order along each edge are those
+of section Pins. The positions below are pin centres, the first and last pin
+of each edge in its order, read from the derivative's LEF and equal in its
+final DEF (run signoff-20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - First pin
+     - Last pin
+     - Pitch
+   * - west
+     - 33, ``pix_in_*``
+     - M4
+     - ``pix_in_data[29]``, y = 132.444 um
+     - ``pix_in_frame_start``, y = 89.484 um
+     - 1.056 to 2.16 um
+   * - east
+     - 39, ``pix_out_*``
+     - M4
+     - ``pix_out_data[35]``, y = 132.684 um
+     - ``pix_out_frame_start``, y = 89.484 um
+     - 0.816 to 2.16 um
+   * - north
+     - 136
+     - M5
+     - ``scan_in[0]``, x = 81.228 um
+     - ``scan_out[7]``, x = 133.068 um
+     - 0.384 um
+   * - south
+     - none
+     -
+     -
+     -
+     -
+
+The lowest pixel pins stand at the heights they have in the grades and the
+upper ones up to 0.816 um higher. The north run is centred on the edge, its
+middle at x = 107.148 um against the edge's 107.136 um, and lies 27.312 um
+further west than in the grades.
+
+Supply feed
+~~~~~~~~~~~
+
+The chip grid feeds the M9 straps from bumps 50 um apart on each rail, as for
+the grades (section Power grid). Over this outline that gives 15 feed points
+on VDD and 12 on VSS. Each stands on an M9 strap of its rail at its crossing
+with the nearest M8 strap of the same rail, which the bump's pad covers. The
+points are listed in ``signoff/albula_dmr_compact.toml``, written by
+``signoff/feed_points.py --on-crossings`` and checked against the straps of
+the routed database by ``make check-feed-points GRADE=compact`` (run
+signoff-20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed points
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 15
+     - 9.76, 59.76, 109.76, 159.76, 209.76
+     - 9.76, 59.76, 109.76
+   * - ``VSS``
+     - 12
+     - 31.16, 81.16, 131.16, 181.16
+     - 31.16, 81.16, 131.16
+
+The grades keep the feed points of their release, whose VDD points lie 5 um
+from the VDD crossings. The supply solver reads a point between two crossings
+of its rail as far more resistive than the strap between them. With its VSS
+points 2.75 um off their crossings an earlier layout of the derivative read
+3.38% on VSS, over the limit, and 1.50% with the points on the crossings (run
+compact-2).
+
+The analysis holds only for bumps at the places that it assumes. The chip
+must place the VDD bumps over x = 9.76 + 50 k um and y = 9.76 + 50 k um
+from the block's origin, and the VSS bumps over x = 31.16 + 50 k um and
+y = 31.16 + 50 k um, each within half the strap pitch (6.25 um). A bump grid
+shifted across the block can leave four VDD columns instead of five, and the
+block's drop analysis must then be repeated with the chip's bump places.
+
+With this feed the block's drop is as follows, against the limit of 3% on
+each rail. The ``ir`` variant takes the macro figures of the 1.125 GHz grade
+(section Power grid) and draws 39.81 mW (run signoff-20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - VDD
+     - VSS
+   * - ``ir`` variant (run compact-2)
+     - 1.61% (10.2 mV)
+     - 1.50% (9.43 mV)
+   * - workload (run signoff-20)
+     - 1.49% (9.40 mV)
+     - 1.38% (8.70 mV)
+
+The ``ir`` variant of run signoff-20 gave the same figures as run compact-2.
+
+Port slack and arcs
+~~~~~~~~~~~~~~~~~~~
+
+The conditions at the pins are those of section Port timing. The Liberty
+models give the following slack, read at the small top of ``make
+check-views``, and the flat timing of the routed database agrees with each
+figure within 1.1 ps (run signoff-20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - pixel inputs
+     - +228.0 ps
+     - +103.2 ps
+     - +373.7 ps
+     - +33.9 ps
+   * - pixel outputs
+     - +244.5 ps
+     - +60.0 ps
+     - +351.4 ps
+     - +22.9 ps
+   * - AXI inputs
+     - +310.7 ps
+     - +37.1 ps
+     - +541.6 ps
+     - +11.5 ps
+   * - AXI outputs
+     - +456.9 ps
+     - +118.2 ps
+     - +627.7 ps
+     - +49.8 ps
+   * - resets
+     - +666.3 ps
+     - no check
+     - +764.6 ps
+     - no check
+   * - scan inputs (``func``)
+     - +161.8 ps
+     - +60.7 ps
+     - +291.2 ps
+     - +22.7 ps
+   * - scan outputs (``func``)
+     - +32.6 ps
+     - +99.2 ps
+     - +208.7 ps
+     - +35.6 ps
+
+The least setup slack is that of the scan outputs at SS, +32.6 ps, and the
+least hold slack that of the AXI inputs at FF, +11.5 ps. Against the 1.125 GHz
+grade (run signoff-17) the setup slack at SS is 39 to 59 ps lower on the pixel
+inputs, the AXI outputs, the resets and the scan ports, and within 13 ps of
+the grade's on the pixel outputs and the AXI inputs. On the outputs the
+models read up to 23.1 ps (SS) and 15.6 ps (FF) below the block's own
+constraints, on the AXI outputs, for the reason given in section Port
+timing. The ports without arcs are those of the grades.
+
+The worst arcs of each group were read by ``make GRADE=compact
+report-port-arcs`` at the same small top, on the views of run signoff-20, in
+the conditions of section Port timing. The slew at the clock pins is 29.4 to
+31.2 ps on ``clk`` and 14.3 to 14.8 ps on ``axi_clk`` at SS, and 14.2 to
+14.9 ps and 7.1 to 7.2 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS
+     - FF
+   * - pixel inputs, setup and hold
+     - 63.7 ps, 64.4 ps
+     - -1.5 ps, 66.4 ps
+   * - AXI inputs, setup and hold
+     - 235.6 ps, 150.1 ps
+     - 98.7 ps, 94.8 ps
+   * - resets, setup
+     - -18.8 ps
+     - -36.5 ps
+   * - scan inputs, setup and hold
+     - 41.7 ps, 106.9 ps
+     - -7.1 ps, 77.7 ps
+   * - pixel outputs, clock to output (min to max)
+     - 280.8 to 391.9 ps
+     - 163.9 to 218.3 ps
+   * - AXI outputs, clock to output
+     - 349.0 to 507.8 ps
+     - 187.4 to 256.8 ps
+   * - scan outputs, clock to output
+     - 328.7 to 559.8 ps
+     - 180.7 to 317.0 ps
+
+Against the 1.125 GHz grade (run signoff-17) the clock to output maxima are
+21 to 22 ps higher on the pixel outputs and 31 to 65 ps higher on the AXI
+and scan outputs, and the setup of the pixel inputs at SS is 36.2 ps higher.
+The derivative's trees arrive later (see Clocks and scan below), which
+accounts for part of it. The models are read as in section Port timing.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The clocks are delivered as for the grades (section Clocks). The derivative
+has trees of its own, with the following insertion delay, measured as in
+section Clocks (run signoff-20, ``make check-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Register sinks
+     - SS, min to max (mean)
+     - Skew, SS
+     - FF, min to max (mean)
+     - Skew, FF
+   * - ``clk``
+     - 7,417
+     - 172.1 to 217.1 ps (205.1 ps)
+     - 45.1 ps
+     - 95.5 to 136.0 ps (125.9 ps)
+     - 40.5 ps
+   * - ``axi_clk``
+     - 108
+     - 209.6 to 211.0 ps (210.3 ps)
+     - 1.4 ps
+     - 121.9 to 123.2 ps (122.6 ps)
+     - 1.3 ps
+
+The means lie 22.8 ps (SS) and 18.8 ps (FF) later on ``clk`` and 26.5 ps and
+15.7 ps later on ``axi_clk`` than in the 1.125 GHz grade (run signoff-17), so
+the top's tree must be balanced to the derivative's own means. The mean
+arrivals of the two trees differ by 5.2 ps at SS, ``axi_clk`` being the later,
+and by 3.2 ps at FF, ``clk`` being the later. The port registers lie within
+the limit of 30 ps from the mean of their tree. The farthest is a pixel output
+register at SS, 11.9 ps before the mean, and every other group lies within
+4.2 ps of it. Sign-off reports a port register skew of 13.7 ps (run
+signoff-20).
+
+The eight chains have the lengths of the grades: 940 scan flops in chains 0
+to 3 and 939 in chains 4 to 7, with one lockup latch from ``clk`` to
+``axi_clk`` in each of chains 5 and 6, 7,516 scan flops in all (run
+signoff-20, ``make scan-routed``). The order in each chain is the
+derivative's own, so test patterns are made from its netlist. The 35 spare
+flip-flops are in no chain. The ``scan_en`` tree has +1,733.2 ps of setup at
+SS and +60.6 ps of hold at FF (run signoff-20, ``make check-scan-enable``).
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Sign-off gives the following worst slack inside the block (run signoff-20).
+The setup of ``func`` at FF is that of the scan outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``func``
+     - +24.8 ps
+     - +29.6 ps
+     - +230.6 ps
+     - +9.5 ps
+   * - ``shift``
+     - +1,749.7 ps
+     - +29.6 ps
+     - +2,356.5 ps
+     - +9.5 ps
+
+On the sign-off workload at SS, 0.63 V and 100 C the derivative draws
+16.81 mW, against 17.21 mW in the 1.125 GHz grade (run signoff-17) over the
+same power window. Most of the difference is in the combinational logic and
+the clock. As in the
+grades the figures are estimates, because the macros have a typical view
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (run signoff-20)
+   * - macros
+     - 1.557 mW
+   * - clock
+     - 1.957 mW
+   * - sequential
+     - 6.966 mW
+   * - combinational
+     - 6.329 mW
+   * - block on the workload
+     - 16.81 mW
+   * - leakage at SS, included above
+     - 1.464 mW
+
+With the clocks stopped the block draws its leakage alone, 1.464 mW at SS,
+within the derivative's limit of 1.50 mW. Of its 36,971 standard cells
+1,784 (4.83%) are SLVT, 11,533 (31.19%) LVT and 23,654 (63.98%) RVT (run
+signoff-20, ``make check-vt-routed``).
+
+Differences from the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the RTL, clocks, constraints, port budgets, latency and
+``ID`` of the 1.125 GHz grade. It differs in the following:
+
+- the outline, 214.272 by 142.830 um against 268.920 by 134.460 um, with 17
+  M9 straps a rail against 21;
+- the pin places of every edge, so it is not pin-compatible and takes a slot
+  of its own;
+- 15 feed points on VDD and 12 on VSS against 18 and 15, each on its rail's
+  nearest M8 crossing, and the bump places that the chip must keep;
+- pin channels of 7.668 um between the macro pairs, against 18.576 um in the
+  grades (Albula-DMR specification, section Compact derivative);
+- its own clock trees, scan order and port arcs, given above;
+- 35 spare clusters, 560 cells of which 420 free and 140 ties, with no spare
+  used (views of run signoff-20), in the band at y = 100 and 127 um, west of
+  and above the line buffer and in the channels between the macro pairs;
+- the revision tie pairs at x = 107.0 to 108.0 um, y = 132.0 to 133.4 um,
+  below the bus pins (run signoff-20).
+
 Estimates from the memories' views
 ----------------------------------
 
@@ -993,6 +1405,8 @@ reads. The following rest on it and are estimates:
 - the block's power on the workload (17.21 mW at 1.125 GHz and 19.52 mW at
   1.25 GHz, of which 1.558 mW and 1.602 mW in the macros), its leakage and
   the static IR drop of both power variants (run signoff-17);
+- the same figures of the derivative (16.81 mW, of which 1.557 mW in the
+  macros, run signoff-20) and its drop (runs compact-2 and signoff-20);
 - the internal paths that start or end at a memory, which sign-off times with
   a 10% derate on the memories in place of 5%, and the block's setup slack at
   SS that includes them.
@@ -1011,7 +1425,7 @@ and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
    release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2,
-   1.2.1 or 1.3 in either grade, which behave alike at the registers. From
+   1.2.1 or 1.3 in any level, which behave alike at the registers. From
    release 1.2 on, a write to ``CONFIG`` or ``ID`` is answered with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes

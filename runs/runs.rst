@@ -458,3 +458,43 @@ verdict of the DRC deck.
      - 0
      - 35,875 and 37,217 placed cells
      - `release-1.3 <release-1.3.rst>`_
+   * - compact-1
+     - fd5e9a7
+     - detailed routing, three macro arrangements of the compact derivative; one row chosen
+     - +35.7, +23.9, +7.5 (routed, before the leakage stage)
+     - 0
+     - not judged
+     - 1,040, 2,168 and 1,702 edges over the adjusted capacity, each with free tracks
+     - 0
+     - 36,971 placed cells (one row)
+     - `compact-1 <compact-1.rst>`_
+   * - compact-2
+     - fd5e9a7
+     - sign-off power and drop of the compact derivative, ``ir`` variant; VSS 3.38%, then 1.50% with the points on the crossings
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 36,971 placed cells
+     - `compact-2 <compact-2.rst>`_
+   * - signoff-19
+     - fd5e9a7
+     - make signoff of the compact derivative; SIGNOFF FAIL on ``record`` alone (no row yet), 30 checks and every own check passed
+     - +24.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 36,971 placed cells
+     - `release-1.4 <release-1.4.rst>`_
+   * - signoff-20
+     - fd5e9a7
+     - sign-off of the compact derivative with --record; SIGNOFF PASS, runs/signoff.csv renewed with its name
+     - +24.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 36,971 placed cells
+     - `release-1.4 <release-1.4.rst>`_

@@ -37,3 +37,23 @@ albula_dmr_1g25,setup_slack_ns,0.02604
 albula_dmr_1g25,synth_cells,31034
 albula_dmr_1g25,timed_endpoints,40497
 albula_dmr_1g25,wire_length_um,587559
+albula_dmr_compact,bench_cycles,23576
+albula_dmr_compact,bench_latency_cycles,13
+albula_dmr_compact,bench_pixels_per_cycle,1
+albula_dmr_compact,bench_workload_end_ns,14442.7
+albula_dmr_compact,bench_workload_start_ns,8031.11
+albula_dmr_compact,cell_area_um2,5929.25
+albula_dmr_compact,core_area_um2,29080.5
+albula_dmr_compact,die_area_um2,30604.5
+albula_dmr_compact,die_aspect,1.50019
+albula_dmr_compact,excepted_endpoints,10
+albula_dmr_compact,exceptions,5
+albula_dmr_compact,hold_slack_ns,0.00951
+albula_dmr_compact,latency_spread_cycles,0
+albula_dmr_compact,max_delays_ns,0.888889
+albula_dmr_compact,period_ns,0.888889
+albula_dmr_compact,power_mw,16.8086
+albula_dmr_compact,setup_slack_ns,0.024799
+albula_dmr_compact,synth_cells,30320
+albula_dmr_compact,timed_endpoints,40497
+albula_dmr_compact,wire_length_um,501992

@@ -1191,7 +1191,7 @@ congestion concentrates over ranks 4 and 5, where the horizontal
 evaluator's products cross. Their pixel inputs also cross the line buffer on
 M5 to M7. Both end global routing with setup still failing, on one gray
 interpolator path (-73.6 ps) and on the exception unit's corrections
-(-12.5 ps), so by the rule of section Closure neither would go on to
+(-12.5 ps), so neither would go on to
 detailed routing. In the first trial of the corner arrangement the line
 buffer stood on the row grid at y 90.99 um, which put its M4 pins off the M4
 tracks, and detailed routing found no access point for 445 of them. Macros

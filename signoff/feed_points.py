@@ -26,25 +26,29 @@ BEGIN = "# feed points, written by signoff/feed_points.py from the M9 straps"
 END = "# end of feed points"
 
 
-def read_crossings(path):
-    # y of each rail's horizontal M8 straps, with their x extent
+def stripes(path, layer, vertical):
+    # per supply net: the position of each strap and its extent along it
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
-    rows = {}
+    if not special:
+        sys.exit(f"{path}: no SPECIALNETS section")
+    found = {}
     for net in re.split(r"^\s*- ", special.group(0), flags=re.M)[1:]:
         name = net.split()[0]
         for x1, y1, x2, y2 in re.findall(
-                r"M8 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", net):
-            if y2 not in ("*", y1):
-                sys.exit(f"{path}: {name} has an M8 strap that is not horizontal")
+                rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", net):
             x2 = x1 if x2 == "*" else x2
-            low, high = sorted((int(x1), int(x2)))
-            rows.setdefault(name, []).append((int(y1) / units, low / units, high / units))
+            y2 = y1 if y2 == "*" else y2
+            across, along = ((x1, x2), (y1, y2)) if vertical else ((y1, y2), (x1, x2))
+            if across[0] != across[1]:
+                sys.exit(f"{path}: {name} has a {layer} strap that is not {'vertical' if vertical else 'horizontal'}")
+            low, high = sorted(int(value) for value in along)
+            found.setdefault(name, []).append((int(across[0]) / units, low / units, high / units))
     for name in ("VDD", "VSS"):
-        if not rows.get(name):
-            sys.exit(f"{path}: no M8 straps on {name}")
-    return rows
+        if not found.get(name):
+            sys.exit(f"{path}: no {layer} straps on {name}")
+    return found
 
 
 def on_crossings(points, rows):
@@ -60,26 +64,8 @@ def on_crossings(points, rows):
 
 
 def read_straps(path):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
-    if not special:
-        sys.exit(f"{path}: no SPECIALNETS section")
-    straps = {}
-    for net in re.split(r"^\s*- ", special.group(0), flags=re.M)[1:]:
-        name = net.split()[0]
-        for x1, y1, x2, y2 in re.findall(
-                rf"{LAYER} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", net):
-            x2 = x1 if x2 == "*" else x2
-            y2 = y1 if y2 == "*" else y2
-            if x1 != x2:
-                sys.exit(f"{path}: {name} has a {LAYER} strap that is not vertical")
-            low, high = sorted((int(y1), int(y2)))
-            straps.setdefault(name, []).append((int(x1) / units, low / units, high / units))
-    for name in ("VDD", "VSS"):
-        if not straps.get(name):
-            sys.exit(f"{path}: no {LAYER} straps on {name}")
-    return straps
+    return stripes(path, LAYER, True)
+
 
 
 def feed_points(straps):
@@ -125,7 +111,7 @@ def main():
     points = feed_points(read_straps(args.def_file))
     source = "one feed point a bump, 50 um bump pitch for each rail"
     if args.on_crossings:
-        points = on_crossings(points, read_crossings(args.def_file))
+        points = on_crossings(points, stripes(args.def_file, "M8", False))
         source += ", each at its rail's nearest M8 crossing"
     block = toml_block(points, source)
     for rail in ("VDD", "VSS"):

@@ -498,3 +498,23 @@ verdict of the DRC deck.
      - 0
      - 36,971 placed cells
      - `release-1.4 <release-1.4.rst>`_
+   * - signoff-21
+     - 84e960d
+     - make signoff on a fresh clone, three levels; SIGNOFF PASS three times, every own check passed
+     - +23.9, +26.0, +24.8
+     - 0
+     - +9.9, +10.4, +9.5
+     - 0
+     - 0
+     - 35,875, 37,217 and 36,971 placed cells
+     - `release-1.4 <release-1.4.rst>`_
+   * - release-1.4
+     - 84e960d
+     - release runs of the three levels after signoff-21, twelve faults each; released
+     - +23.9, +26.0, +24.8
+     - 0
+     - +9.9, +10.4, +9.5
+     - 0
+     - 0
+     - 35,875, 37,217 and 36,971 placed cells
+     - `release-1.4 <release-1.4.rst>`_

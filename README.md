@@ -6,65 +6,107 @@ cycle, with a fixed latency of 13 cycles. Corrections come from bicubic
 B-spline surfaces over a control grid at five gray nodes and from a list of
 outlier pixels, loaded by the chip's MCU over AXI4-Lite. The block,
 `albula_dmr`, is hardened flat in ASAP7 with nine SRAM macros along its south
-edge and the pixel datapath placed in bit slices above them. It comes in two
-speed grades from one RTL: `albula_dmr` at 1.125 GHz and `albula_dmr_1g25` at
-1.25 GHz, which carries 240 Hz panel modes.
+edge and the pixel datapath placed in bit slices above them. It comes in three
+levels from one RTL: the speed grades `albula_dmr` at 1.125 GHz and
+`albula_dmr_1g25` at 1.25 GHz, which carries 240 Hz panel modes, and the
+compact derivative `albula_dmr_compact`, the 1.125 GHz grade in a 3:2 outline
+15% smaller.
 
-![release 1.3, 1.25 GHz grade, cells coloured by unit, spare cells in magenta, the nine macro clock gates ringed in yellow](runs/albula_dmr_1g25.release.small.png)
+![release 1.4, the compact derivative, cells coloured by unit, spare cells in magenta, the nine macro clock gates ringed in yellow](runs/albula_dmr_compact.release.small.png)
 
-This is release 1.3 of `albula_dmr`. It adds the 1.25 GHz speed grade
-`albula_dmr_1g25`, built from the same RTL as the 1.125 GHz grade, which
-keeps every target of release 1.2.1. The RTL changes three units for speed
-and keeps the function, the ports and the `ID` (0xD3A1_0012): the memory
-access unit's read lane takes one-hot selects, the gray interpolator's
-fraction parts are Booth-coded a rank ahead of their multipliers, and the
-vertical evaluator's product takes two cycles (specification, section Speed
-grades). Both grades are synthesized and laid out anew on the floorplan of
-release 1.2, and sign-off's frozen check finds the ports, pin shapes, pin
-order and outline of each unchanged against the release 1.2 database, which
-make builds from its release commit, so the grades are pin-compatible.
-Release 1.3 is commit 7162453. From a clean checkout of it, `make signoff`
-passed for both grades with SIGNOFF PASS and every own check passing (run
-signoff-18), and `signoff run signoff/albula_dmr.toml --release` and
-`signoff run signoff/albula_dmr_1g25.toml --release`, which also plant the
-twelve faults and allow nothing open, both passed (run release-1.3).
-runs/release-1.3.rst records these runs. `tb/pending` is empty. The commits
-after 7162453 change documentation, run records, pictures and the power
-report script only. The figures below come from run signoff-17, which
-renewed runs/signoff.csv on the same layouts (bit-identical to those of
-signoff-18), and its own checks (runs/signoff-17.rst).
+This is release 1.4 of `albula_dmr`. It adds the compact derivative
+`albula_dmr_compact`, built from the RTL and constraints of release 1.3's
+1.125 GHz grade in a die of 214.272 by 142.830 um (30,604.5 um2) instead of
+268.920 by 134.460 um (36,159 um2), for a slot three halves as wide as tall
+(specification, section Compact derivative). Its function, ports, port order,
+`ID` (0xD3A1_0012), clocks and latency are the grade's. Its outline and pin
+shapes are its own, so it is not pin-compatible with the grades, and
+sign-off's frozen check holds only its ports and pin order to release 1.2.
+The nine macros keep the grades' south row with pin channels of 7.668 um,
+chosen over two arrangements with the line buffer in the north-west corner
+(run compact-1). Its feed points stand on their rail's M8 crossings (run
+compact-2). Both speed grades are unchanged: their final databases rebuild
+bit-identical to release 1.3 (`20_finish.odb` 31671ae7... and 46ef8568...).
+Release 1.4 is commit 84e960d. From a clean checkout of it, `make signoff`
+passed for all three levels with SIGNOFF PASS and every own check passing
+(run signoff-21, 110 minutes), and `signoff run signoff/NAME.toml --release`
+for `albula_dmr`, `albula_dmr_1g25` and `albula_dmr_compact`, which also
+plant the twelve faults of each and allow nothing open, all passed (run
+release-1.4). runs/release-1.4.rst records these runs. `tb/pending` is
+empty. The commits after 84e960d change the README and run records only.
+The derivative's figures below come from run signoff-20, which renewed
+runs/signoff.csv with its name, those of the grades from run signoff-17
+(runs/signoff-17.rst), on the same layouts as signoff-21's.
 
-| Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) |
-|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +26.0 ps |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +10.4 ps (FF), +28.1 ps (SS) |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,527.7 ps (SS), +9.9 ps (FF) |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,497.2 ps setup (SS), +35.6 ps hold (FF) |
-| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 |
-| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 |
-| Bit-exact output | against the model | every output cycle of eleven runs | the same runs |
-| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 19.52 mW, an estimate |
-| Leakage at SS | at most 1.50 mW, and 2.00 mW at 1.25 GHz | 1.452 mW, of which the macros 1.160 mW | 1.494 mW, of which the macros 1.160 mW |
-| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 4.65% of 37,217 |
-| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.71%, VSS 1.47% (2.78 and 3.33 mW) |
-| Outline | 2:1, 53% starting utilization at RTL freeze | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same |
-| Frozen against release 1.2 | ports, pins, pin order, outline | 0 changes on each | 0 changes on each |
-| Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
-| Pin order | slice bit order, west and east | matches | matches |
-| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
-| Port register skew | sign-off's bound, and 30 ps in the own check | 14.3 ps (sign-off), 11.0 ps (own check) | 34.4 ps (sign-off, within 5% of 800 ps), 12.3 ps (own check) |
-| Clock pin slew | 60 ps at TT | 45.7 ps | 47.3 ps |
-| Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
-| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,217 placed |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.8 ps at SS and FF |
+| Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) |
+|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +26.0 ps | +24.8 ps |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +10.4 ps (FF), +28.1 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,527.7 ps (SS), +9.9 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,497.2 ps setup (SS), +35.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) |
+| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 |
+| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 |
+| Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs |
+| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 19.52 mW, an estimate | 16.81 mW, an estimate |
+| Leakage at SS | at most 1.50 mW, and 2.00 mW at 1.25 GHz | 1.452 mW, of which the macros 1.160 mW | 1.494 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW |
+| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 4.65% of 37,217 | 4.83% of 36,971 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.71%, VSS 1.47% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings |
+| Outline | 2:1 at 53% starting utilization; the derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.93% starting utilization |
+| Frozen against release 1.2 | ports, pins, pin order, outline; the derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order |
+| Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
+| Pin order | slice bit order, west and east | matches | matches | matches |
+| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Port register skew | sign-off's bound, and 30 ps in the own check | 14.3 ps (sign-off), 11.0 ps (own check) | 34.4 ps (sign-off, within 5% of 800 ps), 12.3 ps (own check) | 13.7 ps (sign-off), 11.9 ps (own check) |
+| Clock pin slew | 60 ps at TT | 45.7 ps | 47.3 ps | 44.9 ps |
+| Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
+| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,217 placed | 30,320 synthesized, 36,971 placed |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.8 ps at SS and FF | within 1.1 ps at SS and FF |
 
-All figures are sign-off's on the final layout of each grade, but the
+All figures are sign-off's on the final layout of each level, but the
 `scan_en` tree, the own port register check, the SLVT share, the slots, the
 scan test and the views, which come from the own checks of the same run. IR
-drop is judged in the power variant `ir` (`make signoff-ir`).
+drop is judged in the power variant `ir` (`make signoff-ir`). The
+derivative's limits take the place of the requirements' 2:1 outline at 53%
+for that level (review R68).
+
+## The compact derivative against the 1.125 GHz grade
+
+The grade is release 1.3 (run signoff-17), the derivative release 1.4 (run
+signoff-20), from the same synthesized netlist. Power is sign-off's on the
+workload at SS and an estimate, since the macro views are typical-only.
+
+| | 1.125 GHz grade | Compact derivative |
+|---|---|---|
+| Die | 268.920 x 134.460 um, 36,159 um2 | 214.272 x 142.830 um, 30,604.5 um2 (-15.4%) |
+| Core | 264.600 x 130.140 um, 34,435 um2 | 209.952 x 138.510 um, 29,080 um2 |
+| Starting utilization | 53.20% | 62.93% |
+| Routed utilization | 54.5% | 64.8% |
+| Pin channels of the macro row | 18.576 um | 7.668 um |
+| Wire length | 559,554 um | 501,992 um |
+| Worst setup, func SS | +23.9 ps | +24.8 ps |
+| Worst hold, func FF | +9.9 ps | +9.5 ps |
+| Power on the workload | 17.21 mW | 16.81 mW |
+| macros | 1.56 mW | 1.56 mW |
+| clock tree and gates | 2.06 mW | 1.96 mW |
+| sequential | 7.02 mW | 6.97 mW |
+| combinational | 6.57 mW | 6.33 mW |
+| Leakage at SS | 1.452 mW | 1.464 mW |
+| of the standard cells | 0.292 mW | 0.304 mW |
+| Cells by Vt, SLVT, LVT and RVT | 1,597 (4.5%), 10,912, 23,366 | 1,784 (4.8%), 11,533, 23,654 |
+| Cells, synthesized and placed | 30,320 and 35,875 | 30,320 and 36,971 |
+| Static IR drop, VDD and VSS (`ir` variant) | 2.45% and 1.34% | 1.61% and 1.50% |
+| Static IR drop on the workload | 2.10% | 1.49% |
+
+The derivative's shorter wire and lower switching power come from the
+shorter band, 210 um instead of 265 um. It places 1,096 more cells, most
+of them hold buffers of the macro inputs and repair buffers in the narrower
+channels. Its VDD drop is lower than the grade's with a sixth fewer bumps
+because its feed points stand on the M8 crossings of their rail, while the
+grade's VDD points lie 5 um from them (run compact-2): the supply solver
+reads a point between two crossings as far more resistive than the metal.
 
 ## Release 1.3 against release 1.2.1
 
@@ -99,26 +141,58 @@ evaluator's weights, raised the 1.25 GHz grade's slack before the leakage
 stage from +20.4 to +32.4 ps but broke the 1.125 GHz grade's leakage, and
 was withdrawn (run speed-2).
 
-`rtl/`, `model/` and `tb/` hold release 1.3. Releases 1.0, 1.1 and 1.2 are
+`rtl/`, `model/` and `tb/` hold release 1.3, which release 1.4 keeps. Releases 1.0, 1.1 and 1.2 are
 built by make from their release commits (bc42053, d304040, 8357330), which
 it takes from the repository's history into `build/release/` (a clone
 without that history cannot build them). `make release-1.2` builds release
 1.2, whose own Makefile builds the other two. Release 1.2.1 (098e3f9) was
-built and signed off from a clean checkout of its commit (run signoff-13). A release commit checked out on its
+built and signed off from a clean checkout of its commit (run signoff-13). Release 1.3 (7162453), built again from a fresh clone of its commit, gives both grades' final databases bit for bit (31671ae7... and 46ef8568..., run release-1.4). A release commit checked out on its
 own fails sign-off's lock check, and that alone, because the lock now holds
 the bench of release 1.2, which the commit's `tb/` before release 1.2.1 does
-not have, and the limits of the 1.25 GHz grade, which no commit before
-release 1.3 has.
+not have, the limits of the 1.25 GHz grade, which no commit before release
+1.3 has, and those of the compact derivative, which no commit before release
+1.4 has.
+
+## Port register skew of the 1.25 GHz grade
+
+Sign-off reads 34.4 ps (bound 40 ps, 5% of 800 ps) where the own check reads
+12.3 ps (limit 30 ps). Both take each register's clock arrival midway
+between its early and late arrival and measure the largest distance of a
+port register from the mean over the tree's register sinks, and on
+sign-off's parasitics they agree within 0.1 ps for the same registers. They
+count different registers. Sign-off counts every register timed from an
+input port or into a constrained output, which in `func` includes the first
+flops of the scan chains and the last ones, since the scan ports have
+delays in `func`: 84 registers on `clk`. The own check counts only the
+registers of the pixel and AXI ports, 72 on `clk`, over which sign-off's
+own arrivals give 12.1 ps. The 34.4 ps is set by
+`u_vertical_eval.g_macro[0].capture_q[54]`, the last flop of chain 3, at
+232.8 ps against a mean of 198.3 ps. The capture registers of control macro
+0 sit behind their clock gate `u_vertical_eval.g_macro[0].u_gate.u_icg`,
+which the tree builder hung on a leaf net (`clknet_leaf_4_clk`), so the
+gate's own subtree of about 54 ps comes on top of a full-depth branch. All
+128 capture registers of that macro arrive 25.7 to 34.4 ps after the mean,
+and those of the other five macros within 7 ps of it. The earliest port
+register is `u_mem_access.read_lane_q[10]` (chain 4's end) at -11.6 ps. In
+the 1.125 GHz grade the same group sits near +12 ps and ends no chain, and
+its 14.3 ps comes from a register counted in `shift` alone.
+
+For the next layout of the 1.25 GHz grade: feed that gate's clock pin one
+level up the tree (from `clknet_leaf_0_clk`), which moves the 128 registers
+by about -34 ps in an estimate on placement parasitics, or stitch the
+chains so that no chain ends on a capture register of macro 0. The own
+check should count the scan ports' registers too, which would have failed
+it at 34.4 ps against its 30 ps. The released layouts were not changed.
 
 ## State
 
-Closed: the specification and design review (R1 to R65), the reference
-model, the RTL at `GRAY_NODES` = 5 in two speed grades, the self-checking
-bench (locked), constraints for both modes and grades, synthesis, the flow
-to GDS with its spare cells, leakage recovery and post-route ECO in both
-modes, the own checks, the hand-off views of both grades with their own
-read-back check, the integration notes and the whole sign-off of both grades
-with their faults, at release.
+Closed: the specification and design review (R1 to R73), the reference
+model, the RTL at `GRAY_NODES` = 5 in two speed grades and the compact
+derivative, the self-checking bench (locked), constraints for both modes and
+grades, synthesis, the flow to GDS with its spare cells, leakage recovery and
+post-route ECO in both modes, the own checks, the hand-off views of all three
+levels with their own read-back check, the integration notes and the whole
+sign-off of all three levels with their faults, at release.
 
 Open and noted:
 
@@ -131,17 +205,30 @@ Open and noted:
 - Power and IR drop rest on the macros' typical-only Liberty, and IR drop on
   the assumed bump pitch of the integration notes, which the chip level must
   confirm. The macro figures of the 1.25 GHz grade are the requirements'
-  scaled by 10/9 to its clock.
+  scaled by 10/9 to its clock. The derivative's drop also rests on the bump
+  places that the integration notes give for it. It was not analysed for a
+  bump grid shifted across the block, which can leave four VDD columns.
+- The supply solver reads a feed point between two M8 crossings of its rail
+  as far more resistive than the metal (run compact-2). The derivative's
+  points stand on the crossings. The grades keep the points of their
+  release, whose VDD rows lie 5 um from the crossings, so their VDD figures
+  carry that pessimism.
+- The derivative's pin channels are 7.668 um against the Floorplan
+  section's 14 um, which the derivative's own check replaces with 7.5 um
+  (specification, section Compact derivative). The own floorplan check
+  reads its routed utilization as 64.38%, within 1.5 points of 63%.
+- The two corner arrangements of run compact-1 were laid out only to
+  compare, and their settings are kept with the record.
 - At 1.25 GHz the workload's power window holds no frame start, so its power
   is that of four lines of the same stream.
 - The own floorplan check holds the 1.125 GHz grade to 53% utilization plus
   or minus 1.5 points (54.5% routed). The 1.25 GHz grade has 54.6% in the
   same outline, which its limits fix as the 1.125 GHz grade's, so the check
   reports that figure without judging it.
-- Sign-off reads the port register skew of the 1.25 GHz grade as 34.4 ps,
-  within its bound of 5% of 800 ps, while the own check reads 12.3 ps for
-  the registers on port paths against its 30 ps. The two count different
-  registers and were not reconciled.
+- Sign-off reads the port register skew of the 1.25 GHz grade as 34.4 ps
+  and the own check 12.3 ps, because sign-off also counts the scan ports'
+  registers (section Port register skew of the 1.25 GHz grade). The own
+  check does not count them.
 - The tightest hold is +9.9 ps at FF in the 1.125 GHz grade and +10.4 ps in
   the 1.25 GHz grade, in both modes.
 - The own `scan_en` check reads less setup than sign-off on the same path,
@@ -174,9 +261,9 @@ Open and noted:
 | `tb/` | self-checking testbench (locked), reset and scan benches, macro models, the open items (`tb/pending`) |
 | `tests/cases/` | generated input and expected vectors with their generator |
 | `constraints/` | SDC for the functional and scan shift modes, and each speed grade's clock periods |
-| `flow/` | one layout script a stage, with its settings, and the view scripts |
+| `flow/` | one layout script a stage, with its settings, the compact derivative's settings and those of its trial arrangements, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | sign-off configuration of each grade with its two power variants, the settings both share, locked limits, feed points |
+| `signoff/` | sign-off configuration of each level with its two power variants, the settings all share and those of the grades, locked limits, feed points |
 | `runs/` | run table, run records, figures of the last sign-off, layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -185,30 +272,31 @@ Open and noted:
 The project needs the ASAP7 platform of the installed flow (`FLOW_HOME`), the
 tools listed in `tools/README.rst`, and the `signoff` command, which is the
 project's sign-off. Everything is built under `build/`. Each make target
-builds the 1.125 GHz grade, and with `GRADE=1g25` the 1.25 GHz grade, under
-`build/1g25/`; `make signoff` runs both grades in turn.
+builds the 1.125 GHz grade, with `GRADE=1g25` the 1.25 GHz grade under
+`build/1g25/`, and with `GRADE=compact` the compact derivative under
+`build/compact/`; `make signoff` runs the three levels in turn.
 
 The test command is `bash .ci/run`. It runs each step of `make ci-steps`:
 the bench, coverage and mutants through sign-off, the model's and the own
 checks' self-tests, the four-state reset check, the flow through global
 placement with its placement checks, the floorplan targets, the early
 sign-off on the placed design, and the equivalence of its netlist with the
-RTL, then the bench and the flow steps again for the 1.25 GHz grade. It
-ends with a line `N passed, N failed`.
+RTL, then the bench and the flow steps again for the 1.25 GHz grade and for
+the compact derivative. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis and the flow through detailed placement, spare cells included |
 | `make release-1.2` | the routed database and views of release 1.2 from its release commit, which builds releases 1.0 and 1.1 |
-| `make route` | on through the clock tree, routing, leakage recovery and the post-route ECO, to the final database, GDS and pictures |
+| `make route` | on through the clock tree, routing, leakage recovery and the post-route ECO, to the final database, GDS and pictures, the global router's congestion among them |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the spare-cell list in `build/views/` |
 | `make check-views` | the views read back at a small top and against the routed database (runs/views-2.rst) |
 | `make report-port-arcs` | the worst arc of each port group in the Liberty models, for the integration notes |
 | `make check-scan-enable` | `scan_en` timed in shift from its pin at SS and FF |
 | `make signoff-ir` | sign-off's power and IR drop in the `ir` variant, each macro at its specification figure |
 | `make report-units` | setup at SS by unit on a stage's database (`UNITS_STAGE`, `UNITS_SPEF`) |
-| `make signoff` | all of the above for both grades, the whole sign-off in both power variants, then the own checks |
-| `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run of the 1.125 GHz grade: every check again, with the faults that need the routed database planted; `signoff/albula_dmr_1g25.toml` for the 1.25 GHz grade |
+| `make signoff` | all of the above for the three levels, the whole sign-off in both power variants, then the own checks |
+| `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run of the 1.125 GHz grade: every check again, with the faults that need the routed database planted; `signoff/albula_dmr_1g25.toml` for the 1.25 GHz grade, `signoff/albula_dmr_compact.toml` for the derivative |
 
 An own check runs on the files as built, without remaking them, with
 `AS_BUILT=1`, as the sign-off faults do after planting a bad input.

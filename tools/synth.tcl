@@ -7,7 +7,7 @@ foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
 read_lef [concat [list $platform/lef/asap7_tech_1x_201209.lef] [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] \
-    [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]]
+    [lmap macro $::env(SYNTH_MACROS) {string cat $platform/lef/$macro.lef}]]
 flow_source $platform/setRC.tcl
 
 # dffhqx4 has no scan twin, and every flop must take the scan swap after the floorplan.
@@ -26,6 +26,9 @@ set_design_rules -same_polarity
 set includes {}
 foreach dir $::env(RTL_INC) {
     lappend includes -include $dir
+}
+foreach name $::env(RTL_DEFINES) {
+    lappend includes -define $name
 }
 read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

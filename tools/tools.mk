@@ -5,15 +5,17 @@ EQCHECK ?= eqcheck
 TOOL_THREADS ?= 4
 
 DESIGN_JSON ?= design.json
-design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value or "")' $(DESIGN_JSON) $(1))
+design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]); print(" ".join(value) if isinstance(value, list) else value or "")' $(DESIGN_JSON) $(1))
 TOP ?= $(call design_key,top)
 RTL_FILES ?= $(call design_key,files)
 RTL_INC ?= $(call design_key,inc)
+RTL_DEFINES ?= $(call design_key,defines)
+MACROS ?= $(call design_key,macros)
 
 # slow corner; standard cells come first because the first library sets the units
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_64x256.lib
+MACRO_LIBS = $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 
 # synthesis
 SYNTH_DIR ?= $(BUILD)/synth
@@ -38,7 +40,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs | $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" TOOL_THREADS=$(TOOL_THREADS) \
-	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_MACROS="$(MACROS)" \
 	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -66,7 +68,7 @@ comma := ,
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	@mkdir -p $(EQUIV_DIR)
-	$(GATESYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INC)) \
+	$(GATESYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INC)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  -o $(EQUIV_DIR)/$(TOP).ref.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES)
 	printf '%s\n' \
 	  "input_paths:" \

@@ -1281,6 +1281,209 @@ skew, ``scan_en`` in ``shift``, eight balanced chains, the clock pin slew
 and the views' read-back, as for the grades. The leakage goal binds before
 the SLVT cap: at 57 nW a SLVT cell, 25% SLVT would leak about 1.67 mW.
 
+Low-leakage derivative
+----------------------
+
+The low-leakage derivative ``albula_dmr_lp`` is the 1.125 GHz grade with the
+control grid and the exception list in fewer, wider memories, for the
+always-on display mode, in which the block stays powered and its leakage is
+what the phone's standby sees. It drops into the slot of the 1.125 GHz
+grade: its function, programming model, ``ID`` (0xD3A1_0012), ports, pin
+shapes, pin order, outline, clocks, constraints and latency in cycles are
+the grade's. Only the memories and the logic that serves them differ.
+
+The level is selected by ``GRADE=lp`` in make. Its sources are those of the
+grades, read with the define ``DMR_WIDE_MEMORIES`` (``design_lp.json``), and
+the wide organization stands in the same units under that define, so the
+released levels elaborate exactly as before. Its layout settings stand in
+``flow/lp.tcl``, read after ``flow/settings.tcl``. It builds in
+``build/lp/`` and signs off with ``signoff/albula_dmr_lp.toml``.
+
+Leakage budget
+~~~~~~~~~~~~~~
+
+The Liberty views of the kit's macros give 128.9 uW of leakage an instance,
+whatever the size, so the macro count sets most of the block's leakage.
+The derivative's limit is 1.00 mW at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - macros of the 1.125 GHz grade
+     - 9 x 128.9 uW
+     - 1.160 mW
+   * - standard cells of the 1.125 GHz grade
+     - 1.452 mW of run signoff-17 less the macros
+     - 0.292 mW
+   * - macros of the derivative
+     - 4 ``fakeram7_256x256`` and the ``fakeram7_64x256``, 5 x 128.9 uW
+     - 0.645 mW
+   * - left for the standard cells
+     - 1.00 less 0.645 mW
+     - 0.355 mW
+   * - margin over the grade's cells
+     - 0.355 less 0.292 mW
+     - 63 uW, 22%
+
+The write merge of the next sections adds about 1,000 multiplexer cells,
+some 8 uW at the grade's 8 nW a cell. The leakage stage of section Power
+keeps its margin of the grade, so the derivative is planned at 0.95 mW.
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Contents
+   * - ``fakeram7_256x256``
+     - ``u_cp0`` to ``u_cp2``
+     - control grid: control macro m of the map in half m mod 2 of
+       ``u_cp`` (m div 2), at the same word
+   * - ``fakeram7_256x256``
+     - ``u_exc``
+     - exception list: entry e in half e mod 2 of word e div 2
+   * - ``fakeram7_64x256``
+     - line buffer
+     - as in the grades
+
+Half h of a 256-bit word is bits 128 h + 127 : 128 h, and holds the 128-bit
+word of the map (Albula-DMR interface specification, section Memories)
+unchanged. The address map, the lanes, the staging word and the lock are
+those of the grades, so software sees the same ``ID`` and map.
+
+The capture registers beside each physical macro keep the 768 bits of the
+grades in the same order: the capture of ``u_cp`` p is bits 256 p + 255 :
+256 p, so control macro m is still bits 128 m + 127 : 128 m, and the field
+selects, the tap rotation and the read lanes of the memory access unit are
+those of the grades.
+
+**Four-row reads.** A pass for knot row r reads rows r to r + 3, row
+r + j from control macro (r + j) mod 6 at word ((r + j) div 6) x 26 + c for
+column c. Two of the four rows share a physical macro only if their control
+macros are 2p and 2p + 1. Four consecutive rows have four different control
+macros, and their macro numbers differ by the row difference modulo 6, so
+such a pair is two neighbouring rows q and q + 1 with q mod 6 = 2p. Then
+q mod 6 is at most 4, so q and q + 1 have the same q div 6 and the same
+word. Every four-row read therefore reads at most one word of each physical
+macro, both halves of it where two rows share it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r mod 6
+     - control macros
+     - ``u_cp0``
+     - ``u_cp1``
+     - ``u_cp2``
+   * - 0
+     - 0, 1, 2, 3
+     - word b, both halves
+     - word b, both halves
+     - idle
+   * - 1
+     - 1, 2, 3, 4
+     - word b, half 1
+     - word b, both halves
+     - word b, half 0
+   * - 2
+     - 2, 3, 4, 5
+     - idle
+     - word b, both halves
+     - word b, both halves
+   * - 3
+     - 3, 4, 5, 0
+     - word b + 26, half 0
+     - word b, half 1
+     - word b, both halves
+   * - 4
+     - 4, 5, 0, 1
+     - word b + 26, both halves
+     - idle
+     - word b, both halves
+   * - 5
+     - 5, 0, 1, 2
+     - word b + 26, both halves
+     - word b + 26, half 0
+     - word b, half 1
+
+Here b is (r div 6) x 26 + c. The vertical evaluator gives ``u_cp`` p the
+word of control macro 2p where that row is read and of 2p + 1 otherwise. An
+assertion in the evaluator checks that the two agree whenever both rows are
+read, and ``tests/four_row_reads.py`` walks every knot row and column of the
+53 by 26 grid through the same mapping.
+
+**Writes.** The 256x256 macro has no write mask, so the lane-3 commit is a
+read-modify-write of the 256-bit word. In the cycle after the commit is
+accepted, the memory access unit reads the physical word. Three cycles
+after the commit its capture holds the word, and the write of the merged
+word is issued: the staging word in the addressed half and the captured
+other half, bit for bit. The write command stands in the fourth cycle after
+the commit, the macro writes at its end, and the reply is given in that
+cycle instead of the first, so the commit's response comes three ``clk``
+cycles later than in the grades, at most two ``axi_clk`` cycles. A write to
+lanes 0 to 2 replies in the next cycle as before. The exception list works
+the same way through the exception unit: the commit reads word e div 2, the
+merge takes the other entry from the unit's read register, the write is
+issued when that read returns, and the reply follows the write's own
+return, in the seventh cycle after the commit instead of the fourth.
+
+The AXI interface holds one access in the core at a time and sends the next
+only after the reply (Albula-DMR interface specification, section AXI4-Lite
+behaviour), so a read of the same address right after a commit is carried
+out after its write and returns the new word. The memory access unit is busy
+from the commit to its reply, so a frame start that finds ``ENABLE`` set
+waits for the write before the engine's first pass, as it waits for any
+access. A write to ``ENABLE`` cannot reach the core before the commit's
+reply, so a commit in the last cycle before ``ENABLE`` is complete before
+the lock. Bits that no field uses are stored and read back as in the grades,
+since the other half of the word is written back as it was read. The load at
+power-on of 1,378 grid words and 512 entries takes about 1,890 x 2
+``axi_clk`` cycles, 6.7 us, longer than in the grades.
+
+**Exception prefetch.** The queue reads one entry a cycle as before, now
+the word e div 2 of ``u_exc``, and the fill takes half e mod 2 of the word
+from the read register beside the macro. The single-ported macro takes a
+read in every cycle, so back-to-back outliers stream as in the grades, the
+two entries of a word being read in two cycles. The refill loop and the
+head compare are those of the grades.
+
+**Supply planning.** For the IR analysis each 256x256 macro is taken at
+5.0 mW at one access a cycle, the figure of the two 256x128 macros that it
+replaces (an estimate), and the 64x256 at 3 mW, as in section IR analysis.
+The macros then total 23 mW, as in the grades.
+
+Macro row
+~~~~~~~~~
+
+The 256x256 macro is 33.25 x 84 um, the height of a 256x128 and the width of
+two, with its 523 signal pins on M4 along its west edge at a pitch of 0.144
+um (0.288 um on the 256x128). The five macros take 4 x 33.25 + 33.25 =
+166.25 um of row against the grades' 167.01 um, so the row length that the
+wide memories free is 0.76 um, which widens the pin channels and holds
+nothing else. A single 256x256 brings 523 pins to its channel, the same
+load as a pair of 256x128 facing a shared channel (2 x 263), so the channels
+of the grades serve unchanged, with twice the pin density along each macro
+edge.
+
+The row follows the data flow of the grades: the line buffer at the west
+under the column window, the control macros toward the vertical evaluator,
+the exception macro under ranks 5 to 7, pixels west to east in the band, AXI
+and the register file at the north. Two arrangements are laid out to global
+routing and compared:
+
+* **Five channels** (``flow/lp.tcl``): west to east the line buffer,
+  ``u_cp0``, ``u_exc``, ``u_cp1`` and ``u_cp2``, each in R0 with a pin
+  channel of its own on its west side.
+* **Shared channel** (``flow/lp_shared.tcl``): the line buffer, ``u_cp0`` in
+  MY and ``u_cp1`` in R0 facing one shared channel, ``u_exc`` and ``u_cp2``,
+  with four wider channels, one of them with 1,046 pins.
+
 Closure
 -------
 

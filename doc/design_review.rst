@@ -883,3 +883,75 @@ core), the band of 166 rows over the exception pair at ranks 5 to 7, the
 0.384 um, the pixel pins over 44.8 um, the 15 and 12 feed points, and the
 clocks, uncertainty, port budgets, cell ceiling, layers and latency goals,
 which are those of the 1.125 GHz grade.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 adds the low-leakage derivative, which keeps the address map
+and moves the control grid and the exception list into 256x256 macros
+(specification, section Low-leakage derivative). The section was read
+against the requirements and the interface specification alone, before
+the derivative's RTL was committed. R74 to R78 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R74. A commit accepted just before a core reset is lost.
+     - With ``axi_clk`` edges on odd ``clk`` edges, a lane-3 write whose
+       handshake is at edge +1 of ``rst_n``'s assertion is read at +3 and
+       captured at +4, and its write command would be registered at +5,
+       the edge at which the core resets. The AXI side answers SLVERR, but
+       the Resets section requires the accepted access to take effect.
+       Letting the write finish without care could store a cleared staging
+       word or a cleared capture in the other half.
+     - serious
+     - The merge sequence runs to its write through the core reset: its
+       shift register has no reset, the write command wins over the reset,
+       the capture of its read is taken whatever the reset does, and the
+       staging word is cleared only after the write.
+     - own bench ``tests/wide_memories_tb.sv``, reset in each cycle of a
+       commit
+   * - R75. The lock is not stated for the commit's read.
+     - With ``ENABLE`` set, a pass reads ``u_cp0`` every column. A locked
+       commit that issued its read would take the macro's single port from
+       the pass.
+     - lesser
+     - The lock is decided when the commit is presented, and a locked
+       commit reads and writes nothing, as in the grades.
+     - own bench, locked accesses; locked bench
+   * - R76. The row figures of the macro row are wrong.
+     - A 256x128 has 267 signal pins, not 263; two are 33.44 um wide, not
+       33.25 um.
+     - lesser
+     - The section gives 267 and 534 pins and the channel widths as the
+       flow computes them, with the 1 um gaps that it keeps.
+     - run lp-1
+   * - R77. The shared-channel trial moves the exception macro east.
+     - With the pair second, ``u_exc`` stood at x 175.8 to 209.1 um,
+       east of ranks 5 to 7, which the section requires of both
+       arrangements.
+     - lesser
+     - The shared pair is placed last, behind ``u_exc``.
+     - run lp-1
+   * - R78. The macro leakage is a typical figure.
+     - Every memory view of the kit is characterized at 0.7 V and 25 C only,
+       so the 128.9 uW a macro is no SS figure.
+     - lesser
+     - The section marks every macro figure as an estimate.
+     - none
+
+Cases of the same review that held: the six cases of r mod 6, with knot
+rows up to 49 and words up to 233; the capture order 256 p + 128 h = 128 m;
+a read right after a commit and two commits to the halves of one word; no
+commit can overlap another access or the write to ``ENABLE``;
+``axi_rst_n`` alone during a commit; the response delay and the load time;
+the exception prefetch on entries 2k and 2k + 1 and across a word boundary;
+the leakage arithmetic (0.945 mW planned); the 523 pins on every third M4
+track; the row fit and the starting utilization of 53.2%; and the 23 mW of
+the supply plan.

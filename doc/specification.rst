@@ -1304,7 +1304,9 @@ Leakage budget
 
 The Liberty views of the kit's macros give 128.9 uW of leakage an instance,
 whatever the size, so the macro count sets most of the block's leakage.
-The derivative's limit is 1.00 mW at SS.
+These views are typical only (0.7 V, 25 C) and sign-off reads them at every
+corner, so every macro figure of this section is an estimate. The
+derivative's limit is 1.00 mW at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1419,8 +1421,10 @@ read, and ``tests/four_row_reads.py`` walks every knot row and column of the
 53 by 26 grid through the same mapping.
 
 **Writes.** The 256x256 macro has no write mask, so the lane-3 commit is a
-read-modify-write of the 256-bit word. In the cycle after the commit is
-accepted, the memory access unit reads the physical word. Three cycles
+read-modify-write of the 256-bit word. The lock is decided when the commit
+is presented, as in the grades: a locked commit reads and writes nothing and
+replies with SLVERR in the next cycle. In the cycle after an unlocked commit
+is accepted, the memory access unit reads the physical word. Three cycles
 after the commit its capture holds the word, and the write of the merged
 word is issued: the staging word in the addressed half and the captured
 other half, bit for bit. The write command stands in the fourth cycle after
@@ -1428,10 +1432,22 @@ the commit, the macro writes at its end, and the reply is given in that
 cycle instead of the first, so the commit's response comes three ``clk``
 cycles later than in the grades, at most two ``axi_clk`` cycles. A write to
 lanes 0 to 2 replies in the next cycle as before. The exception list works
-the same way through the exception unit: the commit reads word e div 2, the
-merge takes the other entry from the unit's read register, the write is
-issued when that read returns, and the reply follows the write's own
-return, in the seventh cycle after the commit instead of the fourth.
+the same way through the exception unit: the commit reads word e div 2,
+the merge takes the other entry from the unit's read register, the write is
+issued in the same cycle as a grid write, and the reply follows the write's
+return through the unit, in the seventh cycle after the commit instead of
+the fourth.
+
+An access accepted before the AXI side sees the early reset must take
+effect (Albula-DMR interface specification, section Resets). The core
+resets at ``clk`` edge +5, and a commit presented from edge +1 on would
+have its write after that edge. The merge sequence therefore runs to its
+write through a core reset: its shift register has no reset and clears
+itself, the commands that it issues win over the reset, the capture of its
+read is taken whatever the reset does, and the reset clears the staging
+word only once the merged word is written. The sequence ends four cycles
+after the commit, and a reset lasts at least eight, so the staging word is
+still cleared by every reset, and the core leaves reset as in the grades.
 
 The AXI interface holds one access in the core at a time and sends the next
 only after the reply (Albula-DMR interface specification, section AXI4-Lite
@@ -1461,14 +1477,16 @@ The macros then total 23 mW, as in the grades.
 Macro row
 ~~~~~~~~~
 
-The 256x256 macro is 33.25 x 84 um, the height of a 256x128 and the width of
-two, with its 523 signal pins on M4 along its west edge at a pitch of 0.144
-um (0.288 um on the 256x128). The five macros take 4 x 33.25 + 33.25 =
-166.25 um of row against the grades' 167.01 um, so the row length that the
-wide memories free is 0.76 um, which widens the pin channels and holds
-nothing else. A single 256x256 brings 523 pins to its channel, the same
-load as a pair of 256x128 facing a shared channel (2 x 263), so the channels
-of the grades serve unchanged, with twice the pin density along each macro
+The 256x256 macro is 33.25 x 84 um, the height of a 256x128 and about the
+width of two (33.44 um), with its 523 signal pins on M4 along its west edge
+at a pitch of 0.144 um, every third M4 track (0.288 um on the 256x128). The
+five macros take 4 x 33.25 + 33.25 = 166.25 um of row against the grades'
+167.01 um. The flow keeps a 1 um gap after every macro but the last, so
+with five units the row keeps its four gaps and its five channels, and the
+0.76 um that the wide memories free widen each channel from 18.576 to
+18.738 um. A single 256x256 brings 523 pins to its channel, fewer than a
+pair of 256x128 facing a shared channel (2 x 267), so the channels of the
+grades serve with the same load, at twice the pin density along each macro
 edge.
 
 The row follows the data flow of the grades: the line buffer at the west
@@ -1480,9 +1498,9 @@ routing and compared:
 * **Five channels** (``flow/lp.tcl``): west to east the line buffer,
   ``u_cp0``, ``u_exc``, ``u_cp1`` and ``u_cp2``, each in R0 with a pin
   channel of its own on its west side.
-* **Shared channel** (``flow/lp_shared.tcl``): the line buffer, ``u_cp0`` in
-  MY and ``u_cp1`` in R0 facing one shared channel, ``u_exc`` and ``u_cp2``,
-  with four wider channels, one of them with 1,046 pins.
+* **Shared channel** (``flow/lp_shared.tcl``): the line buffer, ``u_cp0``,
+  ``u_exc``, then ``u_cp1`` in MY and ``u_cp2`` in R0 facing one shared
+  channel, with four wider channels, one of them with 1,046 pins.
 
 Closure
 -------

@@ -163,7 +163,12 @@ module albula_dmr #(
   logic         memory_reply_error;
   logic [31:0]  memory_reply_rdata;
   logic         mem_idle;
+`ifdef DMR_WIDE_MEMORIES
+  logic [2:0]   access_ce;
+  logic [5:0]   access_select;
+`else
   logic [5:0]   access_ce;
+`endif
   logic         access_we;
   logic [7:0]   access_address;
   logic [127:0] access_wdata;
@@ -190,6 +195,9 @@ module albula_dmr #(
     .engine_busy     (engine_busy),
     .mem_idle        (mem_idle),
     .grid_ce         (access_ce),
+`ifdef DMR_WIDE_MEMORIES
+    .grid_select     (access_select),
+`endif
     .grid_we         (access_we),
     .grid_address    (access_address),
     .grid_wdata      (access_wdata),
@@ -215,10 +223,18 @@ module albula_dmr #(
   logic [4:0]   lb_wr_col;
   logic [36*GRAY_NODES-1:0] lb_wr_data;
   logic         lb_wr_ready;
+`ifdef DMR_WIDE_MEMORIES
+  logic [2:0]   cp_ce;
+  logic         cp_we;
+  logic [23:0]  cp_address;
+  logic [767:0] cp_wdata;
+  logic [767:0] cp_rdata;
+`else
   logic [5:0]   cp_ce;
   logic         cp_we;
   logic [47:0]  cp_address;
   logic [767:0] cp_rdata;
+`endif
 
   dmr_vertical_eval #(
     .GRAY_NODES (GRAY_NODES)
@@ -236,13 +252,52 @@ module albula_dmr #(
     .access_ce      (access_ce),
     .access_we      (access_we),
     .access_address (access_address),
+`ifdef DMR_WIDE_MEMORIES
+    .access_select  (access_select),
+    .access_wdata   (access_wdata),
+`endif
     .grid_capture   (grid_capture),
     .cp_ce          (cp_ce),
     .cp_we          (cp_we),
     .cp_address     (cp_address),
+`ifdef DMR_WIDE_MEMORIES
+    .cp_wdata       (cp_wdata),
+`endif
     .cp_rdata       (cp_rdata)
   );
 
+`ifdef DMR_WIDE_MEMORIES
+  // control grid, control macros 2p and 2p + 1 in the halves of u_cp p
+  dmr_sram_256x256 u_cp0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cp_ce[0]),
+    .we      (cp_we),
+    .addr    (cp_address[7:0]),
+    .wdata   (cp_wdata[255:0]),
+    .rdata   (cp_rdata[255:0])
+  );
+
+  dmr_sram_256x256 u_cp1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cp_ce[1]),
+    .we      (cp_we),
+    .addr    (cp_address[15:8]),
+    .wdata   (cp_wdata[511:256]),
+    .rdata   (cp_rdata[511:256])
+  );
+
+  dmr_sram_256x256 u_cp2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cp_ce[2]),
+    .we      (cp_we),
+    .addr    (cp_address[23:16]),
+    .wdata   (cp_wdata[767:512]),
+    .rdata   (cp_rdata[767:512])
+  );
+`else
   // control grid
   dmr_sram_256x128 u_cp0 (
     .clk     (clk),
@@ -303,6 +358,7 @@ module albula_dmr #(
     .wdata   (access_wdata),
     .rdata   (cp_rdata[767:640])
   );
+`endif
 
   // pixel pipeline
   dmr_pixel_pipe #(

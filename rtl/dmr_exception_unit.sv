@@ -141,6 +141,59 @@ module dmr_exception_unit #(
     fill_entry_q <= fetched_entry_q;
   end
 
+`ifdef DMR_WIDE_MEMORIES
+  // exception macro, entry e in half e mod 2 of word e div 2, queue reads
+  // before register accesses
+  logic         macro_enable;
+  logic         write_enable;
+  logic [7:0]   word_address;
+  logic [255:0] write_word;
+  logic [255:0] read_data;
+  logic         read_valid_q;
+  logic         data_clk;
+  logic [255:0] data_q;
+
+  assign macro_enable = read_q | exc_req;
+  assign write_enable = ~read_q & exc_we;
+  assign word_address = read_q ? read_entry_q[8:1] : exc_entry[8:1];
+
+  // A commit writes back the other entry of the word as its read left it.
+  assign write_word = exc_entry[0] ? {exc_wdata, data_q[127:0]} : {data_q[255:128], exc_wdata};
+
+  dmr_sram_256x256 u_exc (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable),
+    .we      (write_enable),
+    .addr    (word_address),
+    .wdata   (write_word),
+    .rdata   (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= macro_enable & ~write_enable;
+    end
+  end
+
+  dmr_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid_q | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= read_data;
+  end
+
+  // slot fill, one gated slot each
+  logic [127:0]                    fill_data;
+
+  assign fill_data = fill_entry_q[0] ? data_q[255:128] : data_q[127:0];
+`else
   // exception macros, queue reads before register accesses
   logic         even_enable;
   logic         odd_enable;
@@ -218,6 +271,7 @@ module dmr_exception_unit #(
   logic [127:0]                    fill_data;
 
   assign fill_data = fill_entry_q[0] ? odd_data_q : even_data_q;
+`endif
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic                       slot_clk;
@@ -303,7 +357,11 @@ module dmr_exception_unit #(
     answer_odd_q <= access_odd_q;
   end
 
+`ifdef DMR_WIDE_MEMORIES
+  assign exc_rdata = answer_odd_q ? data_q[255:128] : data_q[127:0];
+`else
   assign exc_rdata = answer_odd_q ? odd_data_q : even_data_q;
+`endif
   assign exc_rvalid = answer_q;
   assign stale = stale_q;
   assign busy = read_q | fetched_q | fill_q;

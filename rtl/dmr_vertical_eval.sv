@@ -14,6 +14,20 @@ module dmr_vertical_eval #(
   output logic [36*GRAY_NODES-1:0] lb_wr_data,
   input  logic           lb_wr_ready,
 
+`ifdef DMR_WIDE_MEMORIES
+  input  logic [2:0]     access_ce,
+  input  logic           access_we,
+  input  logic [7:0]     access_address,
+  input  logic [5:0]     access_select,
+  input  logic [127:0]   access_wdata,
+  output logic [767:0]   grid_capture,
+
+  output logic [2:0]     cp_ce,
+  output logic           cp_we,
+  output logic [23:0]    cp_address,
+  output logic [767:0]   cp_wdata,
+  input  logic [767:0]   cp_rdata
+`else
   input  logic [5:0]     access_ce,
   input  logic           access_we,
   input  logic [7:0]     access_address,
@@ -23,6 +37,7 @@ module dmr_vertical_eval #(
   output logic           cp_we,
   output logic [47:0]    cp_address,
   input  logic [767:0]   cp_rdata
+`endif
 );
 
   localparam int Values = 3 * GRAY_NODES;
@@ -70,7 +85,32 @@ module dmr_vertical_eval #(
     end
   end
 
+`ifdef DMR_WIDE_MEMORIES
+  // Control macros 2p and 2p + 1 are the halves of physical macro p. Two of
+  // four consecutive rows meet in one physical macro only as rows q and
+  // q + 1 with q mod 6 even, which have the same word.
+  logic [2:0]  word_active;
+  logic [23:0] word_base;
+
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      word_active[macro] = row_active[2*macro] | row_active[2*macro+1];
+      word_base[8*macro+:8] = row_active[2*macro] ? row_base[16*macro+:8] : row_base[16*macro+8+:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_q[0]) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        assert (!(row_active[2*macro] && row_active[2*macro+1]) || row_base[16*macro+:8] == row_base[16*macro+8+:8]);
+      end
+    end
+  end
+
+  logic [2:0]  active_q;
+`else
   logic [5:0]  active_q;
+`endif
   logic [11:0] tap_macro_q;
   logic [47:0] weight_q;
   logic [47:0] weight;
@@ -85,7 +125,11 @@ module dmr_vertical_eval #(
 
   always_ff @(posedge clk) begin
     if (setup_q[0]) begin
+`ifdef DMR_WIDE_MEMORIES
+      active_q <= word_active;
+`else
       active_q <= row_active;
+`endif
       tap_macro_q <= tap_macro;
       weight_q <= weight;
     end
@@ -125,11 +169,73 @@ module dmr_vertical_eval #(
 
   // Reads are issued so that the capture of the next column lands just after the last select of this one.
   logic       read_next;
+`ifdef DMR_WIDE_MEMORIES
+  logic [2:0]  eval_ce_q;
+  logic [23:0] eval_address_q;
+`else
   logic [5:0] eval_ce_q;
   logic [47:0] eval_address_q;
+`endif
 
   assign read_next = select_valid_q & (select_value_q == 4'(Values - 3)) & (select_column_q != 5'd25);
 
+`ifdef DMR_WIDE_MEMORIES
+  always_ff @(posedge clk) begin
+    if (core_reset | pass_abort | pass_start) begin
+      eval_ce_q <= 3'd0;
+    end else begin
+      eval_ce_q <= (setup_q[0] ? word_active : 3'd0) | (read_next ? active_q : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 3; macro++) begin
+      if (setup_q[0]) begin
+        eval_address_q[8*macro+:8] <= word_base[8*macro+:8];
+      end else if (read_next) begin
+        eval_address_q[8*macro+:8] <= eval_address_q[8*macro+:8] + 8'd1;
+      end
+    end
+  end
+
+  // macro ports, shared with the memory access unit while the engine is off
+  logic [2:0] read_done_q;
+
+  assign cp_ce = eval_ce_q | access_ce;
+  assign cp_we = access_we & (|access_ce);
+
+  for (genvar macro = 0; macro < 3; macro++) begin : g_macro
+    logic         capture_clk;
+    logic [255:0] capture_q;
+
+    assign cp_address[8*macro+:8] = access_ce[macro] ? access_address : eval_address_q[8*macro+:8];
+
+    dmr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_done_q[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= cp_rdata[256*macro+:256];
+    end
+
+    assign grid_capture[256*macro+:256] = capture_q;
+  end
+
+  // the merged word of a commit, the staging word in the addressed half
+  for (genvar half = 0; half < 6; half++) begin : g_merge
+    assign cp_wdata[128*half+:128] = access_select[half] ? access_wdata : grid_capture[128*half+:128];
+  end
+
+  // A commit's read is captured even when the core reset follows it, so
+  // that its merged write stores the other half as it was read. The flag
+  // clears itself once the reset has cleared the read commands.
+  always_ff @(posedge clk) begin
+    read_done_q <= cp_ce & ~{3{cp_we}};
+  end
+`else
   always_ff @(posedge clk) begin
     if (core_reset | pass_abort | pass_start) begin
       eval_ce_q <= 6'd0;
@@ -181,6 +287,7 @@ module dmr_vertical_eval #(
       read_done_q <= cp_ce & ~{6{cp_we}};
     end
   end
+`endif
 
   // field select next to each macro, then the tap rotation
   logic [47:0] field;

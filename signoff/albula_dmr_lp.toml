@@ -1,0 +1,25 @@
+# The low-leakage derivative: the 1.125 GHz grade with the control grid and
+# the exception list in 256x256 macros (Albula-DMR specification, section
+# Low-leakage derivative). The power variant "workload" judges the power on
+# the workload, and "ir" the supply drop with every macro at its planning
+# figure (signoff/albula_dmr_lp.ir.toml).
+include = ["signoff/albula_dmr_lp.limits.toml", "signoff/albula_dmr_lp.$power.toml", "signoff/albula_dmr.common.toml"]
+design = "design_lp.json"
+
+[vars]
+power = "workload"
+grade = "lp"
+periods = "1g125"
+build = "build/lp"
+
+# the kit ships only an empty stub for this one
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# The derivative drops into the slot of the 1.125 GHz grade, so it keeps the
+# ports, pin shapes, pin order and outline of release 1.2 as the grades do.
+[frozen]
+start = "build/release/1.2/src/build/metal_eco/flow/albula_dmr.final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-leakage derivative is pin-compatible with the 1.125 GHz grade and release 1.2, so the chip takes it in the same place: the ports, their pin shapes and order and the outline stay as they were (Albula-DMR specification, section Low-leakage derivative)"

@@ -1,11 +1,13 @@
 # Levels from one RTL: the speed grades GRADE=1g125 (albula_dmr, 1.125 GHz)
 # in build/ and GRADE=1g25 (albula_dmr_1g25, 1.25 GHz) in build/1g25/, and
 # the compact derivative GRADE=compact (albula_dmr_compact), the 1.125 GHz
-# grade in a smaller outline, in build/compact/. A level is its clock periods
+# grade in a smaller outline, in build/compact/, and the low-leakage
+# derivative GRADE=lp (albula_dmr_lp), the 1.125 GHz grade with wider
+# memories, in build/lp/. A level is its clock periods
 # (constraints/grade_*.sdc, read ahead of func.sdc), its design file, its
-# sign-off configuration and, for the derivative, its layout settings
-# (flow/compact.tcl over flow/settings.tcl).
-GRADES := 1g125 1g25 compact
+# sign-off configuration and, for a derivative, its layout settings
+# (flow/compact.tcl or flow/lp.tcl over flow/settings.tcl).
+GRADES := 1g125 1g25 compact lp
 GRADE ?= 1g125
 PERIODS := $(GRADE)
 FLOW_LEVEL :=
@@ -23,6 +25,12 @@ GRADE_NAME := albula_dmr_$(GRADE)
 DESIGN_JSON := design.json
 PERIODS := 1g125
 FLOW_LEVEL := compact
+else ifeq ($(GRADE),lp)
+BUILD := build/$(GRADE)
+GRADE_NAME := albula_dmr_$(GRADE)
+DESIGN_JSON := design_lp.json
+PERIODS := 1g125
+FLOW_LEVEL := lp
 else
 $(error GRADE must be one of: $(GRADES))
 endif
@@ -49,7 +57,8 @@ FLOW_DESIGN := albula_dmr
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 # a trial arrangement's settings read those of the derivative
-LEVEL_SETTINGS := $(if $(filter compact,$(FLOW_LEVEL)),flow/compact.tcl,$(if $(FLOW_LEVEL),$(wildcard flow/compact*.tcl)))
+LEVEL_BASE := $(firstword $(subst _, ,$(FLOW_LEVEL)))
+LEVEL_SETTINGS := $(if $(filter $(LEVEL_BASE),$(FLOW_LEVEL)),$(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl),$(wildcard flow/$(LEVEL_BASE)*.tcl))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LEVEL_SETTINGS)
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
@@ -151,7 +160,7 @@ $(FINAL_DIR)/stream.inputs: flow/stream.py $(FINAL_DIR)/$(FLOW_DESIGN).final.def
 
 $(FINAL_DIR)/$(FLOW_DESIGN).final.gds: $(FINAL_DIR)/stream.inputs
 	@echo "layout: gds"
-	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macros="$(MACROS)" \
 	  -rd def_file=$(FINAL_DIR)/$(FLOW_DESIGN).final.def -rd gds=$@ > $(FINAL_DIR)/stream.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
 	@test -s $@
@@ -167,7 +176,7 @@ $(4)/$(1)_picture.inputs: flow/picture.py $(2) FORCE
 
 $(4)/$(FLOW_DESIGN).$(1).png: $(4)/$(1)_picture.inputs
 	@echo "layout: $(1) picture"
-	@$(KLAYOUT) -zz -r flow/picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd picture=$(1) \
+	@$(KLAYOUT) -zz -r flow/picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macros="$(MACROS)" -rd picture=$(1) \
 	  -rd def_file=$(2) -rd png=$$@ $(3) > $(4)/$(1)_picture.log 2>&1 \
 	  || { tail -n 20 $(4)/$(1)_picture.log; exit 1; }
 	@test -s $$@
@@ -194,7 +203,7 @@ $(FLOW_DIR)/congestion_picture.inputs: $(CONGESTION_INPUTS) FORCE
 
 $(FLOW_DIR)/$(FLOW_DESIGN).congestion.png: $(FLOW_DIR)/congestion_picture.inputs
 	@echo "layout: congestion picture"
-	@$(KLAYOUT) -zz -r flow/congestion_picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	@$(KLAYOUT) -zz -r flow/congestion_picture.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macros="$(MACROS)" \
 	  -rd def_file=$(FLOW_DIR)/$(FLOW_DESIGN).placed.def -rd congestion=$(FLOW_DIR)/15_global_route.congestion.rpt \
 	  -rd slots=$(FLOW_DIR)/slots.tsv -rd png=$@ > $(FLOW_DIR)/congestion.txt 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/congestion.txt; exit 1; }
@@ -250,19 +259,35 @@ clean-flow:
 
 # four-state reset check: no control output unknown after reset
 XCHECK_DIR := $(BUILD)/xcheck
-XCHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
+XCHECK_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: xcheck
-xcheck: design.json
+xcheck: $(DESIGN_JSON)
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(call design_files,design.json) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	@$(call run_sim,$(XCHECK_DIR)/files.f,reset_xcheck_tb,1) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|unknown' $(XCHECK_DIR)/xcheck.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status; exit 1
+
+# The project's own bench of the wide memories of the low-leakage
+# derivative, and the walk of its four-row reads over the grid
+MEMORIES_TEST_DIR := $(BUILD)/tests
+
+.PHONY: test-memories check-four-row-reads
+test-memories: $(DESIGN_JSON)
+	@test -n "$(RTL_DEFINES)" || { echo "test-memories: GRADE=$(GRADE) has no wide memories; TEST FAIL"; exit 1; }
+	@mkdir -p $(MEMORIES_TEST_DIR)
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/wide_memories_tb.sv > $(MEMORIES_TEST_DIR)/files.f
+	@$(call run_sim,$(MEMORIES_TEST_DIR)/files.f,wide_memories_tb,1) > $(MEMORIES_TEST_DIR)/wide_memories.log 2>&1; status=$$?; \
+	  grep -E '^TEST' $(MEMORIES_TEST_DIR)/wide_memories.log; \
+	  grep -q '^TEST PASS' $(MEMORIES_TEST_DIR)/wide_memories.log && exit $$status; exit 1
+
+check-four-row-reads:
+	python3 tests/four_row_reads.py
 
 # sign-off checks that need no layout
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -288,9 +313,10 @@ check-checks:
 
 # The 1.25 GHz grade keeps the outline that the 1.125 GHz grade's netlist
 # set at 53%, so its own utilization is reported and not judged. The compact
-# derivative is judged against its own outline and utilization.
+# derivative is judged against its own outline and utilization, and the
+# low-leakage derivative against the grade's.
 FLOORPLAN_GRADE_ARGS := $(if $(filter 1g25,$(GRADE)),--outline-of-other-grade) \
-  $(if $(FLOW_LEVEL),--derivative flow/$(FLOW_LEVEL).tcl)
+  $(if $(FLOW_LEVEL),--derivative flow/$(FLOW_LEVEL).tcl) $(if $(filter compact,$(GRADE)),--targets compact)
 
 check-floorplan-placed: $(FLOW_DIR)/8_global_place.odb
 	python3 checks/check_floorplan.py $(FLOW_DIR)/8_global_place.def --no-chains --unlegalized $(FLOORPLAN_GRADE_ARGS)
@@ -334,6 +360,9 @@ CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorpl
 
 %-compact:
 	$(MAKE) --no-print-directory $* GRADE=compact
+
+%-lp:
+	$(MAKE) --no-print-directory $* GRADE=lp
 
 .PHONY: ci ci-steps
 ci-steps:
@@ -568,7 +597,7 @@ SCAN_RECORD ?= $(FLOW_DIR)/scan_chains.tsv
 SCAN_SEED ?= 1
 SCAN_RVT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_CELLS := $(SCAN_RVT_MODELS) $(SCAN_DIR)/cell_flavors.v
-SCAN_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+SCAN_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
 $(SCAN_DIR)/cell_flavors.v: tb/models/cell_flavors.py
 	@mkdir -p $(SCAN_DIR)
@@ -590,7 +619,7 @@ define scan_shift
 	@python3 tb/models/scan_record.py $(SCAN_RECORD) $(1) $(SCAN_RVT_MODELS) > $(2)/scan_record.sv \
 	  || { echo 'SCAN FAIL'; exit 1; }
 	@echo "scan: $$(grep '^ *SDFH' $(1) | grep -c ' spare_') spare flops, in no chain, left out of the scan flop count"
-	@printf '%s\n' $(SCAN_CELLS) $(SCAN_MODELS) $(1) $(2)/scan_record.sv tb/scan_shift_tb.sv \
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(SCAN_CELLS) $(SCAN_MODELS) $(1) $(2)/scan_record.sv tb/scan_shift_tb.sv \
 	  "+scan_flops=$$(grep '^ *SDFH' $(1) | grep -vc ' spare_')" "+memories=$$(grep -c '^ *fakeram' $(1))" > $(2)/files.f
 	@$(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SCAN_SEED),tb/scan_shift.sdf) > $(2)/scan.log 2>&1; status=$$?; \
 	  grep -E '^(chain|memor|scan)' $(2)/scan.log; \

@@ -6,10 +6,10 @@ import sys
 
 from layout import LayoutError, Report, bounds_um, read_def, read_lef_sizes, read_nets, read_settings, read_text
 
-PAIRED_MACRO = "fakeram_256x128"
-# aspect, starting utilization and narrowest pin channel of the speed grades
-# and of the compact derivative
-TARGETS = {"grade": (2.0, 53.0, 14.0), "derivative": (1.5, 63.0, 7.5)}
+# aspect, starting utilization and narrowest pin channel of the outline of
+# the speed grades, which the low-leakage derivative shares, and of the
+# compact derivative
+TARGETS = {"grade": (2.0, 53.0, 14.0), "compact": (1.5, 63.0, 7.5)}
 TOP_SIGNAL_LAYER = 7
 NORTH_PINS = re.compile(r"^(s_axi_\w+|clk|axi_clk|rst_n|axi_rst_n|scan_\w+)(\[\d+\])?$")
 NORTH_SINGLES = ["clk", "axi_clk", "rst_n", "axi_rst_n", "scan_en", "scan_mode"]
@@ -120,8 +120,9 @@ def check_macros(report, layout, sizes, classes, settings, lef_dir, min_channel)
         if component["place"][2] != {"R0": "N", "MY": "FN"}.get(orient):
             problems.append(f"{name} {component['place'][2]}, the settings give {orient}")
     problems += [f"no {master} at the {place} corner" for master, place, _ in corners]
-    if len(macros) != 9:
-        problems.append(f"{len(macros)} macros, expected 9")
+    expected = 1 + int(settings["control_count"]) + int(settings["exception_count"])
+    if len(macros) != expected:
+        problems.append(f"{len(macros)} macros, expected {expected}")
     report.item(not problems, "macro row", "; ".join(problems) or f"{len(row)} macros at y {bottom:.3f} um, "
                 f"x {row[0][0][0]:.3f} to {row[-1][0][2]:.3f} um" + "".join(
                     f", {name} at ({box[0]:.3f}, {box[1]:.3f}) um" for box, name, _ in off_row))
@@ -153,9 +154,9 @@ def check_macros(report, layout, sizes, classes, settings, lef_dir, min_channel)
         widths.append(width)
         if width < min_channel - 1e-6:
             problems.append(f"{name} has {width:.3f} um in front of its pins")
-        paired = component["master"] == PAIRED_MACRO
-        if paired and not (facing and other_component["master"] == PAIRED_MACRO):
-            problems.append(f"{name} faces {other}, not the pin edge of another {PAIRED_MACRO}")
+        paired = component["master"] in paired_masters(settings)
+        if paired and not (facing and other_component["master"] == component["master"]):
+            problems.append(f"{name} faces {other}, not the pin edge of another {component['master']}")
         if not paired and facing:
             problems.append(f"{name} shares its pin channel with {other}")
     report.item(not problems, f"pin channels of at least {min_channel} um",
@@ -163,9 +164,19 @@ def check_macros(report, layout, sizes, classes, settings, lef_dir, min_channel)
     return macros, sides
 
 
+def kind_masters(settings):
+    return {kind: settings[kind + "_master"] for kind in ("line", "control", "exception")}
+
+
+def paired_masters(settings):
+    # masters whose macros stand in pairs facing a shared channel
+    kinds = settings.get("paired_kinds", "").split() + re.findall(r"(\w+)_pair\b", settings.get("macro_row", ""))
+    return {kind_masters(settings)[kind] for kind in kinds}
+
+
 def corner_places(settings):
     # kind, corner and orientation of each macro off the row
-    masters = {"line": "fakeram7_64x256", "control": PAIRED_MACRO, "exception": PAIRED_MACRO}
+    masters = kind_masters(settings)
     return [(masters[kind], place, orient)
             for kind, place, orient in re.findall(r"\{(\w+) (\w+) (\w+)\}", settings.get("corner_macros", ""))]
 
@@ -403,7 +414,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", default="build/flow/albula_dmr.placed.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--derivative", help="settings of the compact derivative, read after --settings, whose targets then apply")
+    parser.add_argument("--derivative", help="settings of a derivative, read after --settings")
+    parser.add_argument("--targets", choices=sorted(TARGETS), default="grade", help="outline whose targets apply")
     parser.add_argument("--pins-script", default="flow/pins.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "$FLOW_HOME"), "platforms/asap7/lef"))
     parser.add_argument("--tolerance", type=float, default=1.5, help="utilization tolerance, percentage points")
@@ -420,6 +432,7 @@ def main():
         if args.derivative:
             settings.update(read_settings(args.derivative))
         absent = [key for key in ("utilization", "row_height", "macro_row_halo", "site_width", "scan_chains", "scan_in_port",
+                                  "line_master", "control_master", "exception_master", "control_count", "exception_count",
                                   "scan_out_port", "lockup_master", "tech_lef", "routing_signal", "routing_clock")
                   if key not in settings]
         if absent:
@@ -429,7 +442,7 @@ def main():
         layout["row_height"] = float(settings["row_height"])
         nets = read_nets(layout)
 
-        aspect, utilization, min_channel = TARGETS["derivative" if args.derivative else "grade"]
+        aspect, utilization, min_channel = TARGETS[args.targets]
         check_outline(report, layout, settings, aspect)
         check_utilization(report, layout, sizes, classes, conflicts, float(settings["utilization"]), args.tolerance,
                           not args.outline_of_other_grade, utilization)

@@ -28,21 +28,22 @@ set line_buffer [find_macros $line_master .]
 set exceptions [find_macros $exception_master $exception_pattern]
 set controls [find_macros $control_master $control_pattern]
 expect_count "line buffer" $line_buffer 1
-expect_count "exception" $exceptions 2
-expect_count "control grid" $controls 6
+expect_count "exception" $exceptions $exception_count
+expect_count "control grid" $controls $control_count
 set macro_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr macro_count
   }
 }
-if {$macro_count != 9} {
-  error "the netlist holds $macro_count macros, expected 9"
+set expected_macros [expr {1 + $control_count + $exception_count}]
+if {$macro_count != $expected_macros} {
+  error "the netlist holds $macro_count macros, expected $expected_macros"
 }
 
-# The south row, west to east, as the settings list it: the line buffer
-# alone, or a pair of 256x128 macros whose pin edges face a shared channel.
-# The line buffer has its own channel on its west side.
+# The south row, west to east, as the settings list it: a macro alone, with
+# its own channel on its west side, or a pair whose pin edges face a shared
+# channel. A kind of paired_kinds, or an entry KIND_pair, stands for a pair.
 set pools [dict create line $line_buffer control $controls exception $exceptions]
 
 proc take {kind count} {
@@ -55,11 +56,12 @@ proc take {kind count} {
 }
 
 set units {}
-foreach kind $macro_row {
-  if {$kind eq "line"} {
-    lappend units [list single [take line 1]]
-  } else {
+foreach entry $macro_row {
+  set kind $entry
+  if {[regexp {^(\w+)_pair$} $entry -> kind] || [lsearch -exact $paired_kinds $entry] >= 0} {
     lappend units [list pair [take $kind 2]]
+  } else {
+    lappend units [list single [take $kind 1]]
   }
 }
 set corners {}

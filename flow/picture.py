@@ -36,7 +36,7 @@ masters = {}
 layer_width = {}
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x128.lef", "fakeram7_64x256.lef")]
+lefs += [os.path.join(platform, "lef", name + ".lef") for name in macros.split()]
 for path in lefs:
     master = pin = layer = None
     for line in open(path):

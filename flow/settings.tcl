@@ -45,6 +45,9 @@ set control_pattern {u_cp[0-9]}
 set exception_master fakeram_256x128
 set exception_pattern {u_exc}
 set line_master fakeram7_64x256
+set control_count 6
+set exception_count 2
+set paired_kinds {control exception}
 set min_pin_channel 14.0
 set back_gap 1.0
 # the south row from west to east

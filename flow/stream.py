@@ -16,7 +16,7 @@ lefdef = options.lefdef_config
 # have none and keep their LEF view.
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x128.lef", "fakeram7_64x256.lef")]
+lefs += [os.path.join(platform, "lef", name + ".lef") for name in macros.split()]
 lefdef.lef_files = lefs
 cell_layouts = []
 for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):

@@ -4,7 +4,11 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int MARGIN = 32;
+`ifdef DMR_WIDE_MEMORIES
+  localparam int MEMORIES = 5;
+`else
   localparam int MEMORIES = 9;
+`endif
 
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -66,6 +70,7 @@ module scan_shift_tb;
   // memory contents
   logic [127:0] table_words [8][256];
   logic [255:0] line_words [64];
+  logic [255:0] wide_words [4][256];
   int           errors = 0;
 
   task automatic fill_table(ref logic [127:0] memory [256], ref logic [127:0] words [256]);
@@ -114,8 +119,48 @@ module scan_shift_tb;
     end
   endtask
 
+  task automatic fill_wide(ref logic [255:0] memory [256], ref logic [255:0] words [256]);
+    foreach (memory[address]) begin
+      words[address] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      memory[address] = words[address];
+    end
+  endtask
+
+  task automatic check_wide(string name, ref logic [255:0] memory [256], ref logic [255:0] words [256]);
+    int changed = 0;
+    foreach (memory[address]) begin
+      if (memory[address] !== words[address]) begin
+        if (changed == 0) begin
+          $display("memory %s: word %0d is %h, was %h", name, address, memory[address], words[address]);
+        end
+        changed++;
+      end
+    end
+    $display("memory %s: %0d of 256 words changed", name, changed);
+    if (changed > 0) begin
+      errors++;
+    end
+  endtask
+
   // The models' arrays are written directly, before the first clock edge,
   // because the memory ports stay closed while scan_en is high.
+`ifdef DMR_WIDE_MEMORIES
+  task automatic fill_memories();
+    fill_wide(dut.\u_cp0.u_macro .mem, wide_words[0]);
+    fill_wide(dut.\u_cp1.u_macro .mem, wide_words[1]);
+    fill_wide(dut.\u_cp2.u_macro .mem, wide_words[2]);
+    fill_wide(dut.\u_pixel_pipe.u_exception_unit.u_exc.u_macro .mem, wide_words[3]);
+    fill_line(dut.\u_pixel_pipe.u_column_window.u_line_buffer.u_macro .mem, line_words);
+  endtask
+
+  task automatic check_memories();
+    check_wide("u_cp0", dut.\u_cp0.u_macro .mem, wide_words[0]);
+    check_wide("u_cp1", dut.\u_cp1.u_macro .mem, wide_words[1]);
+    check_wide("u_cp2", dut.\u_cp2.u_macro .mem, wide_words[2]);
+    check_wide("u_exc", dut.\u_pixel_pipe.u_exception_unit.u_exc.u_macro .mem, wide_words[3]);
+    check_line("u_line_buffer", dut.\u_pixel_pipe.u_column_window.u_line_buffer.u_macro .mem, line_words);
+  endtask
+`else
   task automatic fill_memories();
     fill_table(dut.\u_cp0.u_macro .mem, table_words[0]);
     fill_table(dut.\u_cp1.u_macro .mem, table_words[1]);
@@ -139,6 +184,7 @@ module scan_shift_tb;
     check_table("u_exc_odd", dut.\u_pixel_pipe.u_exception_unit.u_exc_odd.u_macro .mem, table_words[7]);
     check_line("u_line_buffer", dut.\u_pixel_pipe.u_column_window.u_line_buffer.u_macro .mem, line_words);
   endtask
+`endif
 
   // chains as stitched, from the stitch record and the netlist
   scan_record record ();

@@ -26,6 +26,12 @@ set scan_chains 8
 set scan_in_port scan_in
 set scan_out_port scan_out
 set lockup_master DLLx1_ASAP7_75t_R
+set line_master fakeram7_64x256
+set control_master fakeram_256x128
+set control_count 6
+set exception_master fakeram_256x128
+set exception_count 2
+set paired_kinds {control exception}
 set channel_pattern {(?:^|[./])rank([0-9]+)_(\\w+)_([rgb])_q(?:_reg)?((?:\\[[0-9]+\\])*)(?:\\$.*)?$}
 set shared_pattern {(?:^|[./])rank([0-9]+)_(\\w+)_q(?:_reg)?((?:\\[[0-9]+\\])*)(?:\\$.*)?$}
 """

@@ -347,12 +347,15 @@ report-units: $(call flow_odb,$(UNITS_STAGE))
 equiv-placed: $(FLOW_DIR)/8_global_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/8_global_place.v EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_CONSTANTS="scan_en: 0"
 
-# continuous integration, one step at a time (.ci/run); the 1.25 GHz grade
-# runs the bench at its clocks and the flow through global placement, and the
-# compact derivative its configuration's bench and the flow in its outline
+# continuous integration (.ci/run), a level's steps one at a time and the
+# levels side by side; the 1.25 GHz grade runs the bench at its clocks and the
+# flow through global placement, the compact derivative its configuration's
+# bench and the flow in its outline, and the low-leakage derivative its bench,
+# its own bench of the wide memories and its flow
 CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed \
   bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25 \
-  bench-compact ci-place-compact check-floorplan-placed-compact early-compact equiv-placed-compact
+  bench-compact ci-place-compact check-floorplan-placed-compact early-compact equiv-placed-compact \
+  bench-lp test-memories-lp check-four-row-reads-lp xcheck-lp ci-place-lp check-floorplan-placed-lp early-lp equiv-placed-lp
 
 # STEP-1g25 runs STEP in the 1.25 GHz grade, STEP-compact in the derivative
 %-1g25:

@@ -27,7 +27,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.125 GHz (``albula_dmr`` and ``albula_dmr_compact``) or 1.25 GHz (``albula_dmr_1g25``)
+     - core clock, 1.125 GHz (``albula_dmr``, ``albula_dmr_compact`` and ``albula_dmr_lp``) or 1.25 GHz (``albula_dmr_1g25``)
    * - ``axi_clk``
      - 1
      - in
@@ -502,7 +502,11 @@ back.
 A write to lanes 0 to 2 fills a 128-bit staging word. A write to lane 3
 completes the staging word and writes it to the addressed word, so a word is
 written by four writes ending with lane 3, and only the lane-3 write's address
-selects the word. A read returns the addressed lane of the memory word.
+selects the word. A read returns the addressed lane of the memory word. In
+``albula_dmr_lp`` two words of the map share one physical word, and the
+lane-3 write is answered up to two ``axi_clk`` cycles later than in the other
+levels, after the shared word has been read and written back. Its outcome is
+the same.
 
 The memories are locked while ``ENABLE`` is set or ``STATUS.BUSY`` shows a pass
 or a queue rewind. A locked access returns SLVERR and changes nothing, the

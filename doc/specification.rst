@@ -1502,6 +1502,62 @@ routing and compared:
   ``u_exc``, then ``u_cp1`` in MY and ``u_cp2`` in R0 facing one shared
   channel, with four wider channels, one of them with 1,046 pins.
 
+Both were laid out with the flow of the grades on the grade's outline
+through global routing (run lp-1), beside the 1.125 GHz grade's own layout
+of release 1.3 read with the same scripts. The figures are those defined in
+section Compact derivative, subsection Arrangements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Five channels
+     - Shared channel
+     - 1.125 GHz grade
+   * - pin channels
+     - 18.738 um
+     - 23.706 um
+     - 18.576 um
+   * - ``u_exc`` or the exception pair
+     - x 126.95 to 160.20 um
+     - x 141.86 to 175.11 um
+     - x 108.11 to 160.14 um
+   * - band local utilization (placed)
+     - 45.1%
+     - 44.9%
+     - 43.5%
+   * - setup, detailed placement
+     - +20.8 ps
+     - +20.6 ps
+     - -14.2 ps
+   * - setup after the tree and its repair
+     - +18.2 ps
+     - +18.1 ps
+     - +28.7 ps
+   * - setup at global routing, before and after repair
+     - -50.4 / +9.9 ps
+     - -306.9 / -119.7 ps
+     - -69.3 / +12.8 ps
+   * - edges over the adjusted capacity, global routing
+     - 3,842
+     - 3,768
+     - 2,506
+   * - boxes in the congestion report, worst excess
+     - 2,260, 11 tracks
+     - 2,077, 13 tracks
+     - 1,403, 10 tracks
+
+In every layout each edge over the adjusted capacity still had free
+tracks. The congestion of all three lies in the same two columns that run
+down the band from its north edge, at x 30 to 37 um and 92 to 100 um
+(runs/albula_dmr_lp.congestion.png). The wide macros widen both and add
+horizontal congestion over the north end of ``u_cp0``, whose 512 data pins
+all lie on its west edge. The shared channel
+puts 1,046 pins into one channel, and its global routing detoured the
+window's nets until slew repair failed (27 endpoints, down to -119.7 ps).
+The five channels are chosen: they keep the grade's row and the exception
+macro under ranks 5 to 7, and end global routing with setup met.
+
 Closure
 -------
 

@@ -482,8 +482,11 @@ recover_round L R
 
 # With the constraints read again, a swap on a failing path steps back one
 # flavour. What fails with no swap on its path was moved by the port delays
-# alone and is listed. It stops the stage only if it passed before, since a
-# violation that routing left is the post-route ECO's to repair.
+# alone and is listed. It stops the stage only if it passed before, and for
+# hold only if it passed by the post-route ECO's trigger, since a violation
+# that routing left, or hold that routing left under that trigger, is the
+# ECO's to repair.
+set eco_hold_trigger 2.0
 read_mode_sdc func $::env(SDC)
 read_mode_sdc shift $shift_sdc
 set batch [dict create]
@@ -501,7 +504,7 @@ foreach failure [failing_paths] {
   lassign $failure delay end slack required
   puts [format "vt recovery: %s at %s: %.2f ps against %.2f ps, with no swap on its path" \
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_full_name [get_property $end endpoint]] $slack $required]
-  if {$slack < 0 && $required >= 0} {
+  if {$slack < 0 && $required >= ($delay eq "max" ? 0 : $eco_hold_trigger)} {
     error "vt recovery: [get_full_name [get_property $end endpoint]] fails"
   }
 }

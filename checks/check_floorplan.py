@@ -13,7 +13,7 @@ TARGETS = {"grade": (2.0, 53.0, 14.0), "compact": (1.5, 63.0, 7.5)}
 TOP_SIGNAL_LAYER = 7
 NORTH_PINS = re.compile(r"^(s_axi_\w+|clk|axi_clk|rst_n|axi_rst_n|scan_\w+)(\[\d+\])?$")
 NORTH_SINGLES = ["clk", "axi_clk", "rst_n", "axi_rst_n", "scan_en", "scan_mode"]
-BUFFERS = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
+BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7")
 
 
 def macro_pin_side(lef_dir, master, width):

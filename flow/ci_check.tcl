@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 9} {
-  lappend problems "[llength $macros] macros, expected 9"
+set expected_macros [expr {1 + $control_count + $exception_count}]
+if {[llength $macros] != $expected_macros} {
+  lappend problems "[llength $macros] macros, expected $expected_macros"
 }
 verdict "macros legal" $problems
 

@@ -103,20 +103,25 @@ proc place {inst x orient} {
   return [to_um [$box xMax]]
 }
 
+# A single macro's channel is clear from the east edge of the macro before
+# it, so its blockage starts there and takes in the back gap.
 set channels {}
 set x $core_left
+set edge $core_left
 foreach unit $units {
   lassign $unit kind insts
   if {$kind eq "single"} {
-    lappend channels [list $x [expr {$x + $channel}] [to_um [[[lindex $insts 0] getMaster] getHeight]]]
+    lappend channels [list $edge [expr {$x + $channel}] [to_um [[[lindex $insts 0] getMaster] getHeight]]]
     set x [expr {$x + $channel}]
-    set x [expr {[place [lindex $insts 0] $x R0] + $back_gap}]
+    set edge [place [lindex $insts 0] $x R0]
+    set x [expr {$edge + $back_gap}]
   } else {
     lassign $insts west east
     set x [place $west $x MY]
     lappend channels [list $x [expr {$x + $channel}] [to_um [[$west getMaster] getHeight]]]
     set x [expr {$x + $channel}]
-    set x [expr {[place $east $x R0] + $back_gap}]
+    set edge [place $east $x R0]
+    set x [expr {$edge + $back_gap}]
   }
 }
 

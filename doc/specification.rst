@@ -1424,17 +1424,22 @@ read, and ``tests/four_row_reads.py`` walks every knot row and column of the
 read-modify-write of the 256-bit word. The lock is decided when the commit
 is presented, as in the grades: a locked commit reads and writes nothing and
 replies with SLVERR in the next cycle. In the cycle after an unlocked commit
-is accepted, the memory access unit reads the physical word. Three cycles
-after the commit its capture holds the word, and the write of the merged
-word is issued: the staging word in the addressed half and the captured
-other half, bit for bit. The write command stands in the fourth cycle after
+is accepted, the memory access unit reads the physical word into the
+capture registers beside the macro. In the next cycle the addressed half of
+the capture is loaded with the staging word, and the capture, which now
+holds the merged word, drives the macro's write data, so the other half is
+written back bit for bit as it was read. The capture registers are split in
+halves with a clock gate each for this. Merging in the capture rather than
+in a multiplexer between the capture and the macro took the routed cell
+area from 6,060 to 5,957 um\ :sup:`2` (run lp-2). The write command stands in the fourth cycle after
 the commit, the macro writes at its end, and the reply is given in that
 cycle instead of the first, so the commit's response comes three ``clk``
 cycles later than in the grades, at most two ``axi_clk`` cycles. A write to
 lanes 0 to 2 replies in the next cycle as before. The exception list works
-the same way through the exception unit: the commit reads word e div 2,
-the merge takes the other entry from the unit's read register, the write is
-issued in the same cycle as a grid write, and the reply follows the write's
+the same way through the exception unit: the commit reads word e div 2 into
+the unit's read register, the write data takes the staging word for entry e
+and the read register's half for the other entry, the write is issued in
+the same cycle as a grid write, and the reply follows the write's
 return through the unit, in the seventh cycle after the commit instead of
 the fourth.
 
@@ -1443,9 +1448,9 @@ effect (Albula-DMR interface specification, section Resets). The core
 resets at ``clk`` edge +5, and a commit presented from edge +1 on would
 have its write after that edge. The merge sequence therefore runs to its
 write through a core reset: its shift register has no reset and clears
-itself, the commands that it issues win over the reset, the capture of its
-read is taken whatever the reset does, and the reset clears the staging
-word only once the merged word is written. The sequence ends four cycles
+itself, the commands and the capture loads that it issues win over the
+reset, the capture of its read is taken whatever the reset does, and the
+reset clears the staging word only once the merged word is written. The sequence ends four cycles
 after the commit, and a reset lasts at least eight, so the staging word is
 still cleared by every reset, and the core leaves reset as in the grades.
 

@@ -289,7 +289,8 @@ module dmr_mem_access (
 
 `ifdef DMR_WIDE_MEMORIES
   assign mem_idle = ~(done_q | (|grid_read_q) | merging | exception_wait_q | word_reply_q);
-  assign grid_select = macro_select_q;
+  // the half of a control word that a merge loads with the staging word
+  assign grid_select = macro_select_q & {6{merge_q[2] & ~merge_exception_q}};
 `else
   assign mem_idle = ~(done_q | (|grid_read_q) | exception_wait_q | word_reply_q);
 `endif

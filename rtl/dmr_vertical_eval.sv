@@ -204,30 +204,31 @@ module dmr_vertical_eval #(
   assign cp_ce = eval_ce_q | access_ce;
   assign cp_we = access_we & (|access_ce);
 
+  // A commit's merge loads the staging word into the addressed half of the
+  // capture, which then drives the write data.
   for (genvar macro = 0; macro < 3; macro++) begin : g_macro
-    logic         capture_clk;
-    logic [255:0] capture_q;
-
     assign cp_address[8*macro+:8] = access_ce[macro] ? access_address : eval_address_q[8*macro+:8];
 
-    dmr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_done_q[macro]),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk)
-    );
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic         capture_clk;
+      logic [127:0] capture_q;
 
-    always_ff @(posedge capture_clk) begin
-      capture_q <= cp_rdata[256*macro+:256];
+      dmr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read_done_q[macro] | access_select[2*macro+half]),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        capture_q <= access_select[2*macro+half] ? access_wdata : cp_rdata[256*macro+128*half+:128];
+      end
+
+      assign grid_capture[256*macro+128*half+:128] = capture_q;
     end
-
-    assign grid_capture[256*macro+:256] = capture_q;
   end
 
-  // the merged word of a commit, the staging word in the addressed half
-  for (genvar half = 0; half < 6; half++) begin : g_merge
-    assign cp_wdata[128*half+:128] = access_select[half] ? access_wdata : grid_capture[128*half+:128];
-  end
+  assign cp_wdata = grid_capture;
 
   // A commit's read is captured even when the core reset follows it, so
   // that its merged write stores the other half as it was read. The flag

@@ -563,6 +563,16 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.out 2>&1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/signoff.out; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff.out
 
+# The 1.125 GHz grade's drop with its feed points on the M8 crossings, the
+# rule of the derivatives, on its released layout
+.PHONY: signoff-ir-crossings
+signoff-ir-crossings:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/albula_dmr_crossings.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ir_crossings \
+	  > $(BUILD)/signoff/ir_crossings.out 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(BUILD)/signoff/ir_crossings.out; tail -n 1 $(BUILD)/signoff/ir_crossings.out; \
+	  test $$status -eq 0 && grep -q '^PASS  ir ' $(BUILD)/signoff/ir_crossings.out && ! grep -q '^FAIL' $(BUILD)/signoff/ir_crossings.out
+
 # The supply drop with each macro at its figure of the specification, in the
 # power variant ir, whose power is not the block's. It runs the power and the
 # drop alone, so its verdict is partial, and any failed item fails it.

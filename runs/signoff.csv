@@ -57,3 +57,22 @@ albula_dmr_compact,setup_slack_ns,0.024799
 albula_dmr_compact,synth_cells,30320
 albula_dmr_compact,timed_endpoints,40497
 albula_dmr_compact,wire_length_um,501992
+albula_dmr_lp,bench_cycles,24192
+albula_dmr_lp,bench_latency_cycles,13
+albula_dmr_lp,bench_pixels_per_cycle,1
+albula_dmr_lp,bench_workload_end_ns,14990.2
+albula_dmr_lp,bench_workload_start_ns,8578.67
+albula_dmr_lp,cell_area_um2,5957.23
+albula_dmr_lp,core_area_um2,34435
+albula_dmr_lp,die_area_um2,36159
+albula_dmr_lp,excepted_endpoints,10
+albula_dmr_lp,exceptions,5
+albula_dmr_lp,hold_slack_ns,0.008904
+albula_dmr_lp,latency_spread_cycles,0
+albula_dmr_lp,max_delays_ns,0.888889
+albula_dmr_lp,period_ns,0.888889
+albula_dmr_lp,power_mw,16.7388
+albula_dmr_lp,setup_slack_ns,0.025615
+albula_dmr_lp,synth_cells,32224
+albula_dmr_lp,timed_endpoints,40242
+albula_dmr_lp,wire_length_um,589749

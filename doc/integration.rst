@@ -8,12 +8,15 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.3, which comes in three levels from one RTL. The two speed
+This is release 1.5, which comes in four levels from one RTL. The two speed
 grades are ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for
 the panel modes up to 240 Hz (Albula-DMR specification, section Speed grades).
 The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
 smaller outline of 3:2, for a chip with less room for the block, and it is
-not pin-compatible with the grades (section Compact derivative). Both grades
+not pin-compatible with the grades (section Compact derivative). The
+low-leakage derivative ``albula_dmr_lp`` is the 1.125 GHz grade with five
+wider memories instead of nine, a drop-in for that grade with a third less
+leakage (section Low-leakage derivative). Both grades
 have the function, the ports, the pins and their order, the outline and the ID
 (0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
 floorplan of release 1.2, so they are pin-compatible with each other and with
@@ -26,18 +29,19 @@ level takes the views of one level as a set.
 Every cell and signal wire of each layout is new, and so is every view.
 The chip must take all the views of one level together, the GDS and the
 netlist included, and must not mix levels or releases. ``ID`` reads
-0xD3A1_0012 in releases 1.2, 1.2.1 and 1.3 and in every level, so firmware
+0xD3A1_0012 in releases 1.2 to 1.5 and in every level, so firmware
 cannot tell them apart, and the chip level tells them apart by the views that
 it takes. The 1.125 GHz views are built in ``build/views/``, the 1.25 GHz
-views in ``build/1g25/views/`` and those of the derivative in
-``build/compact/views/``.
+views in ``build/1g25/views/`` and those of the derivatives in
+``build/compact/views/`` and ``build/lp/views/``.
 
 Every figure below names the run that made it. Run signoff-17 is the
 ``make signoff`` of release 1.3, both grades, with the views check, the
 clock check and the scan test. Run signoff-20 is the sign-off of the
 derivative with the same checks, and run compact-2 its supply drop analysis.
-A figure of the derivative says so, and most of them stand in section Compact
-derivative. Where only one grade is given, the figure is the 1.125 GHz
+Run signoff-22 is the sign-off of the low-leakage derivative with the same
+checks. A figure of a derivative says so, and most of them stand in its own
+section. Where only one grade is given, the figure is the 1.125 GHz
 grade's. Figures of earlier releases are marked as such. Run signoff-10 is on
 release 1.2.1, run signoff-8 on release 1.2, runs
 signoff-7 and views-2 on release 1.1, and runs signoff-4 and views-1 on
@@ -1396,6 +1400,218 @@ The derivative has the RTL, clocks, constraints, port budgets, latency and
 - the revision tie pairs at x = 107.0 to 108.0 um, y = 132.0 to 133.4 um,
   below the bus pins (run signoff-20).
 
+Low-leakage derivative
+----------------------
+
+``albula_dmr_lp`` is a drop-in for the 1.125 GHz grade with less leakage,
+for a driver that keeps the block powered in the always-on display mode
+(Albula-DMR specification, section Low-leakage derivative). It is built by
+``make GRADE=lp`` into ``build/lp/`` from the same RTL with the define
+``DMR_WIDE_MEMORIES``. Its outline (268.920 by 134.460 um), pins, pin order,
+supply straps, clocks, port budgets (section Port timing), scan ports,
+latency of 13 cycles and ``ID`` (0xD3A1_0012) are those of the grade, and
+its module and LEF macro are named ``albula_dmr``. The frozen check of
+sign-off found no change in the ports, the pin shapes, the pin order or the
+outline against the release 1.2 database (run signoff-22), so the chip takes
+it in the grade's place without change.
+
+Software sees the same registers and the same memory map. The control grid
+stands in three ``fakeram7_256x256`` macros and the exception list in one,
+with the line buffer as in the grades, so the block has five macros instead
+of nine. Two words of the map share one physical word, and a lane-3 write
+is answered up to two ``axi_clk`` cycles later than in the grades, after the
+shared word has been read and written back (Albula-DMR interface
+specification, section Memories). The MCU load sequence below is unchanged,
+and the load of the whole grid and list takes at most 6.7 us longer.
+
+Supply feed
+~~~~~~~~~~~
+
+The derivative has the grade's power grid and takes the grade's bumps. Each
+feed point stands on the M8 crossing of its rail nearest the bump, as in
+the compact derivative, which moves the grade's VDD points by 5 um and its
+VSS points by 1.43 um along their M9 straps (``signoff/albula_dmr_lp.toml``).
+In the ``ir`` variant each 256x256 macro is taken at 5.0 mW, the figure of
+the two 256x128 macros that it replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Derivative, ``ir`` variant
+     - Grade, its own points
+     - Grade, points on the crossings
+   * - VDD
+     - 1.62%
+     - 2.45%
+     - 1.62%
+   * - VSS
+     - 1.29%
+     - 1.34%
+     - 1.34%
+
+The grade's figures come from run signoff-17 and, for the same rule as the
+derivative's, from ``make signoff-ir-crossings`` on its released layout
+(run release-1.5). On the workload the derivative drops 1.52% (run
+signoff-22).
+
+Port slack and arcs
+~~~~~~~~~~~~~~~~~~~
+
+The Liberty models give the following slack at the small top of ``make
+check-views``, and the flat timing of the routed database agrees with each
+figure within 0.7 ps (run signoff-22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - pixel inputs
+     - +272.3 ps
+     - +72.0 ps
+     - +396.2 ps
+     - +22.4 ps
+   * - pixel outputs
+     - +242.1 ps
+     - +68.9 ps
+     - +354.5 ps
+     - +30.5 ps
+   * - AXI inputs
+     - +329.3 ps
+     - +34.0 ps
+     - +557.9 ps
+     - +8.9 ps
+   * - AXI outputs
+     - +472.0 ps
+     - +111.9 ps
+     - +633.4 ps
+     - +47.0 ps
+   * - resets
+     - +682.7 ps
+     - no check
+     - +771.0 ps
+     - no check
+   * - scan inputs (``func``)
+     - +201.9 ps
+     - +56.9 ps
+     - +315.0 ps
+     - +20.5 ps
+   * - scan outputs (``func``)
+     - +27.8 ps
+     - +119.9 ps
+     - +202.8 ps
+     - +48.3 ps
+
+The worst arcs of each group, read by ``make GRADE=lp report-port-arcs`` on
+the same views, against those of the 1.125 GHz grade (run signoff-17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS, grade
+     - SS, derivative
+     - FF, grade
+     - FF, derivative
+   * - pixel inputs, setup and hold
+     - 27.5 ps, 79.4 ps
+     - 29.7 ps, 84.4 ps
+     - -10.4 ps, 65.5 ps
+     - -8.5 ps, 69.5 ps
+   * - AXI inputs, setup and hold
+     - 251.0 ps, 127.2 ps
+     - 240.8 ps, 131.6 ps
+     - 106.9 ps, 82.1 ps
+     - 96.8 ps, 84.5 ps
+   * - resets, setup
+     - -35.3 ps
+     - -24.8 ps
+     - -29.9 ps
+     - -27.4 ps
+   * - scan inputs, setup and hold
+     - 24.2 ps, 109.6 ps
+     - 11.6 ps, 99.7 ps
+     - -7.8 ps, 68.1 ps
+     - -15.5 ps, 71.5 ps
+   * - pixel outputs, clock to output (min to max)
+     - 268.5 to 370.5 ps
+     - 279.4 to 383.2 ps
+     - 148.0 to 196.5 ps
+     - 156.0 to 206.7 ps
+   * - AXI outputs, clock to output
+     - 312.3 to 442.9 ps
+     - 318.5 to 471.4 ps
+     - 166.9 to 226.2 ps
+     - 170.0 to 238.2 ps
+   * - scan outputs, clock to output
+     - 298.7 to 495.3 ps
+     - 336.7 to 553.5 ps
+     - 167.0 to 278.5 ps
+     - 177.0 to 314.5 ps
+
+The pixel arcs lie within 13 ps of the grade's and the AXI outputs' maxima
+within 29 ps, and the scan outputs' within 59 ps, all inside the port
+budgets of section Port timing. A chip that has closed the grade's ports
+must still time the derivative's own views, since no arc is the same. The
+slew at the clock pins is 25.4 to 27.2 ps on ``clk`` and 14.4 to 14.9 ps on
+``axi_clk`` at SS.
+
+Timing, power and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz grade (run signoff-17)
+     - Derivative (run signoff-22)
+   * - setup, ``func`` SS
+     - +23.9 ps
+     - +25.6 ps
+   * - hold, ``func`` FF and SS
+     - +9.9 ps, +27.7 ps
+     - +8.9 ps, +28.1 ps
+   * - setup, ``shift`` SS
+     - +1,812.1 ps
+     - +2,015.4 ps
+   * - power on the workload
+     - 17.21 mW
+     - 16.74 mW
+   * - macros
+     - 1.56 mW
+     - 0.93 mW
+   * - leakage at SS
+     - 1.452 mW
+     - 0.937 mW
+   * - of the macros
+     - 1.160 mW (9 x 128.9 uW)
+     - 0.645 mW (5 x 128.9 uW)
+   * - of the standard cells
+     - 0.292 mW
+     - 0.292 mW
+   * - standard cells, SLVT, LVT and RVT
+     - 1,597 (4.5%), 10,912, 23,366
+     - 1,610 (4.3%), 10,524, 25,508
+
+With the clocks stopped the derivative draws 0.937 mW at SS, within its
+limit of 1.00 mW. The macro figures rest on the memories' typical-only views
+and are estimates (section Estimates from the memories' views).
+
+Differences from the 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- five macros in the south row instead of nine, each 256x256 with its own
+  pin channel of 18.738 um on its west side;
+- the later answer to a lane-3 write, by up to two ``axi_clk`` cycles;
+- feed points on the M8 crossings of the grade's straps;
+- its own clock trees, scan order (chains of 935 and 936 flops) and port
+  arcs, given above;
+- 39 spare clusters as in the grade, in its own places.
+
 Estimates from the memories' views
 ----------------------------------
 
@@ -1407,6 +1623,9 @@ reads. The following rest on it and are estimates:
   the static IR drop of both power variants (run signoff-17);
 - the same figures of the derivative (16.81 mW, of which 1.557 mW in the
   macros, run signoff-20) and its drop (runs compact-2 and signoff-20);
+- the same figures of the low-leakage derivative (16.74 mW, of which
+  0.93 mW in the macros, and its leakage of 0.937 mW, of which 0.645 mW in
+  the macros, run signoff-22) and its drop (run signoff-22);
 - the internal paths that start or end at a memory, which sign-off times with
   a 10% derate on the memories in place of 5%, and the block's setup slack at
   SS that includes them.
@@ -1425,7 +1644,8 @@ and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
    release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2,
-   1.2.1 or 1.3 in any level, which behave alike at the registers. From
+   1.2.1, 1.3, 1.4 or 1.5 in any level, which behave alike at the
+   registers. From
    release 1.2 on, a write to ``CONFIG`` or ``ID`` is answered with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes

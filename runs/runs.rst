@@ -518,3 +518,33 @@ verdict of the DRC deck.
      - 0
      - 35,875, 37,217 and 36,971 placed cells
      - `release-1.4 <release-1.4.rst>`_
+   * - lp-1
+     - 8694fda
+     - global routing, two macro arrangements of the low-leakage derivative; five channels chosen
+     - +9.9, -119.7 (global routing, after repair)
+     - 0, -1,556.8
+     - not judged
+     - 3,842 and 3,768 edges over the adjusted capacity, each with free tracks
+     - not run
+     - 38,742 placed cells (five channels)
+     - `lp-1 <lp-1.rst>`_
+   * - lp-2
+     - b3c1168
+     - sign-off of the low-leakage derivative; SIGNOFF FAIL on its faults and record, floorplan check failed on utilization, blockages and a chain trace
+     - +24.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 38,742 placed cells, 54.56% routed utilization
+     - `lp-2 <lp-2.rst>`_
+   * - signoff-22
+     - 8b14106
+     - sign-off of the low-leakage derivative with --record; SIGNOFF PASS, runs/signoff.csv holds its name
+     - +25.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 37,642 placed cells, 54.26% routed utilization
+     - `release-1.5 <release-1.5.rst>`_

@@ -1563,6 +1563,35 @@ window's nets until slew repair failed (27 endpoints, down to -119.7 ps).
 The five channels are chosen: they keep the grade's row and the exception
 macro under ranks 5 to 7, and end global routing with setup met.
 
+Supply feed
+~~~~~~~~~~~
+
+The derivative drops into the grade's slot, so the chip's bumps over it are
+the grade's: one a rail every 50 um, VDD over x = 9.76 + 50 k um and VSS
+over x = 31.16 + 50 k um from the block's origin (Albula-DMR integration
+notes, section Power grid). Each bump feeds the block at the crossing of its
+rail's M9 strap with the nearest M8 strap of the same rail, the rule of the
+compact derivative (section Compact derivative, subsection Supply feed),
+which ``signoff/feed_points.py --on-crossings`` applies: 18 points on VDD
+and 15 on VSS, the grade's VDD points moved by 5 um and its VSS points by
+1.43 um along their straps. With the macros at the planning figures above,
+the block draws the grade's power over the grade's area, so its drop was
+planned at the grade's. Sign-off read 1.62% on VDD and 1.29% on VSS in the
+``ir`` variant (run signoff-22), and the grade's released layout, fed on the
+same rule, reads 1.62% and 1.34% (``make signoff-ir-crossings``).
+
+Targets
+~~~~~~~
+
+The derivative's limits are those of the 1.125 GHz grade, with the grade's
+outline as a fixed die area and a leakage of at most 1.00 mW at SS. Its
+configuration adds at most 30.0 mW on the workload, the macro figures of
+this section in the ``ir`` variant, and the ports, pins, pin order and
+outline of release 1.2 in ``[frozen]``, so it is pin-compatible with the
+grade. The own checks are those of the grade, with the requirements' SLVT
+cap of 25%, and the floorplan check judges it against 53% within 1.5
+points.
+
 Closure
 -------
 

@@ -1,7 +1,8 @@
 # Sign-off settings shared by every level: the speed grades albula_dmr
-# (1.125 GHz) and albula_dmr_1g25 (1.25 GHz), and the compact derivative
-# albula_dmr_compact. $build is the level's build folder, $grade its name in
-# make (GRADE) and $periods the name of its constraints/grade_*.sdc.
+# (1.125 GHz) and albula_dmr_1g25 (1.25 GHz), the compact derivative
+# albula_dmr_compact and the low-leakage derivative albula_dmr_lp. $build is the level's build folder, $grade its name in
+# make (GRADE), $periods the name of its constraints/grade_*.sdc and
+# $chain2_flops the length of its scan chain 2.
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
@@ -183,7 +184,7 @@ release = true
 name = "scan_flops_trade_places"
 build = "python3 tests/faults/swap_scan_tails.py --one-flop $build/flow/scan_chains.tsv $build/flow/albula_dmr.final.v $build/flow/albula_dmr.final.v"
 command = "make scan-routed AS_BUILT=1 GRADE=$grade"
-says = "chain 2: 1 of 940 flops differ from the stitch record"
+says = "chain 2: 1 of $chain2_flops flops differ from the stitch record"
 needs = ["$build/flow/albula_dmr.final.v"]
 release = true
 

@@ -8,4 +8,5 @@ design = "design.json"
 power = "workload"
 grade = "1g125"
 periods = "1g125"
+chain2_flops = "940"
 build = "build"

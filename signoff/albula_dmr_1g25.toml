@@ -9,4 +9,5 @@ design = "design_1g25.json"
 power = "workload"
 grade = "1g25"
 periods = "1g25"
+chain2_flops = "940"
 build = "build/1g25"

@@ -8,6 +8,7 @@ design = "design.json"
 power = "workload"
 grade = "compact"
 periods = "1g125"
+chain2_flops = "940"
 build = "build/compact"
 
 # The derivative keeps the ports of release 1.2 and their order along each

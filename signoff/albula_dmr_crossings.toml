@@ -9,6 +9,7 @@ design = "design.json"
 power = "ir"
 grade = "1g125"
 periods = "1g125"
+chain2_flops = "940"
 build = "build"
 
 [power]

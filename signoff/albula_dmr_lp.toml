@@ -10,6 +10,7 @@ design = "design_lp.json"
 power = "workload"
 grade = "lp"
 periods = "1g125"
+chain2_flops = "936"
 build = "build/lp"
 
 # the kit ships only an empty stub for this one

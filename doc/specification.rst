@@ -1555,7 +1555,8 @@ section Compact derivative, subsection Arrangements.
 In every layout each edge over the adjusted capacity still had free
 tracks. The congestion of all three lies in the same two columns that run
 down the band from its north edge, at x 30 to 37 um and 92 to 100 um
-(runs/albula_dmr_lp.congestion.png). The wide macros widen both and add
+(runs/albula_dmr_lp.congestion.png, the released layout). The wide macros
+widen both and add
 horizontal congestion over the north end of ``u_cp0``, whose 512 data pins
 all lie on its west edge. The shared channel
 puts 1,046 pins into one channel, and its global routing detoured the

@@ -75,7 +75,11 @@ tracks, as in the grade, which routes clean with 2,506 such edges.
 Congestion stands in the same two columns of the band in all three layouts,
 at x 30 to 37 um and 92 to 100 um. The derivative's are wider, and it adds
 horizontal congestion over the north end of ``u_cp0``, whose 512 data pins
-lie on its west edge at 0.144 um (runs/albula_dmr_lp.congestion.png).
+lie on its west edge at 0.144 um. The released layout, with the merge in
+the capture registers (run lp-2), has less: 3,201 edges over the adjusted
+capacity, each with free tracks, and 1,864 boxes with a worst excess of 9
+tracks, setup -56.5 ps before and +1.8 ps after the repair at global
+routing (runs/albula_dmr_lp.congestion.png is its map).
 
 Not run: the shared channel beyond global routing; any arrangement with a
 macro off the row, which the grade's outline does not need.

@@ -548,3 +548,23 @@ verdict of the DRC deck.
      - 0
      - 37,642 placed cells, 54.26% routed utilization
      - `release-1.5 <release-1.5.rst>`_
+   * - signoff-23
+     - 5b16698
+     - make signoff on a fresh clone, four levels; SIGNOFF PASS four times, every own check passed
+     - +23.9, +26.0, +24.8, +25.6
+     - 0
+     - +9.9, +10.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,217, 36,971 and 37,642 placed cells
+     - `release-1.5 <release-1.5.rst>`_
+   * - release-1.5
+     - 5b16698
+     - release runs of the four levels after signoff-23, twelve faults each; the derivative's first run failed one fault's expected line and passed again on ca156ed; released
+     - +23.9, +26.0, +24.8, +25.6
+     - 0
+     - +9.9, +10.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,217, 36,971 and 37,642 placed cells
+     - `release-1.5 <release-1.5.rst>`_

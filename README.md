@@ -5,72 +5,129 @@ a per-channel mura correction to a stream of 10-bit RGB pixels, one pixel per
 cycle, with a fixed latency of 13 cycles. Corrections come from bicubic
 B-spline surfaces over a control grid at five gray nodes and from a list of
 outlier pixels, loaded by the chip's MCU over AXI4-Lite. The block,
-`albula_dmr`, is hardened flat in ASAP7 with nine SRAM macros along its south
-edge and the pixel datapath placed in bit slices above them. It comes in three
+`albula_dmr`, is hardened flat in ASAP7 with its SRAM macros along its south
+edge and the pixel datapath placed in bit slices above them. It comes in four
 levels from one RTL: the speed grades `albula_dmr` at 1.125 GHz and
-`albula_dmr_1g25` at 1.25 GHz, which carries 240 Hz panel modes, and the
-compact derivative `albula_dmr_compact`, the 1.125 GHz grade in a 3:2 outline
-15% smaller.
+`albula_dmr_1g25` at 1.25 GHz, which carries 240 Hz panel modes, the compact
+derivative `albula_dmr_compact`, the 1.125 GHz grade in a 3:2 outline 15%
+smaller, and the low-leakage derivative `albula_dmr_lp`, a drop-in for the
+1.125 GHz grade with five wider memories instead of nine and a third less
+leakage for the always-on display mode.
 
-![release 1.4, the compact derivative, cells coloured by unit, spare cells in magenta, the nine macro clock gates ringed in yellow](runs/albula_dmr_compact.release.small.png)
+![release 1.5, the low-leakage derivative, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
 
-This is release 1.4 of `albula_dmr`. It adds the compact derivative
-`albula_dmr_compact`, built from the RTL and constraints of release 1.3's
-1.125 GHz grade in a die of 214.272 by 142.830 um (30,604.5 um2) instead of
-268.920 by 134.460 um (36,159 um2), for a slot three halves as wide as tall
-(specification, section Compact derivative). Its function, ports, port order,
-`ID` (0xD3A1_0012), clocks and latency are the grade's. Its outline and pin
-shapes are its own, so it is not pin-compatible with the grades, and
-sign-off's frozen check holds only its ports and pin order to release 1.2.
-The nine macros keep the grades' south row with pin channels of 7.668 um,
-chosen over two arrangements with the line buffer in the north-west corner
-(run compact-1). Its feed points stand on their rail's M8 crossings (run
-compact-2). Both speed grades are unchanged: their final databases rebuild
-bit-identical to release 1.3 (`20_finish.odb` 31671ae7... and 46ef8568...).
-Release 1.4 is commit 84e960d. From a clean checkout of it, `make signoff`
-passed for all three levels with SIGNOFF PASS and every own check passing
-(run signoff-21, 110 minutes), and `signoff run signoff/NAME.toml --release`
-for `albula_dmr`, `albula_dmr_1g25` and `albula_dmr_compact`, which also
-plant the twelve faults of each and allow nothing open, all passed (run
-release-1.4). runs/release-1.4.rst records these runs. `tb/pending` is
-empty. The commits after 84e960d change the README and run records only.
-The derivative's figures below come from run signoff-20, which renewed
-runs/signoff.csv with its name, those of the grades from run signoff-17
-(runs/signoff-17.rst), on the same layouts as signoff-21's.
+This is release 1.5 of `albula_dmr`. It adds the low-leakage derivative
+`albula_dmr_lp`, built from the RTL of release 1.4 with the define
+`DMR_WIDE_MEMORIES`, which stores the control grid in three
+`fakeram7_256x256` macros and the exception list in one, under the same
+address map (specification, section Low-leakage derivative). Its function,
+programming model, `ID` (0xD3A1_0012), ports, pin shapes, pin order,
+outline, clocks, constraints and latency are those of the 1.125 GHz grade,
+and sign-off's frozen check holds its ports, pins, pin order and outline to
+release 1.2, as for the grades. Its leakage at SS is 0.937 mW against the
+grade's 1.452 mW. Since the 256x256 macro has no write mask, the lane-3
+commit is a read-modify-write of the shared word, which runs to its write
+through a core reset and answers up to two `axi_clk` cycles later. The
+other three levels are unchanged: their final databases rebuild bit-identical
+to release 1.4 (`20_finish.odb` 31671ae7..., 46ef8568... and ff2f9f40...).
+Release 1.5 is commit ca156ed. From a clean checkout of 5b16698, whose
+sources, flow and sign-off files differ from it only in the expected line
+of one release fault (the rest is text of the documents and run records), `make
+signoff` passed for all four levels with SIGNOFF PASS and every own check
+passing (run signoff-23, 104 minutes), and `signoff run signoff/NAME.toml
+--release`, which also plants the faults of each level and allows nothing
+open, passed for `albula_dmr`, `albula_dmr_1g25` and `albula_dmr_compact`.
+For `albula_dmr_lp` it caught every fault, but one fault's expected line
+named a chain of 940 flops where the derivative's has 936; ca156ed takes
+that length from each level's configuration, which resolves to the same
+line for the other three, and the derivative's release run then passed in
+the same clone updated to ca156ed (run release-1.5). runs/release-1.5.rst
+records these runs. `tb/pending` is empty. The commits after ca156ed change
+the README and run records only.
+The derivative's figures below come from run signoff-22, which added its
+name to runs/signoff.csv, those of the grades from run signoff-17
+(runs/signoff-17.rst) and of the compact derivative from run signoff-20, on
+the same layouts as signoff-23's.
 
-| Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) |
-|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +26.0 ps | +24.8 ps |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +10.4 ps (FF), +28.1 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,527.7 ps (SS), +9.9 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,497.2 ps setup (SS), +35.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) |
-| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 |
-| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 |
-| Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs |
-| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 19.52 mW, an estimate | 16.81 mW, an estimate |
-| Leakage at SS | at most 1.50 mW, and 2.00 mW at 1.25 GHz | 1.452 mW, of which the macros 1.160 mW | 1.494 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW |
-| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 4.65% of 37,217 | 4.83% of 36,971 |
-| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.71%, VSS 1.47% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings |
-| Outline | 2:1 at 53% starting utilization; the derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.93% starting utilization |
-| Frozen against release 1.2 | ports, pins, pin order, outline; the derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order |
-| Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
-| Pin order | slice bit order, west and east | matches | matches | matches |
-| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Port register skew | sign-off's bound, and 30 ps in the own check | 14.3 ps (sign-off), 11.0 ps (own check) | 34.4 ps (sign-off, within 5% of 800 ps), 12.3 ps (own check) | 13.7 ps (sign-off), 11.9 ps (own check) |
-| Clock pin slew | 60 ps at TT | 45.7 ps | 47.3 ps | 44.9 ps |
-| Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
-| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,217 placed | 30,320 synthesized, 36,971 placed |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.8 ps at SS and FF | within 1.1 ps at SS and FF |
+| Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |
+|---|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +26.0 ps | +24.8 ps | +25.6 ps |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +10.4 ps (FF), +28.1 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) | +8.9 ps (FF), +28.1 ps (SS) |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,527.7 ps (SS), +9.9 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) | +2,015.4 ps (SS), +8.9 ps (FF) |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,497.2 ps setup (SS), +35.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) | +1,991.2 ps setup (SS), +57.2 ps hold (FF) |
+| Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 | 1.0 |
+| Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 | 13, spread 0 |
+| Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs | the same runs |
+| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 19.52 mW, an estimate | 16.81 mW, an estimate | 16.74 mW, an estimate |
+| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.452 mW, of which the macros 1.160 mW | 1.494 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW | 0.937 mW (limit 1.00 mW), of which the macros 0.645 mW |
+| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 4.65% of 37,217 | 4.83% of 36,971 | 4.28% of 37,642 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.71%, VSS 1.47% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.62%, VSS 1.29% (5.0 and 3 mW), feed points on the M8 crossings |
+| Outline | 2:1 at 53% starting utilization; the compact derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.93% starting utilization | 268.920 by 134.460 um (36,159 um2), as the 1.125 GHz grade, 53.39% starting utilization |
+| Frozen against release 1.2 | ports, pins, pin order, outline; the compact derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order | 0 changes on each |
+| Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
+| Pin order | slice bit order, west and east | matches | matches | matches | matches |
+| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Port register skew | sign-off's bound, and 30 ps in the own check | 14.3 ps (sign-off), 11.0 ps (own check) | 34.4 ps (sign-off, within 5% of 800 ps), 12.3 ps (own check) | 13.7 ps (sign-off), 11.9 ps (own check) | 12.6 ps (sign-off), 2.9 ps (own check) |
+| Clock pin slew | 60 ps at TT | 45.7 ps | 47.3 ps | 44.9 ps | 43.4 ps |
+| Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same | four of 936 and four of 935, each against the stitch record; memories unchanged |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
+| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,217 placed | 30,320 synthesized, 36,971 placed | 32,224 synthesized, 37,642 placed |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.8 ps at SS and FF | within 1.1 ps at SS and FF | within 0.7 ps at SS and FF |
 
 All figures are sign-off's on the final layout of each level, but the
 `scan_en` tree, the own port register check, the SLVT share, the slots, the
 scan test and the views, which come from the own checks of the same run. IR
-drop is judged in the power variant `ir` (`make signoff-ir`). The
+drop is judged in the power variant `ir` (`make signoff-ir`). The compact
 derivative's limits take the place of the requirements' 2:1 outline at 53%
 for that level (review R68).
+
+## The low-leakage derivative against the 1.125 GHz grade
+
+The grade is release 1.3 (run signoff-17), the derivative release 1.5 (run
+signoff-22). Power is sign-off's on the workload at SS and an estimate,
+since the macro views are typical-only, and so is the macros' leakage of
+128.9 uW an instance. Utilization is given as sign-off counts it (cells,
+taps and macros over the core) and as the own floorplan check does, which
+leaves out the taps.
+
+| | 1.125 GHz grade | Low-leakage derivative |
+|---|---|---|
+| Macros | 8 `fakeram_256x128`, 1 `fakeram7_64x256` | 4 `fakeram7_256x256`, 1 `fakeram7_64x256` |
+| Die | 268.920 x 134.460 um, 36,159 um2 | the same |
+| Core | 264.600 x 130.140 um, 34,435 um2 | the same |
+| Starting utilization | 53.20% | 53.39% |
+| Routed utilization, sign-off and own check | 54.5% and 54.11% | 54.62% and 54.26% |
+| Pin channels of the macro row | 18.576 um | 18.738 um |
+| Wire length | 559,554 um | 589,749 um |
+| Worst setup, func SS | +23.9 ps | +25.6 ps |
+| Worst hold, func FF | +9.9 ps | +8.9 ps |
+| Leakage at SS | 1.452 mW | 0.937 mW |
+| of the macros | 1.160 mW | 0.645 mW |
+| of the standard cells | 0.292 mW | 0.292 mW |
+| Power on the workload | 17.21 mW | 16.74 mW |
+| macros | 1.56 mW | 0.93 mW |
+| clock tree and gates | 2.06 mW | 2.03 mW |
+| sequential | 7.02 mW | 7.06 mW |
+| combinational | 6.57 mW | 6.72 mW |
+| Cells by Vt, SLVT, LVT and RVT | 1,597 (4.5%), 10,912, 23,366 | 1,610 (4.3%), 10,524, 25,508 |
+| Cells, synthesized and placed | 30,320 and 35,875 | 32,224 and 37,642 |
+| Static IR drop, VDD and VSS (`ir` variant), the grade's own feed points | 2.45% and 1.34% | |
+| the same, feed points on the M8 crossings | 1.62% and 1.34% | 1.62% and 1.29% |
+| Static IR drop on the workload | 2.10% | 1.52% |
+
+The macros' leakage falls by 0.515 mW, as the count of macros falls from
+nine to five, and the cells leak the same, since the leakage stage spends
+the slack of both layouts down to its 25 ps. The derivative places 1,767
+more cells: the commit's merge loads the staging word into the capture
+registers beside each macro, which takes about 1,000 multiplexers, and the
+capture registers drive 1,024 macro data inputs with their hold buffers
+(run lp-2). Its macro power on the workload is lower because five macros
+draw clock and leakage instead of nine. Its feed points stand on the M8
+crossings of the grade's straps, as the compact derivative's do; on that
+rule the grade's own VDD drop reads 1.62% instead of 2.45% (`make
+signoff-ir-crossings` on its released layout, no layout change).
 
 ## The compact derivative against the 1.125 GHz grade
 
@@ -83,7 +140,8 @@ workload at SS and an estimate, since the macro views are typical-only.
 | Die | 268.920 x 134.460 um, 36,159 um2 | 214.272 x 142.830 um, 30,604.5 um2 (-15.4%) |
 | Core | 264.600 x 130.140 um, 34,435 um2 | 209.952 x 138.510 um, 29,080 um2 |
 | Starting utilization | 53.20% | 62.93% |
-| Routed utilization | 54.5% | 64.8% |
+| Routed utilization, sign-off (cells, taps and macros) | 54.5% | 64.8% |
+| Routed utilization, own floorplan check (cells and macros, no taps) | 54.11% | 64.38% |
 | Pin channels of the macro row | 18.576 um | 7.668 um |
 | Wire length | 559,554 um | 501,992 um |
 | Worst setup, func SS | +23.9 ps | +24.8 ps |
@@ -141,17 +199,23 @@ evaluator's weights, raised the 1.25 GHz grade's slack before the leakage
 stage from +20.4 to +32.4 ps but broke the 1.125 GHz grade's leakage, and
 was withdrawn (run speed-2).
 
-`rtl/`, `model/` and `tb/` hold release 1.3, which release 1.4 keeps. Releases 1.0, 1.1 and 1.2 are
-built by make from their release commits (bc42053, d304040, 8357330), which
-it takes from the repository's history into `build/release/` (a clone
-without that history cannot build them). `make release-1.2` builds release
-1.2, whose own Makefile builds the other two. Release 1.2.1 (098e3f9) was
-built and signed off from a clean checkout of its commit (run signoff-13). Release 1.3 (7162453), built again from a fresh clone of its commit, gives both grades' final databases bit for bit (31671ae7... and 46ef8568..., run release-1.4). A release commit checked out on its
-own fails sign-off's lock check, and that alone, because the lock now holds
-the bench of release 1.2, which the commit's `tb/` before release 1.2.1 does
-not have, the limits of the 1.25 GHz grade, which no commit before release
-1.3 has, and those of the compact derivative, which no commit before release
-1.4 has.
+`rtl/` holds release 1.3's RTL, which release 1.4 keeps and to which
+release 1.5 adds the low-leakage derivative's memories under the define
+`DMR_WIDE_MEMORIES`; `model/` and `tb/` hold release 1.3's. Releases 1.0,
+1.1 and 1.2 are built by make from their release commits (bc42053,
+d304040, 8357330), which it takes from the repository's history into
+`build/release/` (a clone without that history cannot build them). `make
+release-1.2` builds release 1.2, whose own Makefile builds the other two.
+Release 1.2.1 (098e3f9) was built and signed off from a clean checkout of
+its commit (run signoff-13). Release 1.3 (7162453) and release 1.4
+(84e960d), built again from fresh clones of their commits, give their final
+databases bit for bit (31671ae7... and 46ef8568... for both, ff2f9f40... for the compact derivative of release 1.4, run release-1.5). A release commit
+checked out on its own fails sign-off's lock check, and that alone, because
+the lock now holds the bench of release 1.2, which the commit's `tb/` before
+release 1.2.1 does not have, the limits of the 1.25 GHz grade, which no
+commit before release 1.3 has, those of the compact derivative, which no
+commit before release 1.4 has, and those of the low-leakage derivative,
+which no commit before release 1.5 has.
 
 ## Port register skew of the 1.25 GHz grade
 
@@ -186,18 +250,21 @@ it at 34.4 ps against its 30 ps. The released layouts were not changed.
 
 ## State
 
-Closed: the specification and design review (R1 to R73), the reference
-model, the RTL at `GRAY_NODES` = 5 in two speed grades and the compact
-derivative, the self-checking bench (locked), constraints for both modes and
-grades, synthesis, the flow to GDS with its spare cells, leakage recovery and
-post-route ECO in both modes, the own checks, the hand-off views of all three
-levels with their own read-back check, the integration notes and the whole
-sign-off of all three levels with their faults, at release.
+Closed: the specification and design review (R1 to R78), the reference
+model, the RTL at `GRAY_NODES` = 5 in two speed grades, the compact
+derivative and the low-leakage derivative with its wide memories, the
+self-checking bench (locked) and the own bench of the wide memories,
+constraints for both modes and grades, synthesis, the flow to GDS with its
+spare cells, leakage recovery and post-route ECO in both modes, the own
+checks, the hand-off views of all four levels with their own read-back
+check, the integration notes and the whole sign-off of all four levels with
+their faults, at release.
 
 Open and noted:
 
 - Five mutants survive, the same five as in release 1.2.1 under new numbers
-  (0, 29, 96, 104 and 105). Each was looked at and none shows at the ports
+  (0, 29, 96, 104 and 105; in the low-leakage derivative 0, 28, 95, 103 and
+  104). Each was looked at and none shows at the ports
   under the interface specification (runs/mutants-1.rst).
 - The bench judges function alone. A macro clock gate whose enable were held
   on would clock its macro in every cycle and change only the power, which
@@ -213,24 +280,41 @@ Open and noted:
   points stand on the crossings. The grades keep the points of their
   release, whose VDD rows lie 5 um from the crossings, so their VDD figures
   carry that pessimism.
-- The derivative's pin channels are 7.668 um against the Floorplan
+- The compact derivative's pin channels are 7.668 um against the Floorplan
   section's 14 um, which the derivative's own check replaces with 7.5 um
   (specification, section Compact derivative). The own floorplan check
-  reads its routed utilization as 64.38%, within 1.5 points of 63%.
+  reads its routed utilization as 64.38%, within 1.5 points of 63%, and
+  sign-off as 64.8%, since sign-off counts its 4,432 taps (129.2 um2, 0.44
+  points) and the own check leaves them out.
 - The two corner arrangements of run compact-1 were laid out only to
   compare, and their settings are kept with the record.
 - At 1.25 GHz the workload's power window holds no frame start, so its power
   is that of four lines of the same stream.
 - The own floorplan check holds the 1.125 GHz grade to 53% utilization plus
-  or minus 1.5 points (54.5% routed). The 1.25 GHz grade has 54.6% in the
-  same outline, which its limits fix as the 1.125 GHz grade's, so the check
-  reports that figure without judging it.
+  or minus 1.5 points (54.11% routed, 54.5% as sign-off counts it with the
+  taps). The 1.25 GHz grade has 54.6% in the same outline, which its limits
+  fix as the 1.125 GHz grade's, so the check reports that figure without
+  judging it. The low-leakage derivative, in the same outline, is judged
+  against 53% as its issue of the targets asks: 54.26% routed, 0.24 points
+  inside the band, after its merge was moved into the capture registers
+  (run lp-2); with the merge before the macros it read 54.56% and failed.
+- The low-leakage derivative's routed cell area is 117 um2 above the
+  grade's, and a larger netlist in this outline would leave the band of the
+  floorplan check.
+- The low-leakage derivative's shared-channel arrangement was laid out only
+  to global routing, to compare (run lp-1), and its settings are kept with
+  the record.
+- The low-leakage derivative's own bench (`make test-memories-lp`) and its
+  reset test around a commit judge the commit's outcome at the ports; where
+  the Resets section leaves the response (OKAY or SLVERR) open, the bench
+  accepts either and still requires the effect.
 - Sign-off reads the port register skew of the 1.25 GHz grade as 34.4 ps
   and the own check 12.3 ps, because sign-off also counts the scan ports'
   registers (section Port register skew of the 1.25 GHz grade). The own
   check does not count them.
 - The tightest hold is +9.9 ps at FF in the 1.125 GHz grade and +10.4 ps in
-  the 1.25 GHz grade, in both modes.
+  the 1.25 GHz grade, in both modes, and +8.9 ps in the low-leakage
+  derivative, from the AXI address input `s_axi_araddr[2]` to its register.
 - The own `scan_en` check reads less setup than sign-off on the same path,
   from the extraction, as in release 1.2 (specification, section Modes).
 - The SPEF views of SS and FF, written from one set of extraction rules,
@@ -257,11 +341,11 @@ Open and noted:
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes |
 | `model/` | bit-exact reference model and its self-checks |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file; the low-leakage derivative's memories under the define `DMR_WIDE_MEMORIES` |
 | `tb/` | self-checking testbench (locked), reset and scan benches, macro models, the open items (`tb/pending`) |
-| `tests/cases/` | generated input and expected vectors with their generator |
+| `tests/` | the own bench of the wide memories, the walk of the four-row reads, generated input and expected vectors with their generator (`tests/cases/`), planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the functional and scan shift modes, and each speed grade's clock periods |
-| `flow/` | one layout script a stage, with its settings, the compact derivative's settings and those of its trial arrangements, and the view scripts |
+| `flow/` | one layout script a stage, with its settings, each derivative's settings and those of its trial arrangements, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | sign-off configuration of each level with its two power variants, the settings all share and those of the grades, locked limits, feed points |
 | `runs/` | run table, run records, figures of the last sign-off, layout pictures |
@@ -273,16 +357,20 @@ The project needs the ASAP7 platform of the installed flow (`FLOW_HOME`), the
 tools listed in `tools/README.rst`, and the `signoff` command, which is the
 project's sign-off. Everything is built under `build/`. Each make target
 builds the 1.125 GHz grade, with `GRADE=1g25` the 1.25 GHz grade under
-`build/1g25/`, and with `GRADE=compact` the compact derivative under
-`build/compact/`; `make signoff` runs the three levels in turn.
+`build/1g25/`, with `GRADE=compact` the compact derivative under
+`build/compact/`, and with `GRADE=lp` the low-leakage derivative under
+`build/lp/`; `make signoff` runs the four levels in turn.
 
 The test command is `bash .ci/run`. It runs each step of `make ci-steps`:
 the bench, coverage and mutants through sign-off, the model's and the own
 checks' self-tests, the four-state reset check, the flow through global
 placement with its placement checks, the floorplan targets, the early
 sign-off on the placed design, and the equivalence of its netlist with the
-RTL, then the bench and the flow steps again for the 1.25 GHz grade and for
-the compact derivative. It ends with a line `N passed, N failed`.
+RTL, then the bench and the flow steps again for the 1.25 GHz grade, the
+compact derivative and the low-leakage derivative, which also runs its own
+bench of the wide memories, the walk of its four-row reads and the
+four-state check. The four levels run side by side, each level's steps one
+after the other. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -294,9 +382,11 @@ the compact derivative. It ends with a line `N passed, N failed`.
 | `make report-port-arcs` | the worst arc of each port group in the Liberty models, for the integration notes |
 | `make check-scan-enable` | `scan_en` timed in shift from its pin at SS and FF |
 | `make signoff-ir` | sign-off's power and IR drop in the `ir` variant, each macro at its specification figure |
+| `make signoff-ir-crossings` | the same for the 1.125 GHz grade's released layout with its feed points on the M8 crossings, the derivatives' rule |
+| `make test-memories-lp` | the own bench of the low-leakage derivative's wide memories |
 | `make report-units` | setup at SS by unit on a stage's database (`UNITS_STAGE`, `UNITS_SPEF`) |
-| `make signoff` | all of the above for the three levels, the whole sign-off in both power variants, then the own checks |
-| `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run of the 1.125 GHz grade: every check again, with the faults that need the routed database planted; `signoff/albula_dmr_1g25.toml` for the 1.25 GHz grade, `signoff/albula_dmr_compact.toml` for the derivative |
+| `make signoff` | all of the above for the four levels, the whole sign-off in both power variants, then the own checks |
+| `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run of the 1.125 GHz grade: every check again, with the faults that need the routed database planted; `signoff/albula_dmr_1g25.toml` for the 1.25 GHz grade, `signoff/albula_dmr_compact.toml` and `signoff/albula_dmr_lp.toml` for the derivatives |
 
 An own check runs on the files as built, without remaking them, with
 `AS_BUILT=1`, as the sign-off faults do after planting a bad input.

@@ -955,3 +955,63 @@ the exception prefetch on entries 2k and 2k + 1 and across a word boundary;
 the leakage arithmetic (0.945 mW planned); the 523 pins on every third M4
 track; the row fit and the starting utilization of 53.2%; and the 23 mW of
 the supply plan.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 builds and tests the sizing range, three and four gray nodes in
+both memory organizations (specification, section Sizing). The section was
+read against the requirements and the interface specification alone, with
+concrete cases worked at N = 3, 4 and 5 and short simulations of the RTL
+against the model. R79 to R81 are its findings, and none of them changes the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R79. The margin of the vertical pass in the line timer is 2 cycles
+       too high at every N.
+     - The timer counts from the edge that samples the line start, and the
+       pass starts two edges later, so the last column word comes 26 x 3N
+       + 10 cycles after that edge, or 11 with a refused write. The section
+       gave 177, 99 and 21 cycles, counted from the pass start, and section
+       Budgets gave 21 at N = 5.
+     - lesser
+     - Both sections give 175, 97 and 19 cycles and say where the count
+       starts.
+     - sizing bench, vertical pass: 244, 323 and 400 cycles after the
+       sampling edge at N = 3, 4 and 5 (run sizing-1)
+   * - R80. Control macro 5 does not use 234 words.
+     - Macro 5 holds rows 5 to 47, eight rows, so it uses words 0 to 207;
+       only macros 0 to 4 reach word 233 through rows 48 to 52.
+     - lesser
+     - Sections Sizing and Budgets give 234 words in macros 0 to 4 and 208
+       in macro 5, and 234 in every 256x256 macro of the derivative.
+     - none needed
+   * - R81. The synthesis figures at N = 3 and 4 have no run record, and no
+       register counts are given.
+     - The section cited cell counts of a run that had no record, and its
+       only register count, 7,370, is that of the frozen netlist of release
+       1.0, against 7,516 today.
+     - lesser
+     - The Sizing table gives cells and registers at each N from the
+       recorded run.
+     - run sizing-1
+
+Cases of the same review that held: the register decode and read-back at
+and after the last node and reciprocal at every N, against the RTL and the
+model; the reset nodes and reciprocals (the tie at 511.5 rounds up to 512);
+the bracket at, below and above every node, with 18 node settings at N = 3
+and 4 including equal, reversed and end nodes, reciprocals of 0 and 65535
+and 40 outliers, bit-exact against the model; every used and unused bit
+range of the control word, the exception entry and the column word in both
+organizations; the vertical pass of 242, 320 and 398 cycles and where the
+window fetches meet its writes; the exception slots of 86, 107 and 128 bits
+and the streaming of back-to-back outliers; latency 13 and one pixel a
+cycle; 505 registers a node; and the narrower window stage of the slices.

@@ -830,10 +830,12 @@ The vertical pass keeps its 390 cycles at 5 nodes. From release 1.3 its
 product takes two cycles, so the last column word is taken 26 x 15 + 8 =
 398 cycles after the pass starts, plus one cycle at most for a write that
 the window fetch refused (the fetch never refuses two cycles in a row). The
-399 cycles lie 21 cycles inside the 420-cycle line completeness timer at
-5 nodes, and 99 and 177 cycles inside it at 4 and 3 nodes. A 1440x3200 line at 240 Hz lasts at most 1.25 GHz /
-(240 x 3200) = 1,627 cycles, and the shortest legal line 512 cycles, so the
-pass fits either grade.
+pass starts two cycles after the edge that samples its line start, which is
+where the 420-cycle line completeness timer counts from, so the last column
+word is taken at most 401 cycles after that edge, 19 cycles inside the timer
+at 5 nodes (97 and 175 at 4 and 3 nodes, section Sizing). A 1440x3200 line
+at 240 Hz lasts at most 1.25 GHz / (240 x 3200) = 1,627 cycles, and the
+shortest legal line 512 cycles, so the pass fits either grade.
 
 Trial at 800 ps
 ~~~~~~~~~~~~~~~
@@ -2023,8 +2025,10 @@ wire and the setup time.
 The pass of 390 cycles fits within the 420-cycle timer. Its last column
 word is taken 398 cycles after the pass starts (397 up to release 1.2.1),
 plus one cycle at most for a write that a window fetch refused,
-since a fetch never refuses two cycles in a row. That leaves 21 cycles. The
-timer in turn lies 92 cycles inside the shortest legal line, so a stream of
+since a fetch never refuses two cycles in a row. The timer counts from the
+edge that samples the line start, two cycles before the pass starts, so the
+last column word comes at most 401 cycles after that edge, which leaves 19
+cycles. The timer in turn lies 92 cycles inside the shortest legal line, so a stream of
 lines of the programmed width always completes the next line. A 1440x3200
 panel at 144 Hz has lines of up to 2,441 cycles, and at 240 Hz in the
 1.25 GHz grade up to 1,627 cycles, far longer than either.
@@ -2044,8 +2048,8 @@ panel at 144 Hz has lines of up to 2,441 cycles, and at 240 Hz in the
      - last pixel 1439 in interval 22, plus 3
      - 26
    * - control grid words
-     - 9 rows a macro (53 rows over 6) x 26 columns
-     - 234 of 256
+     - at most 9 rows a macro (53 rows over 6) x 26 columns
+     - 234 of 256 (208 in macro 5)
    * - control word
      - 5 nodes x 3 channels x 8 bits
      - 120 of 128 bits
@@ -2097,9 +2101,46 @@ to the Liberty power (section Power, IR analysis).
 Sizing
 ------
 
-The number of gray nodes is set by ``GRAY_NODES`` (N), which the architecture
-accepts from 3 to 5 and which is planned at 5. The multiplier count, the
-pixel throughput and the latency do not depend on it.
+The number of gray nodes N is the parameter ``GRAY_NODES`` of
+``albula_dmr``. The architecture accepts 3 to 5, and the block is planned at
+5, the setting of every level built so far. The parameter defaults to the
+define ``DMR_GRAY_NODES``, which is 5 unless set. The top passes it to the
+register file, the vertical evaluator and the pixel pipeline, and the pixel
+pipeline passes it on to the bracket, the column window, the horizontal
+evaluator and the exception unit.
+
+Trials at 3 and 4 nodes set the define in their design files, which are not
+released. ``design_n3.json`` and ``design_n4.json`` have the organization of
+the 1.125 GHz grade (six 256x128 control macros, two 256x128 exception macros
+and the 64x256 line buffer). ``design_lp_n3.json`` and ``design_lp_n4.json``
+have the wide memories of the low-leakage derivative under
+``DMR_WIDE_MEMORIES`` (three 256x256 control macros and one 256x256 exception
+macro, section Low-leakage derivative). They are selected by ``GRADE=n3``,
+``n4``, ``lp_n3`` and ``lp_n4`` in make. The grade's trials are laid out to
+global routing in the grade's outline and settings, and the derivative's
+trials are synthesized and simulated only.
+
+A smaller N narrows the registers and memory fields that hold a value for
+every node and shortens the vertical pass. The pixel path keeps its ranks,
+because from rank 3 on each rank holds the values of the two nodes that
+bracket the code, whatever N is.
+
+Register file
+~~~~~~~~~~~~~
+
+``CONFIG`` reads N. The register file holds ``GRAY_NODE[n]`` at
+0x0020 + 4n for n < N and ``RECIP[k]`` at 0x0040 + 4k for k < N - 1. It
+decodes each block as eight words, 0x0020 to 0x003C and 0x0040 to 0x005C,
+and takes a word only below N or N - 1. Any other word of the two blocks is
+an address not listed in the Albula-DMR interface specification, section
+Registers. A read or write there is answered with SLVERR and read data 0 and
+changes nothing. The RTL, the reference model and the interface
+specification agree on this at every N. At N = 5 it applies to 0x0034 to
+0x003C and 0x0050 to 0x005C.
+
+The nodes reset to round(1023 n / (N - 1)) and the reciprocals to
+round(65536 / (G[k+1] - G[k])) of those nodes, both rounded half up. The
+register file computes them by integer division at elaboration.
 
 .. list-table::
    :header-rows: 1
@@ -2108,30 +2149,375 @@ pixel throughput and the latency do not depend on it.
      - N = 3
      - N = 4
      - N = 5
-   * - control word, bits
-     - 72
-     - 96
-     - 120
-   * - exception entry, bits
-     - 86
-     - 107
-     - 128
-   * - column word, bits
-     - 108
-     - 144
-     - 180
-   * - column window, bits
-     - 432
-     - 576
-     - 720
-   * - vertical pass, cycles
-     - 234
-     - 312
-     - 390
-   * - node select
+   * - ``CONFIG``
+     - 3
+     - 4
+     - 5
+   * - ``GRAY_NODE`` registers
+     - 0x0020 to 0x0028
+     - 0x0020 to 0x002C
+     - 0x0020 to 0x0030
+   * - SLVERR in the node block
+     - 0x002C to 0x003C
+     - 0x0030 to 0x003C
+     - 0x0034 to 0x003C
+   * - ``RECIP`` registers
+     - 0x0040, 0x0044
+     - 0x0040 to 0x0048
+     - 0x0040 to 0x004C
+   * - SLVERR in the reciprocal block
+     - 0x0048 to 0x005C
+     - 0x004C to 0x005C
+     - 0x0050 to 0x005C
+   * - reset nodes
+     - 0, 512, 1023
+     - 0, 341, 682, 1023
+     - 0, 256, 512, 767, 1023
+   * - reset reciprocals
+     - 128, 128
+     - 192, 192, 192
+     - 256, 256, 257, 256
+
+At N = 3 the middle node 511.5 rounds up to 512, and the spans of 512 and 511
+both give 128 (65536 / 511 = 128.25). At N = 4 the nodes are exact and each
+span of 341 gives 192 (192.19).
+
+Bracket and shadow registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file holds N nodes of 10 bits and N - 1 reciprocals of 16 bits,
+and the pixel pipeline holds a shadow copy of both. The shadow copy checks
+the N - 1 pairs of neighbouring nodes for ``NODE_ORDER``. For each channel
+the bracket compares the code with the inner nodes G[1] to G[N-2] and counts
+those at or below it. The count k is registered one-hot in N - 1 bits, in
+three copies: the lower and upper window selects of the horizontal evaluator
+and the node select. The node select picks the lower node and the reciprocal
+from N - 1 candidates. The window selects pick each tap of the lower node
+from nodes 0 to N - 2 and of the upper node from nodes 1 to N - 1, and the
+exception unit selects the entry's corrections in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - N = 3
+     - N = 4
+     - N = 5
+   * - inner node compares a channel
+     - 1
+     - 2
+     - 3
+   * - count k
+     - 2 bits
+     - 2 bits
+     - 3 bits
+   * - node, window and correction selects
      - 2:1
      - 3:1
      - 4:1
+   * - select registers at rank 2, 3 channels by 3 copies
+     - 18
+     - 27
+     - 36
+   * - gray nodes
+     - 3, 30 bits
+     - 4, 40 bits
+     - 5, 50 bits
+   * - reciprocals
+     - 2, 32 bits
+     - 3, 48 bits
+     - 4, 64 bits
+   * - node and reciprocal bits, register file and shadow
+     - 124
+     - 176
+     - 228
+
+Memory words
+~~~~~~~~~~~~
+
+A control word holds P[n][ch] in bits 8 (3n + ch) + 7 : 8 (3n + ch), and an
+exception entry holds its raster index in bits 127:105 and E[n][ch] in bits
+7 (3n + ch) + 6 : 7 (3n + ch) (Albula-DMR interface specification, section
+Memories). A column word of the line buffer holds V[n][ch] in bits
+12 (3n + ch) + 11 : 12 (3n + ch). In the low-leakage derivative half h of a
+256-bit word is bits 128 h + 127 : 128 h and holds one 128-bit word of the
+map. Every field and unused range of that half lies 128 h bits higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - N = 3
+     - N = 4
+     - N = 5
+   * - control word, fields
+     - 71:0, 72 of 128 bits
+     - 95:0, 96 of 128 bits
+     - 119:0, 120 of 128 bits
+   * - control word, unused
+     - 127:72
+     - 127:96
+     - 127:120
+   * - 256x256 control word, unused
+     - 127:72, 255:200
+     - 127:96, 255:224
+     - 127:120, 255:248
+   * - exception entry, fields
+     - 127:105 and 62:0, 86 of 128 bits
+     - 127:105 and 83:0, 107 of 128 bits
+     - 127:0, 128 bits
+   * - exception entry, unused
+     - 104:63
+     - 104:84
+     - none
+   * - 256x256 exception word, unused
+     - 104:63, 232:191
+     - 104:84, 232:212
+     - none
+   * - column word, fields
+     - 107:0, 108 of 256 bits
+     - 143:0, 144 of 256 bits
+     - 179:0, 180 of 256 bits
+   * - column word, unused
+     - 255:108
+     - 255:144
+     - 255:180
+
+The counts of words do not change. Control macros 0 to 4 of the map use 234
+of their 256 words and macro 5 uses 208 (rows 5 to 47), every 256x256
+control macro of the derivative uses 234, the list has 512 entries, and the
+line buffer uses 52 of its 64 words. Unused bits of the control grid and the exception list are
+stored and read back over AXI4-Lite at every N, and the derivative's commit
+writes the other half of the word back as it was read. The engine ignores them
+on read. The vertical evaluator selects field 3n + ch of each captured word
+with a 4-bit value counter that runs from 0 to 3N - 1. The select keeps its 16
+positions at every N, and bits 24N and above never reach a tap. The queue
+slots load bits 127:105 and 21N - 1 : 0 of the entry, taken from half e mod 2
+of the word in the derivative. The pass writes zeros above bit 36N - 1 of a
+column word, and the column window reads bits 36N - 1 : 0 alone. To show that
+the unused bits do not reach the output, the sizing bench's random grids and
+lists must fill them with random data, as the released cases do with bits
+127:120 of the grid words.
+
+Vertical evaluator
+~~~~~~~~~~~~~~~~~~
+
+The pass selects the 3N values of each of the 26 columns, one a cycle, and
+issues the reads of the next column at value 3N - 3, for their capture to
+land just after the last select of the column. The rounded values load 3N
+slot registers of 12 bits, each behind a clock gate of its own, and the
+column word is written after value 3N - 1. The last column word is taken
+26 x 3N + 8 cycles after the pass starts, plus one cycle at most for a write
+that a window fetch refused (section Budgets derives this at N = 5). The
+pass starts two cycles after the edge that samples its line or frame start,
+and the line completeness timer counts from that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - N = 3
+     - N = 4
+     - N = 5
+   * - values a column, 3N
+     - 9
+     - 12
+     - 15
+   * - select cycles, 26 x 3N
+     - 234
+     - 312
+     - 390
+   * - last column word taken, 26 x 3N + 8
+     - 242
+     - 320
+     - 398
+   * - with a refused write
+     - 243
+     - 321
+     - 399
+   * - after the sampling edge of the line start, at most
+     - 245
+     - 323
+     - 401
+   * - cycles left in the 420-cycle timer
+     - 175
+     - 97
+     - 19
+
+The line completeness timer is a constant of the pixel pipeline and stays at
+420 cycles at every N. The line rule, ``BUSY``, ``READY`` and the recovery
+therefore keep their timing at the ports, and a smaller N only widens the
+pass's margin. The timer lies 92 cycles inside the shortest legal line of 512
+cycles, and far inside the longest lines of 2,441 cycles in the 1.125 GHz
+grade at 144 Hz and 1,627 cycles in the 1.25 GHz grade at 240 Hz. The pass
+therefore fits both grades at every N.
+
+For a pass started at a line or frame start, when the pixels of the line
+come on consecutive cycles, the window fetches fall at multiples of 64 cycles
+after the pass start and the write of column c at 3N (c + 1) + 8 cycles. They
+meet at column 7 at N = 5 and at columns 9 and 25 at N = 4, and never at
+N = 3, whose first meeting would be at column 55. At full load the last
+column word is therefore taken 242, 321 and 398 cycles after the pass start
+at N = 3, 4 and 5.
+
+Column window
+~~~~~~~~~~~~~
+
+The window holds 4 columns by 3N values of 12 bits, kept per channel as
+4 x N values (48N bits). The start window has the same width and the next
+column 36N bits. With the bracket's select registers at rank 2 these are the
+slice registers that carry a value for each node. The slice script takes
+every field and its width from the register names of the netlist and has no
+setting for N. A narrower field is spread over the rows of its channel in
+fewer sub-columns, and the window stage takes less of the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - N = 3
+     - N = 4
+     - N = 5
+   * - column window
+     - 432
+     - 576
+     - 720
+   * - start window
+     - 432
+     - 576
+     - 720
+   * - next column
+     - 108
+     - 144
+     - 180
+   * - window stage of the slices
+     - 972
+     - 1,296
+     - 1,620
+   * - rank 2, 105 + 9 (N - 1)
+     - 123
+     - 132
+     - 141
+
+A pass write still waits one cycle at most for a fetch, and the line buffer
+holds two lines of 26 column words at every N.
+
+Exception unit
+~~~~~~~~~~~~~~
+
+The prefetch queue holds four entries of 23 + 21N bits, the raster index and
+the corrections: 86, 107 and 128 bits at N = 3, 4 and 5, and 344, 428 and
+512 bits for the queue. Each entry is still one macro read. The refill loop
+of four cycles, the one-cycle compare and advance and the streaming of
+back-to-back outliers do not change.
+
+Unchanged by N
+~~~~~~~~~~~~~~
+
+N leaves the latency of 13 cycles, one pixel a cycle, the 24 multipliers of
+the horizontal evaluator and the taps of the vertical evaluator, the ranks
+from rank 3 to rank 13, the gray interpolator and the output stage as they
+are. The ports and pins, the ``ID`` (0xD3A1_0012) and its rules, the memory
+part of the address map with its lanes, staging word and lock, the macros'
+count and sizes in either organization, the timers of 420, 16 and 600 cycles
+and the clocks and constraints do not change either. A level reads the same
+``ID`` at every N, and software tells N from ``CONFIG`` alone.
+
+Code that depends on N
+~~~~~~~~~~~~~~~~~~~~~~
+
+No logic exists at N < 5 alone. N sets the loop bounds, widths and padding
+below. Above 5 the fields no longer fit (the value counter of the vertical
+evaluator ends at 15, a control word has 128 bits, and the corrections would
+run into the raster index at bit 105), so ``albula_dmr`` stops the
+elaboration with an error for any N outside 3 to 5 (``g_nodes_range``, the
+only branch on N, which holds no logic). Synthesis and simulation stop there
+at N = 2 and 6, and the N = 5 netlist is unchanged by it. The trials of the low-leakage
+derivative also run the ``DMR_WIDE_MEMORIES`` branches of the vertical
+evaluator and the exception unit at N < 5, which depend on N only through
+these widths. The testbench of the released levels fixes N = 5 in its
+reference and its cases, and at N = 3 and 4 the sizing bench takes its
+place. The reference model takes N from the number of nodes in its
+settings, and it generates the sizing bench's vector cases at each N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - At N = 3 and 4
+     - Sizing bench tests
+   * - ``albula_dmr``
+     - ``DMR_GRAY_NODES``, ``GRAY_NODES`` passed down, the widths of
+       ``cfg_nodes`` (10N), ``cfg_recips`` (16 (N - 1)) and ``lb_wr_data``
+       (36N)
+     - 3 or 4 from the define
+     - every test, the ``CONFIG`` register test showing the value taken
+   * - ``dmr_regfile``
+     - ``node_reset`` and ``recip_reset`` over ``Intervals`` = N - 1, the
+       loops ``g_node`` and ``g_recip``, the bounds of ``hit_node`` and
+       ``hit_recip``, the read-back loops of ``node_read`` and
+       ``recip_read``, the ``CONFIG`` value
+     - 3 or 4 nodes and 2 or 3 reciprocals with the reset values above,
+       SLVERR at the words after them
+     - register tests: ``CONFIG``, reset nodes and reciprocals, the first and
+       last node and reciprocal registers and the addresses after them,
+       writes and reads there
+   * - ``dmr_pixel_pipe``
+     - the shadows ``nodes_q``, ``recips_q`` and ``nodes_next``, and
+       ``nodes_increasing`` over N - 1 pairs
+     - 62 or 88 shadow bits, 2 or 3 pairs
+     - malformed node order, programmed nodes at the range ends, full frames
+       with line and frame starts
+   * - ``dmr_bracket``
+     - ``interval`` over G[1] to G[N-2] with a count of ``$clog2(N)`` bits
+       and a one-hot result of N - 1 bits, ``node_offset`` and
+       ``interval_recip`` over N - 1 nodes, the nine
+       ``rank2_*_select_*_q`` registers
+     - 1 or 2 compares, a 2-bit count, 2:1 or 3:1 selects
+     - random grids and lists, programmed nodes at the range ends,
+       malformed node order
+   * - ``dmr_horizontal_eval``
+     - ``node_taps`` over N - 1 candidates, the window index
+       12 (Nj + n + first node)
+     - 2:1 or 3:1 selects, a column stride of 12N bits
+     - random grids, full frames with line and frame starts
+   * - ``dmr_column_window``
+     - ``COLUMN_BITS``, ``WORD_BITS`` and ``WINDOW_BITS``,
+       ``channel_column`` over N nodes, the zero padding of
+       ``buffer_write_data`` (256 - 36N bits), ``win_*``, ``start_win_*``
+       and ``next_col_*``
+     - padding of 148 or 112 bits (76 at N = 5), a window of 432 or 576
+       bits
+     - full frames with line and frame starts, full load and 64% load
+   * - ``dmr_vertical_eval``
+     - ``Values`` = 3N in ``column_end``, ``pass_end`` and ``read_next``
+       (value 3N - 3), the loop ``g_slot`` of 3N slots and clock gates, the
+       write after value 3N - 1, the held first value (``hold_first``,
+       ``held_q``)
+     - 9 or 12 values and slots, a pass of 234 or 312 select cycles
+     - measure of the vertical pass's cycles per line, full frames with line
+       and frame starts, full load (a refused write at N = 4 and 5) and
+       64% load
+   * - ``dmr_exception_unit``
+     - ``CORRECTION_BITS`` = 21N in the slots' ``correction_q``, the load
+       from ``fill_data`` and ``head_correction``, ``node_correction`` over
+       N - 1 nodes, and the lint waiver on ``fill_data`` in both
+       organizations for its unread bits 104 : 21N
+     - 63 or 84 correction bits a slot, 42 or 21 bits unread
+     - back-to-back outliers, a full 512-entry list, random lists
+
+The latency and throughput measurement covers the whole pixel path at each
+N and must give 13 cycles and one pixel a cycle, as at N = 5.
+
+Size
+~~~~
+
+The registers that depend on N hold 505 N - 41 bits in the RTL (1,474, 1,979
+and 2,484 at N = 3, 4 and 5), and synthesis keeps every register of the
+RTL. Each node less takes out 505 registers. With the 1.125 GHz grade's
+settings, macros excluded, synthesis gives 27,303 cells at N = 3, 29,334 at
+N = 4 and 30,320 at N = 5 (run sizing-1).
 
 The first plan estimated 53,000 placed cells and about 4,900 flops. The
 first synthesis at N = 5 gave 29,814 cells and 7,320 registers (run synth-1).
@@ -2141,3 +2527,16 @@ cells, 33,500 placed cells and 7,400 flops (run place-2). This corrected plan
 is the one used throughout this document. The design is not padded to reach
 the first estimate. The frozen netlist has 30,319 synthesized cells and 7,370
 registers, and the routed block of run signoff-4 has 35,249 placed cells.
+
+Open points
+~~~~~~~~~~~
+
+* At N = 3 a line whose pixels come on consecutive cycles never has a window
+  fetch on a pass write (subsection Vertical evaluator). The one-cycle wait
+  of the pass and the held first value are reached only where gaps in the
+  stream move the fetches. Only the cases with gaps reach them, and not by
+  design: at N = 3 the 64% load case of the sizing bench has one pass with a
+  refused write, which is not the last column's (run sizing-1).
+* The Albula-DMR interface specification gives N as 5 and names no level at
+  3 or 4 nodes. Such a level reads the same ``ID`` as the grade, and
+  ``CONFIG`` alone tells them apart.

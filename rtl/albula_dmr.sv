@@ -1,5 +1,10 @@
+// a derivative with fewer gray nodes sets DMR_GRAY_NODES (3 to 5)
+`ifndef DMR_GRAY_NODES
+`define DMR_GRAY_NODES 5
+`endif
+
 module albula_dmr #(
-  parameter int GRAY_NODES = 5
+  parameter int GRAY_NODES = `DMR_GRAY_NODES
 ) (
   input  logic        clk,
   input  logic        axi_clk,
@@ -39,6 +44,11 @@ module albula_dmr #(
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // the memory words and the value counter of the vertical pass hold five nodes at most
+  if (GRAY_NODES < 3 || GRAY_NODES > 5) begin : g_nodes_range
+    $fatal(1, "GRAY_NODES is %0d, and the design accepts 3 to 5", GRAY_NODES);
+  end
 
   // resets
   logic core_early_reset;

@@ -190,7 +190,10 @@ module dmr_exception_unit #(
   end
 
   // slot fill, one gated slot each
+  // below five nodes the bits between the corrections and the index are unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0]                    fill_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign fill_data = fill_entry_q[0] ? data_q[255:128] : data_q[127:0];
 `else
@@ -268,7 +271,10 @@ module dmr_exception_unit #(
   end
 
   // slot fill, one gated slot each
+  // below five nodes the bits between the corrections and the index are unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0]                    fill_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign fill_data = fill_entry_q[0] ? odd_data_q : even_data_q;
 `endif

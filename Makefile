@@ -8,6 +8,11 @@
 # sign-off configuration and, for a derivative, its layout settings
 # (flow/compact.tcl or flow/lp.tcl over flow/settings.tcl).
 GRADES := 1g125 1g25 compact lp
+# Trials at three and four gray nodes, not released: the 1.125 GHz grade
+# (GRADE=n3, n4), built to global routing in its outline and settings, and
+# the low-leakage derivative's memories (GRADE=lp_n3, lp_n4), synthesized
+# and simulated only
+SIZING_TRIALS := n3 n4 lp_n3 lp_n4
 GRADE ?= 1g125
 PERIODS := $(GRADE)
 FLOW_LEVEL :=
@@ -31,8 +36,14 @@ GRADE_NAME := albula_dmr_$(GRADE)
 DESIGN_JSON := design_lp.json
 PERIODS := 1g125
 FLOW_LEVEL := lp
+else ifneq ($(filter $(GRADE),$(SIZING_TRIALS)),)
+BUILD := build/$(GRADE)
+GRADE_NAME := albula_dmr_$(GRADE)
+DESIGN_JSON := design_$(GRADE).json
+PERIODS := 1g125
+FLOW_LEVEL := $(if $(filter lp_%,$(GRADE)),lp)
 else
-$(error GRADE must be one of: $(GRADES))
+$(error GRADE must be one of: $(GRADES) $(SIZING_TRIALS))
 endif
 export FLOW_LEVEL
 GRADE_SDC := constraints/grade_$(PERIODS).sdc
@@ -58,7 +69,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 # a trial arrangement's settings read those of the derivative
 LEVEL_BASE := $(firstword $(subst _, ,$(FLOW_LEVEL)))
-LEVEL_SETTINGS := $(if $(filter $(LEVEL_BASE),$(FLOW_LEVEL)),$(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl),$(wildcard flow/$(LEVEL_BASE)*.tcl))
+LEVEL_SETTINGS := $(if $(FLOW_LEVEL),$(if $(filter $(LEVEL_BASE),$(FLOW_LEVEL)),flow/$(FLOW_LEVEL).tcl,$(wildcard flow/$(LEVEL_BASE)*.tcl)))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LEVEL_SETTINGS)
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
@@ -279,7 +290,7 @@ MEMORIES_TEST_DIR := $(BUILD)/tests
 
 .PHONY: test-memories check-four-row-reads
 test-memories: $(DESIGN_JSON)
-	@test -n "$(RTL_DEFINES)" || { echo "test-memories: GRADE=$(GRADE) has no wide memories; TEST FAIL"; exit 1; }
+	@test -n "$(filter DMR_WIDE_MEMORIES,$(RTL_DEFINES))" || { echo "test-memories: GRADE=$(GRADE) has no wide memories; TEST FAIL"; exit 1; }
 	@mkdir -p $(MEMORIES_TEST_DIR)
 	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/wide_memories_tb.sv > $(MEMORIES_TEST_DIR)/files.f
 	@$(call run_sim,$(MEMORIES_TEST_DIR)/files.f,wide_memories_tb,1) > $(MEMORIES_TEST_DIR)/wide_memories.log 2>&1; status=$$?; \
@@ -288,6 +299,80 @@ test-memories: $(DESIGN_JSON)
 
 check-four-row-reads:
 	python3 tests/four_row_reads.py
+
+# The project's own bench of the gray node count, on the level's RTL or on its
+# synthesized netlist: the register map at and after the last node, the cases
+# of tests/cases/nodesN, and the vertical pass of each line. SIZING_RTL names
+# a copy of rtl/ to run instead.
+SIZING_NODES := $(or $(patsubst DMR_GRAY_NODES=%,%,$(filter DMR_GRAY_NODES=%,$(RTL_DEFINES))),5)
+SIZING_DIR ?= $(BUILD)/tests/sizing
+SIZING_CASES ?= tests/cases/nodes$(SIZING_NODES)
+SIZING_TESTS ?= registers vectors vertical
+SIZING_RTL ?=
+SIZING_LOCKED_CASES := basic,height1,height3,outliers,nodes,node_order,unsorted,full_list,malformed,workload
+sizing_rtl = $(if $(SIZING_RTL),$(patsubst rtl/%,$(SIZING_RTL)/%,$(1)),$(1))
+
+# $(call sizing_sim,FILES,FOLDER,TESTS,CASES): one simulation a test, each with its own log
+define sizing_sim
+	@mkdir -p $(2)
+	@status=0; for test in $(3); do \
+	  { printf '%s\n' $(1); echo "+test=$$test"; echo "+cases=$(4)"; } > $(2)/$$test.f; \
+	  start=$$(date +%s); \
+	  $(call run_sim,$(2)/$$test.f,sizing_tb,1) > $(2)/$$test.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|FIGURE|  )' $(2)/$$test.log | head -n 40; \
+	  if grep -q '^BENCH PASS' $(2)/$$test.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "sizing $$test: $$verdict, $$(grep -c '^PASS' $(2)/$$test.log) checks passed, $$(grep -c '^FAIL' $(2)/$$test.log) failed, $$(( $$(date +%s) - start )) s, log $(2)/$$test.log"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "TEST PASS"; else echo "TEST FAIL"; exit 1; fi
+endef
+
+.PHONY: test-sizing test-sizing-netlist test-sizing-locked check-sizing-fault
+test-sizing: $(DESIGN_JSON)
+	@echo "sizing: GRADE=$(GRADE), N = $(SIZING_NODES), cases $(SIZING_CASES)$(if $(SIZING_RTL), RTL from $(SIZING_RTL))"
+	$(call sizing_sim,$(addprefix -D,$(RTL_DEFINES)) -DSIZING_PROBES $(call sizing_rtl,$(call design_files,$(DESIGN_JSON))) $(XCHECK_MODELS) tests/sizing_tb.sv,$(SIZING_DIR),$(SIZING_TESTS),$(SIZING_CASES))
+
+# The netlist holds every cell flavour, and the kit models the R cells alone.
+# It is used as synthesized and never rebuilt here.
+test-sizing-netlist:
+	@echo "sizing: GRADE=$(GRADE), N = $(SIZING_NODES), netlist $(SYNTH_NETLIST), cases $(SIZING_CASES)"
+	@test -s $(SYNTH_NETLIST) || { echo "sizing: netlist $(SYNTH_NETLIST) is missing"; echo "TEST FAIL"; exit 1; }
+	@mkdir -p $(SIZING_DIR)/netlist
+	@python3 tb/models/cell_flavors.py $(SCAN_RVT_MODELS) > $(SIZING_DIR)/netlist/cell_flavors.v
+	$(call sizing_sim,$(addprefix -D,$(RTL_DEFINES)) -DSIZING_NETLIST -DSIZING_PROBES $(SCAN_RVT_MODELS) $(SIZING_DIR)/netlist/cell_flavors.v \
+	  $(SCAN_MODELS) $(SYNTH_NETLIST) tests/sizing_tb.sv,$(SIZING_DIR)/netlist,$(SIZING_TESTS),$(SIZING_CASES))
+
+# the cases that the locked bench reads, through both benches
+test-sizing-locked: $(DESIGN_JSON)
+	@test "$(SIZING_NODES)" = 5 || { echo "sizing: the locked cases are at five nodes, GRADE=$(GRADE) has $(SIZING_NODES)"; echo "TEST FAIL"; exit 1; }
+	@mkdir -p $(SIZING_DIR)/locked
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tb/dmr_reference.sv \
+	  tb/albula_dmr_tb.sv +test=vectors +case=$(SIZING_LOCKED_CASES) > $(SIZING_DIR)/locked/locked_bench.f
+	@$(call run_sim,$(SIZING_DIR)/locked/locked_bench.f,albula_dmr_tb,1) > $(SIZING_DIR)/locked/locked_bench.log 2>&1; \
+	  grep -E '^BENCH' $(SIZING_DIR)/locked/locked_bench.log | sed 's/^/locked bench: /'
+	$(call sizing_sim,$(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/sizing_tb.sv \
+	  +case=$(SIZING_LOCKED_CASES),$(SIZING_DIR)/locked,vectors,tests/cases)
+	@grep -q '^BENCH PASS' $(SIZING_DIR)/locked/locked_bench.log && ! grep -q '^BENCH FAIL' $(SIZING_DIR)/locked/locked_bench.log \
+	  || { echo "sizing: the locked bench does not pass on the same cases"; echo "TEST FAIL"; exit 1; }
+	@echo "sizing: both benches pass on the locked cases"
+
+# Bad inputs, both expected to fail at three nodes: the cases of four nodes,
+# and the register decode of five nodes planted in a copy of the RTL.
+SIZING_FAULT_DIR := build/n3/tests/sizing/faults
+check-sizing-fault:
+	@rm -rf $(SIZING_FAULT_DIR) && mkdir -p $(SIZING_FAULT_DIR)/decode
+	@cp -r rtl $(SIZING_FAULT_DIR)/decode/ && cd $(SIZING_FAULT_DIR)/decode && git apply $(CURDIR)/tests/faults/sizing_node_decode.patch
+	@$(MAKE) --no-print-directory test-sizing GRADE=n3 SIZING_CASES=tests/cases/nodes4 SIZING_TESTS=vectors \
+	  SIZING_DIR=$(SIZING_FAULT_DIR)/cases > $(SIZING_FAULT_DIR)/cases.log 2>&1; \
+	  cases=$$?; grep -E '^(FAIL|TEST)' $(SIZING_FAULT_DIR)/cases.log | sed 's/^/fault cases of four nodes: /' | tail -n 4; \
+	  $(MAKE) --no-print-directory test-sizing GRADE=n3 SIZING_RTL=$(SIZING_FAULT_DIR)/decode/rtl SIZING_TESTS=registers \
+	  SIZING_DIR=$(SIZING_FAULT_DIR)/decode > $(SIZING_FAULT_DIR)/decode.log 2>&1; \
+	  decode=$$?; grep -E '^(FAIL|TEST)' $(SIZING_FAULT_DIR)/decode.log | sed 's/^/fault decode of five nodes: /' | tail -n 4; \
+	  caught=0; \
+	  if [ $$cases -ne 0 ] && grep -q '^FAIL vectors .* differ' $(SIZING_FAULT_DIR)/cases.log; then caught=$$((caught + 1)); \
+	  else echo "sizing fault: the cases of four nodes passed at three"; fi; \
+	  if [ $$decode -ne 0 ] && grep -q '^FAIL registers after GRAY_NODE' $(SIZING_FAULT_DIR)/decode.log; then caught=$$((caught + 1)); \
+	  else echo "sizing fault: the planted decode fault passed"; fi; \
+	  echo "sizing faults caught: $$caught of 2"; test $$caught -eq 2
 
 # sign-off checks that need no layout
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -366,6 +451,19 @@ CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorpl
 
 %-lp:
 	$(MAKE) --no-print-directory $* GRADE=lp
+
+# STEP-n3 runs STEP at three gray nodes, STEP-lp_n3 in the wide memories
+%-n3:
+	$(MAKE) --no-print-directory $* GRADE=n3
+
+%-n4:
+	$(MAKE) --no-print-directory $* GRADE=n4
+
+%-lp_n3:
+	$(MAKE) --no-print-directory $* GRADE=lp_n3
+
+%-lp_n4:
+	$(MAKE) --no-print-directory $* GRADE=lp_n4
 
 .PHONY: ci ci-steps
 ci-steps:

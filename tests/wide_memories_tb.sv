@@ -1,10 +1,14 @@
 `timescale 1ns/1ps
 
+`ifndef DMR_GRAY_NODES
+`define DMR_GRAY_NODES 5
+`endif
+
 module wide_memories_tb;
 
   localparam real CLK_PERIOD = 0.888889;
   localparam int LATENCY = 13;
-  localparam int NODES = 5;
+  localparam int NODES = `DMR_GRAY_NODES;
   localparam int ENTRIES = 512;
   localparam int READY_CYCLES = 600;
   localparam int AXI_TIMEOUT = 4000;
@@ -18,7 +22,10 @@ module wide_memories_tb;
   localparam logic [15:0] FRAME_WIDTH = 16'h0008;
   localparam logic [15:0] FRAME_HEIGHT = 16'h000C;
   localparam logic [15:0] EXC_COUNT = 16'h0010;
+  localparam logic [15:0] CONFIG = 16'h0014;
   localparam logic [15:0] ID = 16'h0018;
+  localparam logic [15:0] GRAY_NODE = 16'h0020;
+  localparam logic [15:0] RECIP = 16'h0040;
 
   localparam int BUSY = 0;
   localparam int READY = 1;
@@ -26,6 +33,37 @@ module wide_memories_tb;
   localparam int LINE_INCOMPLETE = 9;
   localparam int EXC_STALE = 11;
   localparam int OUT_OF_FRAME = 12;
+
+  if (NODES < 3 || NODES > 5) begin : g_nodes_range
+    $error("DMR_GRAY_NODES is %0d, outside 3 to 5", NODES);
+  end
+
+  // word fields
+  localparam int CONTROL_BITS = 24 * NODES;
+  localparam int CORRECTION_BITS = 21 * NODES;
+  localparam logic [127:0] CONTROL_UNUSED = {128{1'b1}} << CONTROL_BITS;
+  localparam logic [127:0] ENTRY_UNUSED = ({128{1'b1}} << CORRECTION_BITS) & {23'h0, {105{1'b1}}};
+
+  // reset nodes and reciprocals, rounded half up
+  typedef int node_list_t [NODES];
+  typedef int interval_list_t [NODES - 1];
+
+  function automatic node_list_t reset_nodes();
+    node_list_t nodes;
+    for (int n = 0; n < NODES; n++) nodes[n] = $rtoi(1023.0 * n / (NODES - 1) + 0.5);
+    return nodes;
+  endfunction
+
+  function automatic interval_list_t reset_recips();
+    node_list_t nodes;
+    interval_list_t recips;
+    nodes = reset_nodes();
+    for (int k = 0; k < NODES - 1; k++) recips[k] = $rtoi(65536.0 / (nodes[k + 1] - nodes[k]) + 0.5);
+    return recips;
+  endfunction
+
+  localparam node_list_t GRAY = reset_nodes();
+  localparam interval_list_t RECIPROCAL = reset_recips();
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -620,26 +658,30 @@ module wide_memories_tb;
         a = $urandom_range(0, 255);
         for (int half = 0; half < 2; half++) begin
           case (pattern)
-            0: word = {8'hff, 120'h0};
-            1: word = {8'ha5 ^ 8'(half * 8'hff), 120'h0} | (random_word() & {8'h00, {120{1'b1}}});
-            default: word = {8'($urandom_range(1, 255)), 120'h0} | (random_word() & {8'h00, {120{1'b1}}});
+            0: word = CONTROL_UNUSED;
+            1: word = ({16{8'ha5 ^ 8'(half * 8'hff)}} & CONTROL_UNUSED) | (random_word() & ~CONTROL_UNUSED);
+            default: begin
+              word = {8'($urandom_range(1, 255)), 120'h0} | (random_word() & ~CONTROL_UNUSED);
+              if (CONTROL_BITS < 120) word |= random_word() & CONTROL_UNUSED & {8'h00, {120{1'b1}}};
+            end
           endcase
           commit_control(2 * p + half, a, word);
         end
-        check_control(2 * p, a, "bits 127:120 in half 0");
-        check_control(2 * p + 1, a, "bits 127:120 in half 1");
+        check_control(2 * p, a, $sformatf("bits 127:%0d in half 0", CONTROL_BITS));
+        check_control(2 * p + 1, a, $sformatf("bits 127:%0d in half 1", CONTROL_BITS));
       end
     end
-    // every bit of an entry is used for five nodes, so all of them are checked
+    // every bit of an entry is read back, the unused bits under the index included
     for (int pattern = 0; pattern < 3; pattern++) begin
       int k;
       k = $urandom_range(0, ENTRIES / 2 - 1);
       commit_exception(2 * k, pattern == 0 ? '1 : random_word());
-      commit_exception(2 * k + 1, pattern == 0 ? {23'h7fffff, 105'h0} : random_word());
+      commit_exception(2 * k + 1, pattern == 0 ? {23'h7fffff, 105'h0} | ENTRY_UNUSED : random_word());
       check_exception(2 * k, "all bits of entry 2k");
       check_exception(2 * k + 1, "all bits of entry 2k+1");
     end
-    end_test("control bits 127:120 in both halves of each physical macro, all entry bits");
+    end_test($sformatf("control bits 127:%0d in both halves of each physical macro, all entry bits, %0d of them unused",
+                       CONTROL_BITS, 105 - CORRECTION_BITS));
   endtask
 
   // random map
@@ -733,9 +775,6 @@ module wide_memories_tb;
     end
   end
 
-  localparam int GRAY [NODES] = '{0, 256, 512, 767, 1023};
-  localparam int RECIP [NODES - 1] = '{256, 256, 257, 256};
-
   function automatic int correct_channel(input int v, input int corrections [NODES]);
     int k, d, f, s0, s1, blend, out;
     k = 0;
@@ -743,7 +782,7 @@ module wide_memories_tb;
     d = v - GRAY[k];
     if (d < 0) f = 0;
     else begin
-      f = (d * RECIP[k] + 8) >>> 4;
+      f = (d * RECIPROCAL[k] + 8) >>> 4;
       if (f > 4096) f = 4096;
     end
     s0 = corrections[k] * 16;
@@ -777,6 +816,7 @@ module wide_memories_tb;
     entry[127:105] = 23'(index);
     for (int field = 0; field < 3 * NODES; field++)
       entry[7 * field +: 7] = random_values ? 7'($urandom) : 7'(constant);
+    if (ENTRY_UNUSED != '0) entry |= (random_values ? random_word() : '1) & ENTRY_UNUSED;
     return entry;
   endfunction
 
@@ -847,11 +887,11 @@ module wide_memories_tb;
     int grid_words;
     begin_test("g exceptions on the pixel stream");
 
-    // zero grid
+    // zero grid, unused bits set
     grid_words = 0;
     for (int row = 0; row < 53; row++)
       for (int c = 0; c < 26; c++) begin
-        commit_control(row % 6, (row / 6) * 26 + c, '0);
+        commit_control(row % 6, (row / 6) * 26 + c, CONTROL_UNUSED);
         grid_words++;
       end
 
@@ -881,8 +921,9 @@ module wide_memories_tb;
     run_frame(1'b0);
     check_sticky("uncorrected frame");
     monitor_on = 1'b0;
-    end_test($sformatf("%0d pixels checked, %0d outliers corrected of which %0d changed, %0d grid words zeroed",
-                       pixels_checked, outliers_seen, outliers_changed, grid_words));
+    end_test($sformatf("%0d pixels checked, %0d outliers corrected of which %0d changed, %0d grid words zero with bits 127:%0d set, entry bits %s",
+                       pixels_checked, outliers_seen, outliers_changed, grid_words, CONTROL_BITS,
+                       ENTRY_UNUSED == '0 ? "all used" : $sformatf("104:%0d set", CORRECTION_BITS)));
   endtask
 
   // reset around a commit
@@ -1147,6 +1188,7 @@ module wide_memories_tb;
 
   initial begin
     logic [31:0] data;
+    string settings;
     repeat (12) @(posedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
@@ -1154,6 +1196,25 @@ module wide_memories_tb;
 
     reg_read(ID, data);
     if (data !== 32'hD3A1_0012) miss($sformatf("ID reads 0x%08h", data));
+
+    begin_test("node registers at reset");
+    reg_read(CONFIG, data);
+    if (data !== 32'(NODES)) miss($sformatf("CONFIG reads 0x%08h, expected %0d nodes", data, NODES));
+    for (int n = 0; n < NODES; n++) begin
+      reg_read(GRAY_NODE + 16'(4 * n), data);
+      if (data !== 32'(GRAY[n])) miss($sformatf("GRAY_NODE[%0d] reads %0d at reset, expected %0d", n, data, GRAY[n]));
+    end
+    for (int k = 0; k < NODES - 1; k++) begin
+      reg_read(RECIP + 16'(4 * k), data);
+      if (data !== 32'(RECIPROCAL[k])) miss($sformatf("RECIP[%0d] reads %0d at reset, expected %0d", k, data, RECIPROCAL[k]));
+    end
+    read_lane(GRAY_NODE + 16'(4 * NODES), data, SLVERR);
+    read_lane(RECIP + 16'(4 * (NODES - 1)), data, SLVERR);
+    settings = $sformatf("CONFIG %0d, nodes", NODES);
+    foreach (GRAY[n]) settings = {settings, $sformatf(" %0d", GRAY[n])};
+    settings = {settings, ", reciprocals"};
+    foreach (RECIPROCAL[k]) settings = {settings, $sformatf(" %0d", RECIPROCAL[k])};
+    end_test($sformatf("%s, SLVERR at 0x%04h and 0x%04h", settings, GRAY_NODE + 16'(4 * NODES), RECIP + 16'(4 * (NODES - 1))));
 
     test_halves();
     test_read_after_commit();

@@ -72,36 +72,37 @@ def grid_extent(width, height):
     return rows, columns
 
 
-def random_points(rng, low=-128, high=127):
-    return [[rng.randint(low, high) for _ in range(model.CHANNELS)] for _ in range(model.GRAY_NODES)]
+def random_points(rng, low=-128, high=127, nodes=model.GRAY_NODES):
+    return [[rng.randint(low, high) for _ in range(model.CHANNELS)] for _ in range(nodes)]
 
 
-def random_grid(memory, rng, width, height, points=random_points):
+def random_grid(memory, rng, width, height, points=random_points, nodes=model.GRAY_NODES):
     rows, columns = grid_extent(width, height)
     for row in range(rows):
         for column in range(columns):
-            memory.set_point(row, column, points(rng))
-    fill_spare_bits(memory, rng)
+            memory.set_point(row, column, points(rng, nodes=nodes))
+    fill_spare_bits(memory, rng, nodes)
 
 
-def fill_spare_bits(memory, rng):
-    # bits 127:120 of a grid word hold no field; random values there must not reach the output
+def fill_spare_bits(memory, rng, nodes=model.GRAY_NODES):
+    # bits above the last node's fields hold no field; random values there must not reach the output
+    spare = 128 - 8 * model.CHANNELS * nodes
     for location in memory.grid:
-        memory.grid[location] |= rng.getrandbits(8) << 120
+        memory.grid[location] |= rng.getrandbits(spare) << (128 - spare)
 
 
-def random_corrections(rng):
-    return [[rng.randint(-64, 63) for _ in range(model.CHANNELS)] for _ in range(model.GRAY_NODES)]
+def random_corrections(rng, nodes=model.GRAY_NODES):
+    return [[rng.randint(-64, 63) for _ in range(model.CHANNELS)] for _ in range(nodes)]
 
 
-def load_exceptions(memory, rng, indices, first=0):
+def load_exceptions(memory, rng, indices, first=0, nodes=model.GRAY_NODES):
     for entry, index in enumerate(indices, start=first):
-        memory.set_exception(entry, index, random_corrections(rng))
+        memory.set_exception(entry, index, random_corrections(rng, nodes))
 
 
-def settings_for(width, height, count, nodes=None, recips=None):
-    nodes = tuple(nodes) if nodes else model.reset_nodes()
-    recips = tuple(recips) if recips else model.reset_recips()
+def settings_for(width, height, count, nodes=None, recips=None, node_count=model.GRAY_NODES):
+    nodes = tuple(nodes) if nodes else model.reset_nodes(node_count)
+    recips = tuple(recips) if recips else model.reset_recips(node_count)
     return model.Settings(width=width, height=height, exc_count=count, nodes=nodes, recips=recips)
 
 
@@ -362,6 +363,185 @@ CASES = {
 }
 
 
+# cases at a node count N from 3 to 5, in tests/cases/nodesN
+
+def fill_exception_spare_bits(memory, rng, nodes):
+    # below five nodes the bits between the corrections and the index hold no field
+    low = 7 * model.CHANNELS * nodes
+    if low < 105:
+        for entry in memory.exceptions:
+            memory.exceptions[entry] |= rng.getrandbits(105 - low) << low
+
+
+def sized_exceptions(memory, rng, indices, nodes):
+    load_exceptions(memory, rng, indices, nodes=nodes)
+    fill_exception_spare_bits(memory, rng, nodes)
+
+
+def frames(stream, rng, width, height, count, gap, idle_rate=0.0, line_gap=(0, 0)):
+    for frame in range(count):
+        if frame:
+            stream.frame_gap(gap)
+        for y in range(height):
+            if y and line_gap[1]:
+                stream.idle(rng.randint(*line_gap))
+            stream.line(random_line(rng, width), "frame" if y == 0 else "line", idle_rate=idle_rate)
+
+
+def sized_basic(nodes):
+    rng = random.Random(11000 + nodes)
+    width, height = 512, 3
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    indices = sorted(rng.sample(range(width * height), 10))
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng, junk=True)
+    stream.idle(5)
+    frames(stream, rng, width, height, 2, rng.randint(16, 40), idle_rate=0.3)
+    stream.idle(20)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+
+
+def range_end_nodes(nodes):
+    # first and last node at the ends of the code range, and nodes one code apart
+    values = {3: (0, 1, 1023), 4: (0, 1, 1022, 1023), 5: (0, 1, 517, 1022, 1023)}[nodes]
+    recips = [model.reciprocal(a, b) for a, b in zip(values, values[1:])]
+    # one reciprocal above its interval's, so the fraction reaches its limit of 4096 inside the interval
+    widest = max(range(nodes - 1), key=lambda k: values[k + 1] - values[k])
+    recips[widest] += 7
+    return values, tuple(recips)
+
+
+def sized_nodes(nodes):
+    rng = random.Random(12000 + nodes)
+    width, height = 512, 2
+    values, recips = range_end_nodes(nodes)
+    memory = model.Memory()
+    rows, columns = grid_extent(width, height)
+    for row in range(rows):
+        for column in range(columns):
+            if column < 4:
+                memory.set_point(row, column, [[127] * 3] * nodes)
+            elif column < 8:
+                memory.set_point(row, column, [[-128] * 3] * nodes)
+            else:
+                memory.set_point(row, column, random_points(rng, nodes=nodes))
+    fill_spare_bits(memory, rng, nodes)
+    indices = [3, 4, 5, 300, 301, 511, 512, 700, 1023]
+    for entry, index in enumerate(indices):
+        value = 63 if entry % 2 == 0 else -64
+        memory.set_exception(entry, index, [[value] * 3] * nodes)
+    fill_exception_spare_bits(memory, rng, nodes)
+    special = sorted({min(1023, max(0, g + d)) for g in values + (512,) for d in range(-3, 4)})
+    stream = Stream(rng)
+    stream.idle(2)
+    for frame in range(2):
+        if frame:
+            stream.frame_gap(30)
+        for y in range(height):
+            line = []
+            for x in range(width):
+                if rng.random() < 0.75:
+                    codes = [special[(x + 7 * ch + 3 * y + frame) % len(special)] for ch in range(3)]
+                else:
+                    codes = [rng.randrange(1024) for _ in range(3)]
+                line.append(pixel_of(codes))
+            stream.line(line, "frame" if y == 0 else "line", idle_rate=0.05)
+    stream.idle(20)
+    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+
+
+def sized_node_order(nodes):
+    rng = random.Random(13000 + nodes)
+    width, height = 512, 2
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    indices = sorted(rng.sample(range(width * height), 6))
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng)
+    stream.idle(2)
+    frames(stream, rng, width, height, 2, 25)
+    stream.idle(20)
+    values = {3: (700, 300, 300), 4: (100, 600, 300, 300), 5: (100, 600, 300, 300, 900)}[nodes]
+    recips = {3: (100, 65535), 4: (100, 65535, 200), 5: (100, 65535, 200, 300)}[nodes]
+    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+
+
+def sized_outliers(nodes):
+    rng = random.Random(14000 + nodes)
+    width, height = 512, 2
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    # runs across a line end and into the last pixel of the frame
+    indices = runs((0, 6), (200, 10), (width - 10, 16), (700, 5), (width * height - 12, 12))
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng)
+    stream.idle(4)
+    frames(stream, rng, width, height, 3, model.QUEUE_REWIND_CYCLES)
+    stream.idle(20)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+
+
+def sized_full_list(nodes):
+    rng = random.Random(15000 + nodes)
+    width, height = 512, 2
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    ends = set(runs((0, 40), (width - 20, 40), (width * height - 40, 40)))
+    indices = sorted(ends | set(rng.sample(sorted(set(range(width * height)) - ends), model.EXCEPTION_ENTRIES - len(ends))))
+    assert len(indices) == model.EXCEPTION_ENTRIES
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng)
+    stream.idle(3)
+    frames(stream, rng, width, height, 2, model.QUEUE_REWIND_CYCLES)
+    stream.idle(20)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+
+
+def sized_workload(nodes):
+    rng = random.Random(16000 + nodes)
+    width, height = 1440, 3
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    taken = set(runs((0, 2), (width - 3, 4), (2 * width + 64, 3), (width * height - 4, 4)))
+    while len(taken) < 60:
+        first = rng.randrange(width * height - 4)
+        taken.update(range(first, first + rng.choice((1, 1, 2, 3, 4))))
+    indices = sorted(taken)
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng)
+    stream.idle(3)
+    frames(stream, rng, width, height, 2, model.QUEUE_REWIND_CYCLES)
+    stream.idle(20)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+
+
+def sized_load64(nodes):
+    rng = random.Random(17000 + nodes)
+    width, height = 768, 3
+    memory = model.Memory()
+    random_grid(memory, rng, width, height, nodes=nodes)
+    indices = sorted(set(runs((0, 3), (width - 2, 4), (width * height - 3, 3))) | set(rng.sample(range(3, width - 2), 20)))
+    sized_exceptions(memory, rng, indices, nodes)
+    stream = Stream(rng, junk=True)
+    stream.idle(4)
+    # one to three idle cycles after 28% of the pixels, and up to 40 between lines
+    frames(stream, rng, width, height, 2, 60, idle_rate=0.28, line_gap=(5, 40))
+    stream.idle(20)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+
+
+SIZED_CASES = {
+    "basic": sized_basic,
+    "nodes": sized_nodes,
+    "node_order": sized_node_order,
+    "outliers": sized_outliers,
+    "full_list": sized_full_list,
+    "workload": sized_workload,
+    "load64": sized_load64,
+}
+
+
 # files
 
 def write_hex(path, values, digits):
@@ -375,9 +555,14 @@ def stim_word(valid, line_start, frame_start, data):
     return (frame_start << 32) | (line_start << 31) | (valid << 30) | data
 
 
-def generate(name, directory):
-    writes, memory, stream = CASES[name]()
-    settings = model.Settings.from_writes(writes)
+def generate(name, directory, nodes=None):
+    if nodes is None:
+        writes, memory, stream = CASES[name]()
+        settings = model.Settings.from_writes(writes)
+    else:
+        writes, memory, stream = SIZED_CASES[name](nodes)
+        settings = model.Settings.from_writes(writes, nodes)
+        assert len(settings.nodes) == nodes and len(settings.recips) == nodes - 1
     result = model.run(memory, settings, stream.cycles)
     assert len(result.outputs) == sum(c[0] for c in stream.cycles)
 
@@ -390,14 +575,32 @@ def generate(name, directory):
     corrected = sum(o.corrected for o in result.outputs)
     hits = sum(o.hit for o in result.outputs)
     flags = " ".join(sorted(result.status, key=model.STATUS_BITS.get)) or "none"
+    load = ""
+    if nodes is not None:
+        load = f"  load {len(result.outputs) / len(stream.cycles):5.1%}"
     print(f"{name:11s} cycles {len(stream.cycles):6d}  pixels {len(result.outputs):6d}  corrected {corrected:6d}"
-          f"  hits {hits:4d}  status {flags}")
+          f"  hits {hits:4d}{load}  status {flags}")
 
 
 def main(argv):
-    names = argv[1:] or list(CASES)
-    for name in names:
-        generate(name, HERE)
+    args = argv[1:]
+    nodes = None
+    if "--nodes" in args:
+        at = args.index("--nodes")
+        if at + 1 >= len(args) or not args[at + 1].isdigit():
+            sys.exit("usage: gen_cases.py [--nodes N] [CASE ...]")
+        nodes = int(args[at + 1])
+        del args[at:at + 2]
+        if not 3 <= nodes <= 5:
+            sys.exit(f"--nodes {nodes}: the node count must be 3 to 5")
+    known = CASES if nodes is None else SIZED_CASES
+    unknown = [name for name in args if name not in known]
+    if unknown:
+        sys.exit(f"unknown case {', '.join(unknown)}; cases: {', '.join(known)}")
+    directory = HERE if nodes is None else HERE / f"nodes{nodes}"
+    directory.mkdir(exist_ok=True)
+    for name in args or list(known):
+        generate(name, directory, nodes)
 
 
 if __name__ == "__main__":

@@ -427,6 +427,19 @@ report-units: $(call flow_odb,$(UNITS_STAGE))
 	  || { tail -n 20 $(FLOW_DIR)/units_$(UNITS_STAGE).log; exit 1; }
 	@sed -n '1,/^endpoints without/p' $(FLOW_DIR)/units_$(UNITS_STAGE).rpt
 
+# setup and hold of a stage's database in each mode at SS and FF
+MODES_STAGE ?= 12_detail_place
+
+.PHONY: report-modes
+report-modes: $(call flow_odb,$(MODES_STAGE))
+	@for mode in func shift; do \
+	  sdc="$(FUNC_SDC)"; test $$mode = shift && sdc=constraints/shift.sdc; \
+	  FLOW_DIR=$(FLOW_DIR) SDC="$$sdc" MODES_STAGE=$(MODES_STAGE) MODES_MODE=$$mode \
+	    $(call run_pnr,checks/report_modes.tcl,$(FLOW_DIR)/modes_$(MODES_STAGE)_$$mode.log) > /dev/null \
+	    || { tail -n 20 $(FLOW_DIR)/modes_$(MODES_STAGE)_$$mode.log; exit 1; }; \
+	  grep -E '^$(MODES_STAGE) ' $(FLOW_DIR)/modes_$(MODES_STAGE)_$$mode.log; \
+	done
+
 # equivalence of the globally placed netlist with the rtl, scan held off
 .PHONY: equiv-placed
 equiv-placed: $(FLOW_DIR)/8_global_place.odb
@@ -435,12 +448,15 @@ equiv-placed: $(FLOW_DIR)/8_global_place.odb
 # continuous integration (.ci/run), a level's steps one at a time and the
 # levels side by side; the 1.25 GHz grade runs the bench at its clocks and the
 # flow through global placement, the compact derivative its configuration's
-# bench and the flow in its outline, and the low-leakage derivative its bench,
-# its own bench of the wide memories and its flow
+# bench and the flow in its outline, the low-leakage derivative its bench,
+# its own bench of the wide memories and its flow, and the sizing trials the
+# own benches at three and four gray nodes in both memory organizations and
+# the synthesis at three with its equivalence
 CI_STEPS := bench mutants check-model check-checks xcheck ci-place check-floorplan-placed early equiv-placed \
   bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25 \
   bench-compact ci-place-compact check-floorplan-placed-compact early-compact equiv-placed-compact \
-  bench-lp test-memories-lp check-four-row-reads-lp xcheck-lp ci-place-lp check-floorplan-placed-lp early-lp equiv-placed-lp
+  bench-lp test-memories-lp check-four-row-reads-lp xcheck-lp ci-place-lp check-floorplan-placed-lp early-lp equiv-placed-lp \
+  test-sizing-n3 test-sizing-n4 test-sizing-lp_n3 test-sizing-lp_n4 test-memories-lp_n3 test-memories-lp_n4 equiv-n3
 
 # STEP-1g25 runs STEP in the 1.25 GHz grade, STEP-compact in the derivative
 %-1g25:

@@ -66,6 +66,31 @@ def random_line(rng, width):
     return [random_pixel(rng) for _ in range(width)]
 
 
+def random_frame(stream, rng, width, height, first="frame", idle_rate=0.0, line_gap=(0, 0)):
+    for y in range(height):
+        if y and line_gap[1]:
+            stream.idle(rng.randint(*line_gap))
+        stream.line(random_line(rng, width), first if y == 0 else "line", idle_rate=idle_rate)
+
+
+def random_frames(stream, rng, width, height, count, gap, idle_rate=0.0, line_gap=(0, 0)):
+    """Frames of random lines; gap is a number of cycles, or a (low, high) range drawn before each frame."""
+    for frame in range(count):
+        if frame:
+            stream.frame_gap(rng.randint(*gap) if isinstance(gap, tuple) else gap)
+        random_frame(stream, rng, width, height, idle_rate=idle_rate, line_gap=line_gap)
+
+
+def random_stream(rng, width, height, lead, frames, gap, junk=False, idle_rate=0.0, line_gap=(0, 0)):
+    stream = Stream(rng, junk)
+    stream.idle(lead)
+    random_frames(stream, rng, width, height, frames, gap, idle_rate, line_gap)
+    stream.idle(20)
+    return stream
+
+
+# memory and settings
+
 def grid_extent(width, height):
     rows = (height - 1) // model.KNOT + 4
     columns = (width - 1) // model.KNOT + 4
@@ -76,12 +101,14 @@ def random_points(rng, low=-128, high=127, nodes=model.GRAY_NODES):
     return [[rng.randint(low, high) for _ in range(model.CHANNELS)] for _ in range(nodes)]
 
 
-def random_grid(memory, rng, width, height, points=random_points, nodes=model.GRAY_NODES):
+def random_memory(rng, width, height, nodes=model.GRAY_NODES):
+    memory = model.Memory()
     rows, columns = grid_extent(width, height)
     for row in range(rows):
         for column in range(columns):
-            memory.set_point(row, column, points(rng, nodes=nodes))
+            memory.set_point(row, column, random_points(rng, nodes=nodes))
     fill_spare_bits(memory, rng, nodes)
+    return memory
 
 
 def fill_spare_bits(memory, rng, nodes=model.GRAY_NODES):
@@ -91,6 +118,14 @@ def fill_spare_bits(memory, rng, nodes=model.GRAY_NODES):
         memory.grid[location] |= rng.getrandbits(spare) << (128 - spare)
 
 
+def fill_exception_spare_bits(memory, rng, nodes=model.GRAY_NODES):
+    # below five nodes the bits between the corrections and the index hold no field
+    low = 7 * model.CHANNELS * nodes
+    if low < 105:
+        for entry in memory.exceptions:
+            memory.exceptions[entry] |= rng.getrandbits(105 - low) << low
+
+
 def random_corrections(rng, nodes=model.GRAY_NODES):
     return [[rng.randint(-64, 63) for _ in range(model.CHANNELS)] for _ in range(nodes)]
 
@@ -98,6 +133,7 @@ def random_corrections(rng, nodes=model.GRAY_NODES):
 def load_exceptions(memory, rng, indices, first=0, nodes=model.GRAY_NODES):
     for entry, index in enumerate(indices, start=first):
         memory.set_exception(entry, index, random_corrections(rng, nodes))
+    fill_exception_spare_bits(memory, rng, nodes)
 
 
 def settings_for(width, height, count, nodes=None, recips=None, node_count=model.GRAY_NODES):
@@ -113,114 +149,76 @@ def runs(*spans):
     return indices
 
 
-# cases
+# cases at any node count
 
-def case_basic():
-    rng = random.Random(1101)
-    width, height = 512, 3
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    indices = sorted(rng.sample(range(width * height), 6))
-    load_exceptions(memory, rng, indices)
-    load_exceptions(memory, rng, [indices[-1] + 1, indices[-1] + 2], first=len(indices))
-    stream = Stream(rng, junk=True)
-    stream.idle(5)
-    for _ in range(2):
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line", idle_rate=0.3)
-        stream.frame_gap(rng.randint(16, 40))
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
-
-
-def case_workload():
-    rng = random.Random(2202)
-    width, height = 1440, 5
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    spans = [(0, 3), (width - 2, 4), (width * height - 5, 5), (3 * width + 700, 8), (2 * width - 1, 1)]
-    taken = set(runs(*spans))
-    while len(taken) < 100:
-        first = rng.randrange(width * height - 4)
-        taken.update(range(first, first + rng.choice((1, 1, 1, 2, 3, 4))))
-    indices = sorted(taken)
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng)
-    stream.idle(3)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(model.QUEUE_REWIND_CYCLES)
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line")
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
-
-
-def case_outliers():
-    rng = random.Random(3303)
-    width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    indices = runs((0, 6), (200, 10), (width - 10, 16), (width * height - 10, 10))
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng)
-    stream.idle(4)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(20)
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line")
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
-
-
-def odd_height(seed, width, height, frames):
+def listed_exceptions(seed, width, height, indices, lead, frames, gap, idle_rate=0.0, nodes=model.GRAY_NODES):
     rng = random.Random(seed)
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    last = width * height - 1
-    indices = sorted({0, width - 1, last} | set(rng.sample(range(width * height), 5)))
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng, junk=True)
-    stream.idle(6)
-    for frame in range(frames):
-        if frame:
-            stream.frame_gap(rng.randint(16, 30))
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line", idle_rate=0.1)
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
+    memory = random_memory(rng, width, height, nodes)
+    load_exceptions(memory, rng, indices, nodes=nodes)
+    stream = random_stream(rng, width, height, lead, frames, gap, idle_rate=idle_rate)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
 
 
-def case_height1():
-    return odd_height(4404, 512, 1, 3)
+def workload(seed, width, height, fixed, total, lengths, nodes=model.GRAY_NODES):
+    rng = random.Random(seed)
+    memory = random_memory(rng, width, height, nodes)
+    taken = set(fixed)
+    while len(taken) < total:
+        first = rng.randrange(width * height - 4)
+        taken.update(range(first, first + rng.choice(lengths)))
+    indices = sorted(taken)
+    load_exceptions(memory, rng, indices, nodes=nodes)
+    stream = random_stream(rng, width, height, lead=3, frames=2, gap=model.QUEUE_REWIND_CYCLES)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
 
 
-def case_height3():
-    return odd_height(4405, 576, 3, 2)
+def full_list(seed, width, height, ends, gap, nodes=model.GRAY_NODES):
+    rng = random.Random(seed)
+    memory = random_memory(rng, width, height, nodes)
+    ends = set(ends)
+    others = sorted(set(range(width * height)) - ends)
+    indices = sorted(ends | set(rng.sample(others, model.EXCEPTION_ENTRIES - len(ends))))
+    assert len(indices) == model.EXCEPTION_ENTRIES
+    load_exceptions(memory, rng, indices, nodes=nodes)
+    stream = random_stream(rng, width, height, lead=3, frames=2, gap=gap)
+    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
 
 
-def case_nodes():
-    rng = random.Random(5505)
+def node_order(seed, count, nodes):
+    rng = random.Random(seed)
     width, height = 512, 2
-    nodes = (24, 130, 400, 401, 990)
-    recips = (model.reciprocal(24, 130), 250, model.reciprocal(400, 401), model.reciprocal(401, 990))
+    memory = random_memory(rng, width, height, nodes)
+    indices = sorted(rng.sample(range(width * height), count))
+    load_exceptions(memory, rng, indices, nodes=nodes)
+    stream = random_stream(rng, width, height, lead=2, frames=2, gap=25)
+    values = {3: (700, 300, 300), 4: (100, 600, 300, 300), 5: (100, 600, 300, 300, 900)}[nodes]
+    recips = {3: (100, 65535), 4: (100, 65535, 200), 5: (100, 65535, 200, 300)}[nodes]
+    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+
+
+def codes_at_nodes(seed, values, recips, indices, special):
+    rng = random.Random(seed)
+    nodes = len(values)
+    width, height = 512, 2
+
+    # grid columns at the ends of the point range, corrections at the ends of theirs
     memory = model.Memory()
     rows, columns = grid_extent(width, height)
     for row in range(rows):
         for column in range(columns):
             if column < 4:
-                memory.set_point(row, column, [[127] * 3] * model.GRAY_NODES)
+                memory.set_point(row, column, [[127] * 3] * nodes)
             elif column < 8:
-                memory.set_point(row, column, [[-128] * 3] * model.GRAY_NODES)
+                memory.set_point(row, column, [[-128] * 3] * nodes)
             else:
-                memory.set_point(row, column, random_points(rng, -128, 127))
-    fill_spare_bits(memory, rng)
-    indices = [3, 4, 300, 301, 511, 700, 1023]
+                memory.set_point(row, column, random_points(rng, nodes=nodes))
+    fill_spare_bits(memory, rng, nodes)
     for entry, index in enumerate(indices):
         value = 63 if entry % 2 == 0 else -64
-        memory.set_exception(entry, index, [[value] * 3] * model.GRAY_NODES)
-    special = [0, 1, 15, 16, 23, 24, 25, 129, 130, 131, 399, 400, 401, 402, 500, 989, 990, 991, 1007, 1008, 1022, 1023]
+        memory.set_exception(entry, index, [[value] * 3] * nodes)
+    fill_exception_spare_bits(memory, rng, nodes)
+
+    # special codes on three pixels in four
     stream = Stream(rng)
     stream.idle(2)
     for frame in range(2):
@@ -236,71 +234,83 @@ def case_nodes():
                 line.append(pixel_of(codes))
             stream.line(line, "frame" if y == 0 else "line", idle_rate=0.05)
     stream.idle(20)
-    return settings_for(width, height, len(indices), nodes, recips).register_writes(), memory, stream
+    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+
+
+# cases
+
+def case_basic():
+    rng = random.Random(1101)
+    width, height = 512, 3
+    memory = random_memory(rng, width, height)
+    indices = sorted(rng.sample(range(width * height), 6))
+    load_exceptions(memory, rng, indices)
+    load_exceptions(memory, rng, [indices[-1] + 1, indices[-1] + 2], first=len(indices))
+    stream = Stream(rng, junk=True)
+    stream.idle(5)
+    random_frames(stream, rng, width, height, 2, (16, 40), idle_rate=0.3)
+    stream.frame_gap(rng.randint(16, 40))
+    stream.idle(20)
+    return settings_for(width, height, len(indices)).register_writes(), memory, stream
+
+
+def case_workload():
+    width, height = 1440, 5
+    spans = [(0, 3), (width - 2, 4), (width * height - 5, 5), (3 * width + 700, 8), (2 * width - 1, 1)]
+    return workload(2202, width, height, runs(*spans), 100, (1, 1, 1, 2, 3, 4))
+
+
+def case_outliers():
+    width, height = 512, 2
+    indices = runs((0, 6), (200, 10), (width - 10, 16), (width * height - 10, 10))
+    return listed_exceptions(3303, width, height, indices, lead=4, frames=2, gap=20)
+
+
+def odd_height(seed, width, height, frames):
+    rng = random.Random(seed)
+    memory = random_memory(rng, width, height)
+    last = width * height - 1
+    indices = sorted({0, width - 1, last} | set(rng.sample(range(width * height), 5)))
+    load_exceptions(memory, rng, indices)
+    stream = random_stream(rng, width, height, lead=6, frames=frames, gap=(16, 30), junk=True, idle_rate=0.1)
+    return settings_for(width, height, len(indices)).register_writes(), memory, stream
+
+
+def case_height1():
+    return odd_height(4404, 512, 1, 3)
+
+
+def case_height3():
+    return odd_height(4405, 576, 3, 2)
+
+
+def case_nodes():
+    values = (24, 130, 400, 401, 990)
+    recips = (model.reciprocal(24, 130), 250, model.reciprocal(400, 401), model.reciprocal(401, 990))
+    indices = [3, 4, 300, 301, 511, 700, 1023]
+    special = [0, 1, 15, 16, 23, 24, 25, 129, 130, 131, 399, 400, 401, 402, 500, 989, 990, 991, 1007, 1008, 1022, 1023]
+    return codes_at_nodes(5505, values, recips, indices, special)
 
 
 def case_node_order():
-    rng = random.Random(6606)
-    width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    indices = sorted(rng.sample(range(width * height), 4))
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng)
-    stream.idle(2)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(25)
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line")
-    stream.idle(20)
-    settings = settings_for(width, height, len(indices), (100, 600, 300, 300, 900), (100, 65535, 200, 300))
-    return settings.register_writes(), memory, stream
+    return node_order(6606, 4, model.GRAY_NODES)
 
 
 def case_unsorted():
-    rng = random.Random(7707)
-    width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
     indices = [5, 6, 6, 7, 3, 20, 19, 21, 21, 22, 100, 90, 91, 101, 102, 510, 511, 512, 512, 511, 600,
                601, 400, 602, 603, 1023, 1023, 1022, 0, 1023]
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng)
-    stream.idle(3)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(18)
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line", idle_rate=0.2)
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
+    return listed_exceptions(7707, 512, 2, indices, lead=3, frames=2, gap=18, idle_rate=0.2)
 
 
 def case_full_list():
-    rng = random.Random(8808)
     width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
-    indices = sorted(set(runs((0, 40), (width * height - 40, 40))) | set(rng.sample(range(40, width * height - 40), 432)))
-    assert len(indices) == model.EXCEPTION_ENTRIES
-    load_exceptions(memory, rng, indices)
-    stream = Stream(rng)
-    stream.idle(3)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(16)
-        for y in range(height):
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line")
-    stream.idle(20)
-    return settings_for(width, height, len(indices)).register_writes(), memory, stream
+    return full_list(8808, width, height, runs((0, 40), (width * height - 40, 40)), gap=16)
 
 
 def case_malformed():
     rng = random.Random(9909)
     width, height = 512, 3
-    memory = model.Memory()
-    random_grid(memory, rng, width, height)
+    memory = random_memory(rng, width, height)
     indices = [100, 400, 1032, 1100, 1535, 1541]
     load_exceptions(memory, rng, indices)
     stream = Stream(rng, junk=True)
@@ -332,17 +342,13 @@ def case_malformed():
     stream.frame_gap(model.QUEUE_REWIND_CYCLES - 1)
 
     # uncorrected frame, recovery, then a frame with fewer lines
-    for y in range(height):
-        stream.line(random_line(rng, width), "frame" if y == 0 else "line")
+    random_frame(stream, rng, width, height)
     stream.frame_gap(20)
-    for y in range(height - 1):
-        stream.line(random_line(rng, width), "frame" if y == 0 else "line")
+    random_frame(stream, rng, width, height - 1)
     stream.frame_gap(100)
-    for y in range(height):
-        stream.line(random_line(rng, width), "frame" if y == 0 else "line")
+    random_frame(stream, rng, width, height)
     stream.frame_gap(model.QUEUE_REWIND_CYCLES)
-    for y in range(height):
-        stream.line(random_line(rng, width), "frame_only" if y == 0 else "line", idle_rate=0.05)
+    random_frame(stream, rng, width, height, "frame_only", idle_rate=0.05)
     stream.idle(20)
 
     writes = [(model.REG_FRAME_WIDTH, 2000)] + settings_for(width, height, len(indices)).register_writes()
@@ -365,39 +371,15 @@ CASES = {
 
 # cases at a node count N from 3 to 5, in tests/cases/nodesN
 
-def fill_exception_spare_bits(memory, rng, nodes):
-    # below five nodes the bits between the corrections and the index hold no field
-    low = 7 * model.CHANNELS * nodes
-    if low < 105:
-        for entry in memory.exceptions:
-            memory.exceptions[entry] |= rng.getrandbits(105 - low) << low
-
-
-def sized_exceptions(memory, rng, indices, nodes):
-    load_exceptions(memory, rng, indices, nodes=nodes)
-    fill_exception_spare_bits(memory, rng, nodes)
-
-
-def frames(stream, rng, width, height, count, gap, idle_rate=0.0, line_gap=(0, 0)):
-    for frame in range(count):
-        if frame:
-            stream.frame_gap(gap)
-        for y in range(height):
-            if y and line_gap[1]:
-                stream.idle(rng.randint(*line_gap))
-            stream.line(random_line(rng, width), "frame" if y == 0 else "line", idle_rate=idle_rate)
-
-
 def sized_basic(nodes):
     rng = random.Random(11000 + nodes)
     width, height = 512, 3
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
+    memory = random_memory(rng, width, height, nodes)
     indices = sorted(rng.sample(range(width * height), 10))
-    sized_exceptions(memory, rng, indices, nodes)
+    load_exceptions(memory, rng, indices, nodes=nodes)
     stream = Stream(rng, junk=True)
     stream.idle(5)
-    frames(stream, rng, width, height, 2, rng.randint(16, 40), idle_rate=0.3)
+    random_frames(stream, rng, width, height, 2, rng.randint(16, 40), idle_rate=0.3)
     stream.idle(20)
     return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
 
@@ -413,121 +395,44 @@ def range_end_nodes(nodes):
 
 
 def sized_nodes(nodes):
-    rng = random.Random(12000 + nodes)
-    width, height = 512, 2
     values, recips = range_end_nodes(nodes)
-    memory = model.Memory()
-    rows, columns = grid_extent(width, height)
-    for row in range(rows):
-        for column in range(columns):
-            if column < 4:
-                memory.set_point(row, column, [[127] * 3] * nodes)
-            elif column < 8:
-                memory.set_point(row, column, [[-128] * 3] * nodes)
-            else:
-                memory.set_point(row, column, random_points(rng, nodes=nodes))
-    fill_spare_bits(memory, rng, nodes)
     indices = [3, 4, 5, 300, 301, 511, 512, 700, 1023]
-    for entry, index in enumerate(indices):
-        value = 63 if entry % 2 == 0 else -64
-        memory.set_exception(entry, index, [[value] * 3] * nodes)
-    fill_exception_spare_bits(memory, rng, nodes)
     special = sorted({min(1023, max(0, g + d)) for g in values + (512,) for d in range(-3, 4)})
-    stream = Stream(rng)
-    stream.idle(2)
-    for frame in range(2):
-        if frame:
-            stream.frame_gap(30)
-        for y in range(height):
-            line = []
-            for x in range(width):
-                if rng.random() < 0.75:
-                    codes = [special[(x + 7 * ch + 3 * y + frame) % len(special)] for ch in range(3)]
-                else:
-                    codes = [rng.randrange(1024) for _ in range(3)]
-                line.append(pixel_of(codes))
-            stream.line(line, "frame" if y == 0 else "line", idle_rate=0.05)
-    stream.idle(20)
-    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+    return codes_at_nodes(12000 + nodes, values, recips, indices, special)
 
 
 def sized_node_order(nodes):
-    rng = random.Random(13000 + nodes)
-    width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
-    indices = sorted(rng.sample(range(width * height), 6))
-    sized_exceptions(memory, rng, indices, nodes)
-    stream = Stream(rng)
-    stream.idle(2)
-    frames(stream, rng, width, height, 2, 25)
-    stream.idle(20)
-    values = {3: (700, 300, 300), 4: (100, 600, 300, 300), 5: (100, 600, 300, 300, 900)}[nodes]
-    recips = {3: (100, 65535), 4: (100, 65535, 200), 5: (100, 65535, 200, 300)}[nodes]
-    return settings_for(width, height, len(indices), values, recips).register_writes(), memory, stream
+    return node_order(13000 + nodes, 6, nodes)
 
 
 def sized_outliers(nodes):
-    rng = random.Random(14000 + nodes)
     width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
     # runs across a line end and into the last pixel of the frame
     indices = runs((0, 6), (200, 10), (width - 10, 16), (700, 5), (width * height - 12, 12))
-    sized_exceptions(memory, rng, indices, nodes)
-    stream = Stream(rng)
-    stream.idle(4)
-    frames(stream, rng, width, height, 3, model.QUEUE_REWIND_CYCLES)
-    stream.idle(20)
-    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+    return listed_exceptions(14000 + nodes, width, height, indices, lead=4, frames=3, gap=model.QUEUE_REWIND_CYCLES,
+                             nodes=nodes)
 
 
 def sized_full_list(nodes):
-    rng = random.Random(15000 + nodes)
     width, height = 512, 2
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
-    ends = set(runs((0, 40), (width - 20, 40), (width * height - 40, 40)))
-    indices = sorted(ends | set(rng.sample(sorted(set(range(width * height)) - ends), model.EXCEPTION_ENTRIES - len(ends))))
-    assert len(indices) == model.EXCEPTION_ENTRIES
-    sized_exceptions(memory, rng, indices, nodes)
-    stream = Stream(rng)
-    stream.idle(3)
-    frames(stream, rng, width, height, 2, model.QUEUE_REWIND_CYCLES)
-    stream.idle(20)
-    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+    ends = runs((0, 40), (width - 20, 40), (width * height - 40, 40))
+    return full_list(15000 + nodes, width, height, ends, gap=model.QUEUE_REWIND_CYCLES, nodes=nodes)
 
 
 def sized_workload(nodes):
-    rng = random.Random(16000 + nodes)
     width, height = 1440, 3
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
-    taken = set(runs((0, 2), (width - 3, 4), (2 * width + 64, 3), (width * height - 4, 4)))
-    while len(taken) < 60:
-        first = rng.randrange(width * height - 4)
-        taken.update(range(first, first + rng.choice((1, 1, 2, 3, 4))))
-    indices = sorted(taken)
-    sized_exceptions(memory, rng, indices, nodes)
-    stream = Stream(rng)
-    stream.idle(3)
-    frames(stream, rng, width, height, 2, model.QUEUE_REWIND_CYCLES)
-    stream.idle(20)
-    return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
+    spans = [(0, 2), (width - 3, 4), (2 * width + 64, 3), (width * height - 4, 4)]
+    return workload(16000 + nodes, width, height, runs(*spans), 60, (1, 1, 2, 3, 4), nodes)
 
 
 def sized_load64(nodes):
     rng = random.Random(17000 + nodes)
     width, height = 768, 3
-    memory = model.Memory()
-    random_grid(memory, rng, width, height, nodes=nodes)
+    memory = random_memory(rng, width, height, nodes)
     indices = sorted(set(runs((0, 3), (width - 2, 4), (width * height - 3, 3))) | set(rng.sample(range(3, width - 2), 20)))
-    sized_exceptions(memory, rng, indices, nodes)
-    stream = Stream(rng, junk=True)
-    stream.idle(4)
+    load_exceptions(memory, rng, indices, nodes=nodes)
     # one to three idle cycles after 28% of the pixels, and up to 40 between lines
-    frames(stream, rng, width, height, 2, 60, idle_rate=0.28, line_gap=(5, 40))
-    stream.idle(20)
+    stream = random_stream(rng, width, height, lead=4, frames=2, gap=60, junk=True, idle_rate=0.28, line_gap=(5, 40))
     return settings_for(width, height, len(indices), node_count=nodes).register_writes(), memory, stream
 
 

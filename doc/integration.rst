@@ -8,7 +8,7 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.5, which comes in four levels from one RTL. The two speed
+This is release 1.6, which comes in four levels from one RTL. The two speed
 grades are ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for
 the panel modes up to 240 Hz (Albula-DMR specification, section Speed grades).
 The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
@@ -16,8 +16,11 @@ smaller outline of 3:2, for a chip with less room for the block, and it is
 not pin-compatible with the grades (section Compact derivative). The
 low-leakage derivative ``albula_dmr_lp`` is the 1.125 GHz grade with five
 wider memories instead of nine, a drop-in for that grade with a third less
-leakage (section Low-leakage derivative). Both grades
-have the function, the ports, the pins and their order, the outline and the ID
+leakage (section Low-leakage derivative). Release 1.6 adds no level: it
+builds and tests three and four gray nodes, from which a derivative for a
+panel calibrated at fewer gray levels would start (section Three and four
+gray nodes), and the four levels' layouts are those of release 1.5. Both
+grades have the function, the ports, the pins and their order, the outline and the ID
 (0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
 floorplan of release 1.2, so they are pin-compatible with each other and with
 release 1.2. The frozen check of sign-off found the ports, the pin shapes, the
@@ -29,7 +32,7 @@ level takes the views of one level as a set.
 Every cell and signal wire of each layout is new, and so is every view.
 The chip must take all the views of one level together, the GDS and the
 netlist included, and must not mix levels or releases. ``ID`` reads
-0xD3A1_0012 in releases 1.2 to 1.5 and in every level, so firmware
+0xD3A1_0012 in releases 1.2 to 1.6 and in every level, so firmware
 cannot tell them apart, and the chip level tells them apart by the views that
 it takes. The 1.125 GHz views are built in ``build/views/``, the 1.25 GHz
 views in ``build/1g25/views/`` and those of the derivatives in
@@ -1612,6 +1615,36 @@ Differences from the 1.125 GHz grade
   arcs, given above;
 - 39 spare clusters as in the grade, in its own places.
 
+Three and four gray nodes
+-------------------------
+
+Every released level has five gray nodes. A derivative for a panel
+calibrated at three or four gray levels is built from the same RTL with
+``GRAY_NODES`` at 3 or 4 (Albula-DMR specification, section Sizing). Run
+sizing-1 built both settings in both memory organizations, ran them
+bit-exact against the reference model, synthesized them with the 1.125 GHz
+grade's settings, proved each netlist equal to the RTL and laid the grade's
+netlists out to global routing in its outline. None of them is a released
+level, and no views of them are delivered.
+
+Such a derivative keeps the ports, the pins and their order, the outline, the
+clocks and constraints, the latency of 13 cycles, one pixel a cycle, the
+memories, the address map and the load sequence below. ``CONFIG`` reads N,
+the node and reciprocal registers end at ``GRAY_NODE[N-1]`` and
+``RECIP[N-2]``, and the words after them answer SLVERR. A control word holds
+24N bits of points and an exception entry 21N bits of corrections below its
+index, and the other bits are stored but not used. ``ID`` keeps its value and
+rules, so firmware reads ``CONFIG`` to find N, and the chip level tells such
+a level from the grades by the views it takes, as for the other levels.
+
+Its placed timing and congestion were better than the grade's in the trials
+(setup +22.8 and +19.4 ps placed, +23.1 and +20.0 ps at global routing, at
+N = 3 and 4), and its utilization in the grade's outline was lower (51.9%
+and 52.8% placed). A derivative still needs its own clock tree, detailed
+routing, post-route repair, sign-off at every corner and mode, power and
+supply drop analysis, scan shift simulation and views before the chip can
+take it.
+
 Estimates from the memories' views
 ----------------------------------
 
@@ -1644,14 +1677,14 @@ and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
    release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2,
-   1.2.1, 1.3, 1.4 or 1.5 in any level, which behave alike at the
+   1.2.1, 1.3, 1.4, 1.5 or 1.6 in any level, which behave alike at the
    registers. From
    release 1.2 on, a write to ``CONFIG`` or ``ID`` is answered with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes
    ending with lane 3.
 4. Write ``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``EXC_COUNT``, ``GRAY_NODE`` and
-   ``RECIP``.
+   ``RECIP``, N and N - 1 of the last two, with N read from ``CONFIG``.
 5. Write ``CTRL`` with ``UPDATE`` and ``ENABLE`` set.
 6. Wait until ``STATUS.READY`` reads 1.
 

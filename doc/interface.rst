@@ -9,8 +9,13 @@ points, and from a list of outlier pixels, both loaded by the chip's MCU over
 AXI4-Lite. This document states everything that can be seen at the ports and
 registers. The reference model in ``model/`` implements the same rules.
 
-The sizing parameter ``GRAY_NODES`` (written N below) is 5. The architecture
-accepts 3 to 5, and every table below is given for a general N.
+The sizing parameter ``GRAY_NODES`` (written N below) is 5 in every released
+level. The architecture accepts 3 to 5, and every table below is given for a
+general N. Settings of 3 and 4 were built in both memory organizations, run
+bit-exact against the reference model, synthesized, proved equal to the RTL
+and laid out to global routing (Albula-DMR specification, section Sizing,
+run sizing-1). No level at 3 or 4 nodes is released, and such a level reads
+the same ``ID``, so that software tells N from ``CONFIG``.
 
 Ports
 -----

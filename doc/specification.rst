@@ -2515,9 +2515,80 @@ Size
 
 The registers that depend on N hold 505 N - 41 bits in the RTL (1,474, 1,979
 and 2,484 at N = 3, 4 and 5), and synthesis keeps every register of the
-RTL. Each node less takes out 505 registers. With the 1.125 GHz grade's
-settings, macros excluded, synthesis gives 27,303 cells at N = 3, 29,334 at
-N = 4 and 30,320 at N = 5 (run sizing-1).
+RTL, so each node less takes out 505 registers. The table gives the
+measured figures of run sizing-1, in which the 1.125 GHz grade's netlists at
+N = 3 and 4 were laid out with its settings to global routing in its frozen
+outline. N = 5 is the grade as released. Cells exclude the macros, and the
+memory bits count the fields of the words in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run sizing-1)
+     - N = 3
+     - N = 4
+     - N = 5
+   * - synthesized cells and registers, grade's memories
+     - 27,303, 6,506
+     - 29,334, 7,011
+     - 30,320, 7,516
+   * - synthesized cells and registers, wide memories
+     - 29,213, 6,474
+     - 30,514, 6,979
+     - 32,224, 7,484
+   * - equivalence with the RTL, both organizations
+     - proved
+     - proved
+     - proved
+   * - placed standard cells, taps excluded
+     - 30,986
+     - 33,350
+     - 34,172
+   * - starting and placed utilization of the core
+     - 51.53%, 51.88%
+     - 52.39%, 52.79%
+     - 53.20%, 53.69%
+   * - placed setup at SS, ``func`` and ``shift``
+     - +22.8, +1,764.3 ps
+     - +19.4, +1,808.5 ps
+     - -14.2, +1,352.0 ps
+   * - placed hold at SS and FF, both modes
+     - +16.9, +2.2 ps
+     - +18.9, +2.2 ps
+     - +18.9, +2.2 ps
+   * - setup at global routing after repair, SS
+     - +23.1 ps
+     - +20.0 ps
+     - +12.8 ps
+   * - global routing edges over the adjusted capacity, all with free tracks
+     - 753
+     - 1,596
+     - 2,506
+   * - slice registers, largest distance from slot after placement
+     - 3,921, 0.000 um
+     - 4,254, 0.000 um
+     - 4,587, 0.000 um
+   * - vertical pass, measured cycles a line
+     - 242
+     - 320 to 321
+     - 398
+   * - control grid bits used of 196,608
+     - 99,216
+     - 132,288
+     - 165,360
+   * - exception list bits used of 65,536
+     - 44,032
+     - 54,784
+     - 65,536
+   * - line buffer bits used of 16,384
+     - 5,616
+     - 7,488
+     - 9,360
+
+The placed figures come with ideal clocks and placement parasitics, the
+routing figures with the tree and the global routes. Detailed routing and
+sign-off were not run at N = 3 and 4, so a level at either setting needs
+its own layout to routing and sign-off.
 
 The first plan estimated 53,000 placed cells and about 4,900 flops. The
 first synthesis at N = 5 gave 29,814 cells and 7,320 registers (run synth-1).
@@ -2537,6 +2608,7 @@ Open points
   stream move the fetches. Only the cases with gaps reach them, and not by
   design: at N = 3 the 64% load case of the sizing bench has one pass with a
   refused write, which is not the last column's (run sizing-1).
-* The Albula-DMR interface specification gives N as 5 and names no level at
-  3 or 4 nodes. Such a level reads the same ``ID`` as the grade, and
-  ``CONFIG`` alone tells them apart.
+* A level at 3 or 4 nodes reads the grade's ``ID``, and software tells N
+  from ``CONFIG`` alone (Albula-DMR interface specification, section
+  Registers). Whether a released derivative at fewer nodes needs a revision
+  of its own is left to that derivative.

@@ -568,3 +568,13 @@ verdict of the DRC deck.
      - 0
      - 35,875, 37,217, 36,971 and 37,642 placed cells
      - `release-1.5 <release-1.5.rst>`_
+   * - sizing-1
+     - 4759f3f
+     - three and four gray nodes: sizing bench on RTL and netlists in both memory organizations, synthesis and equivalence, the grade's trials to global routing with early sign-off; not released
+     - +23.1 (N = 3), +20.0 (N = 4) at global routing
+     - 0
+     - +10.0, +10.2 (FF, global routing)
+     - 753 and 1,596 edges over the adjusted capacity, all with free tracks
+     - not run
+     - 30,986 and 33,350 placed cells
+     - `sizing-1 <sizing-1.rst>`_

@@ -578,3 +578,23 @@ verdict of the DRC deck.
      - not run
      - 30,986 and 33,350 placed cells
      - `sizing-1 <sizing-1.rst>`_
+   * - signoff-24
+     - 63dc65d
+     - make signoff on a fresh clone, four levels; SIGNOFF PASS four times, every own check passed; final databases bit-identical to release 1.5
+     - +23.9, +26.0, +24.8, +25.6
+     - 0
+     - +9.9, +10.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,217, 36,971 and 37,642 placed cells
+     - `release-1.6 <release-1.6.rst>`_
+   * - release-1.6
+     - 63dc65d
+     - release runs of the four levels after signoff-24, twelve faults each; releases 1.3 to 1.5 rebuilt bit-identical from their commits; released
+     - +23.9, +26.0, +24.8, +25.6
+     - 0
+     - +9.9, +10.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,217, 36,971 and 37,642 placed cells
+     - `release-1.6 <release-1.6.rst>`_

@@ -135,6 +135,9 @@ Trial layouts
 The grade's netlists at N = 3 and 4 went through the grade's stages to global
 routing in its frozen outline, with its settings and no change to them
 (``make global-route place GRADE=n3``, about 100 s each on 4 threads). The
+slice script takes every field and its width from the register names of the
+netlist, and the own checks take the slots from the slice script's record
+and the chains from the layout, so none of them needed a change for N. The
 N = 5 column is the grade's database of release 1.5, whose first twelve
 stages rebuilt bit-identical here. Placed timing is ``make report-modes``
 on the detailed placement (ideal clocks, placement parasitics, scan flops,
@@ -204,6 +207,10 @@ figures after the stage's repair, with parasitics of the global routes.
      - PARTIAL, 5 of 5 passed
      - PARTIAL, 5 of 5 passed
      - PARTIAL in CI
+   * - the same on the detailed placement, chains stitched
+     - PARTIAL, 5 of 5 passed
+     - PARTIAL, 5 of 5 passed
+     - not run
 
 The early runs (``make early GRADE=n3``, ``signoff/albula_dmr_n3.toml``
 under the grade's limits) passed lock, placement (taps), exceptions,
@@ -211,6 +218,13 @@ constrained and sdc::
 
     n3  figures: timed_endpoints=35264 exceptions=5 excepted_endpoints=8 max_delays_ns=0.88889
     n4  figures: timed_endpoints=37871 exceptions=5 excepted_endpoints=10 max_delays_ns=0.88889
+
+and on the detailed placement (``signoff run signoff/albula_dmr_n3.toml
+--early build/n3/flow/albula_dmr.placed.def``), with the scan chains
+stitched::
+
+    n3  figures: timed_endpoints=35284 exceptions=5 excepted_endpoints=8 max_delays_ns=0.88889
+    n4  figures: timed_endpoints=37891 exceptions=5 excepted_endpoints=10 max_delays_ns=0.88889
 
 The flow's lines at global routing::
 

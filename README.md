@@ -14,40 +14,35 @@ smaller, and the low-leakage derivative `albula_dmr_lp`, a drop-in for the
 1.125 GHz grade with five wider memories instead of nine and a third less
 leakage for the always-on display mode.
 
-![release 1.5, the low-leakage derivative, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
+![the low-leakage derivative of release 1.5, unchanged in release 1.6, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
 
-This is release 1.5 of `albula_dmr`. It adds the low-leakage derivative
-`albula_dmr_lp`, built from the RTL of release 1.4 with the define
-`DMR_WIDE_MEMORIES`, which stores the control grid in three
-`fakeram7_256x256` macros and the exception list in one, under the same
-address map (specification, section Low-leakage derivative). Its function,
-programming model, `ID` (0xD3A1_0012), ports, pin shapes, pin order,
-outline, clocks, constraints and latency are those of the 1.125 GHz grade,
-and sign-off's frozen check holds its ports, pins, pin order and outline to
-release 1.2, as for the grades. Its leakage at SS is 0.937 mW against the
-grade's 1.452 mW. Since the 256x256 macro has no write mask, the lane-3
-commit is a read-modify-write of the shared word, which runs to its write
-through a core reset and answers up to two `axi_clk` cycles later. The
-other three levels are unchanged: their final databases rebuild bit-identical
-to release 1.4 (`20_finish.odb` 31671ae7..., 46ef8568... and ff2f9f40...).
-Release 1.5 is commit ca156ed. From a clean checkout of 5b16698, whose
-sources, flow and sign-off files differ from it only in the expected line
-of one release fault (the rest is text of the documents and run records), `make
-signoff` passed for all four levels with SIGNOFF PASS and every own check
-passing (run signoff-23, 104 minutes), and `signoff run signoff/NAME.toml
+This is release 1.6 of `albula_dmr`. It adds no level and changes no
+layout. It builds and tests the sizing range that the architecture claims,
+three and four gray nodes in place of five, in both memory organizations
+(specification, section Sizing): the RTL at N = 3 and 4 run bit-exact
+against the model by a bench of its own, synthesized with the 1.125 GHz
+grade's settings, proved equal to the RTL, and the grade's netlists placed
+and globally routed in its frozen outline (run sizing-1, section Three and
+four gray nodes below). The RTL takes `GRAY_NODES` from the define
+`DMR_GRAY_NODES`, 5 unless set, and stops its elaboration outside 3 to 5.
+The four levels keep five nodes, and the 1.125 GHz grade's synthesized
+netlist (7e7d42f1...) and the four levels' final databases are those of
+release 1.5 bit for bit (`20_finish.odb` 31671ae7..., 46ef8568...,
+ff2f9f40... and f5346c8a...).
+Release 1.6 is commit 63dc65d. From a clean checkout of it, `make signoff`
+passed for all four levels with SIGNOFF PASS and every own check passing
+(run signoff-24, 126 minutes), and `signoff run signoff/NAME.toml
 --release`, which also plants the faults of each level and allows nothing
-open, passed for `albula_dmr`, `albula_dmr_1g25` and `albula_dmr_compact`.
-For `albula_dmr_lp` it caught every fault, but one fault's expected line
-named a chain of 940 flops where the derivative's has 936; ca156ed takes
-that length from each level's configuration, which resolves to the same
-line for the other three, and the derivative's release run then passed in
-the same clone updated to ca156ed (run release-1.5). runs/release-1.5.rst
-records these runs. `tb/pending` is empty. The commits after ca156ed change
-the README and run records only.
-The derivative's figures below come from run signoff-22, which added its
-name to runs/signoff.csv, those of the grades from run signoff-17
-(runs/signoff-17.rst) and of the compact derivative from run signoff-20, on
-the same layouts as signoff-23's.
+open, passed for `albula_dmr`, `albula_dmr_1g25`, `albula_dmr_compact` and
+`albula_dmr_lp`, twelve faults caught in each (run release-1.6). Releases
+1.3, 1.4 and 1.5, built again from fresh clones of their commits, give the
+same final databases, and releases 1.0 to 1.2 were built from theirs in the
+release clone. runs/release-1.6.rst records these runs. `tb/pending` is
+empty. The commits after 63dc65d change the README and run records only.
+The figures below are those of the same layouts in runs signoff-17 (the
+grades, runs/signoff-17.rst), signoff-20 (the compact derivative) and
+signoff-22 (the low-leakage derivative, which added its name to
+runs/signoff.csv).
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |
 |---|---|---|---|---|---|
@@ -82,6 +77,41 @@ scan test and the views, which come from the own checks of the same run. IR
 drop is judged in the power variant `ir` (`make signoff-ir`). The compact
 derivative's limits take the place of the requirements' 2:1 outline at 53%
 for that level (review R68).
+
+## Three and four gray nodes
+
+The trials are not released levels: the 1.125 GHz grade's netlists at
+N = 3 and 4 were laid out to global routing and judged there, with no
+detailed routing or full sign-off (run sizing-1). N = 5 is the grade as
+released. Placed figures are at SS with ideal clocks and placement
+parasitics, scan flops, clock gates, OCV and uncertainty in; FF for hold.
+
+| | N = 3 | N = 4 | N = 5 |
+|---|---|---|---|
+| Sizing bench on the RTL, grade's and wide memories: registers, seven cases bit-exact with the sticky status, vertical pass | pass, pass | pass, pass | pass, pass |
+| Sizing bench on the locked cases, beside the locked bench | not run | not run | pass |
+| Wide-memory bench (`make test-memories`) | pass | pass | pass |
+| Latency, spread, pixels out a valid input (full and 64% load) | 13, 0, 1.0 | 13, 0, 1.0 | 13, 0, 1.0 |
+| Vertical pass, cycles a line | 242 | 320 to 321 | 398 |
+| Sign-off's bench and coverage with the sizing bench alone, lines and branches | 99.79%, 98.52% | 99.79%, 98.52% | not run (the locked bench: 100%, 100%) |
+| Synthesized cells and registers, grade's memories | 27,303, 6,506 | 29,334, 7,011 | 30,320, 7,516 |
+| Synthesized cells, wide memories | 29,213 | 30,514 | 32,224 |
+| Equivalence of netlist and RTL | proved, both organizations | proved, both organizations | proved (sign-off) |
+| Sizing bench on the synthesized netlist | pass, both organizations | pass, grade's | not run |
+| Placed cells, starting and placed utilization in the frozen outline | 30,986, 51.53%, 51.88% | 33,350, 52.39%, 52.79% | 34,172, 53.20%, 53.69% |
+| Placed setup, func and shift; hold at SS and FF | +22.8, +1,764.3; +16.9, +2.2 ps | +19.4, +1,808.5; +18.9, +2.2 ps | -14.2, +1,352.0; +18.9, +2.2 ps |
+| Setup at global routing after repair; edges over the adjusted capacity, all with free tracks | +23.1 ps; 753 | +20.0 ps; 1,596 | +12.8 ps; 2,506 |
+| Slot deviation after placement, pin order, scan chains | 0.000 um, matches, 8 of 813 to 814 | 0.000 um, matches, 8 of 876 to 877 | 0.000 um, matches, 8 of 939 to 940 |
+| Sign-off's early run on the placed database, grade's limits | PARTIAL, 5 of 5 passed | PARTIAL, 5 of 5 passed | in CI |
+| Detailed routing, sign-off, power, IR drop, scan shift, views | not run | not run | released |
+
+Fewer nodes narrow the column window, the bracket selects and the exception
+slots while the multipliers stay, so the placed slack grows and congestion
+falls, and the utilization in the fixed outline drops by about 0.9 points a
+node. A derivative at three or four nodes keeps the ports, pins, latency,
+address map and `ID` rules (software reads N from `CONFIG`), and needs its
+own layout to routing and sign-off (integration notes, section Three and
+four gray nodes).
 
 ## The low-leakage derivative against the 1.125 GHz grade
 
@@ -199,17 +229,21 @@ evaluator's weights, raised the 1.25 GHz grade's slack before the leakage
 stage from +20.4 to +32.4 ps but broke the 1.125 GHz grade's leakage, and
 was withdrawn (run speed-2).
 
-`rtl/` holds release 1.3's RTL, which release 1.4 keeps and to which
+`rtl/` holds release 1.3's RTL, which release 1.4 keeps, to which
 release 1.5 adds the low-leakage derivative's memories under the define
-`DMR_WIDE_MEMORIES`; `model/` and `tb/` hold release 1.3's. Releases 1.0,
+`DMR_WIDE_MEMORIES`, and release 1.6 the define `DMR_GRAY_NODES` with its
+range check; `model/` and `tb/` hold release 1.3's. Releases 1.0,
 1.1 and 1.2 are built by make from their release commits (bc42053,
 d304040, 8357330), which it takes from the repository's history into
 `build/release/` (a clone without that history cannot build them). `make
 release-1.2` builds release 1.2, whose own Makefile builds the other two.
 Release 1.2.1 (098e3f9) was built and signed off from a clean checkout of
-its commit (run signoff-13). Release 1.3 (7162453) and release 1.4
-(84e960d), built again from fresh clones of their commits, give their final
-databases bit for bit (31671ae7... and 46ef8568... for both, ff2f9f40... for the compact derivative of release 1.4, run release-1.5). A release commit
+its commit (run signoff-13). Release 1.3 (7162453), release 1.4 (84e960d)
+and release 1.5 (ca156ed), built again from fresh clones of their commits,
+give their final databases bit for bit (31671ae7... and 46ef8568... for the
+grades, ff2f9f40... for the compact derivative of releases 1.4 and 1.5 and
+f5346c8a... for the low-leakage derivative of release 1.5, run
+release-1.6). A release commit
 checked out on its own fails sign-off's lock check, and that alone, because
 the lock now holds the bench of release 1.2, which the commit's `tb/` before
 release 1.2.1 does not have, the limits of the 1.25 GHz grade, which no
@@ -250,10 +284,12 @@ it at 34.4 ps against its 30 ps. The released layouts were not changed.
 
 ## State
 
-Closed: the specification and design review (R1 to R78), the reference
+Closed: the specification and design review (R1 to R81), the reference
 model, the RTL at `GRAY_NODES` = 5 in two speed grades, the compact
 derivative and the low-leakage derivative with its wide memories, the
-self-checking bench (locked) and the own bench of the wide memories,
+sizing range at three and four gray nodes in both memory organizations as
+trials to global routing (run sizing-1), the self-checking bench (locked),
+the own bench of the wide memories and the sizing bench,
 constraints for both modes and grades, synthesis, the flow to GDS with its
 spare cells, leakage recovery and post-route ECO in both modes, the own
 checks, the hand-off views of all four levels with their own read-back
@@ -261,6 +297,22 @@ check, the integration notes and the whole sign-off of all four levels with
 their faults, at release.
 
 Open and noted:
+
+- No level at three or four gray nodes is released. Their trials stop at
+  global routing: there, after the stage's repair, N = 3 has six hold
+  buffers with slews of 323 to 402 ps against the 320 ps limit, and both
+  settings have two shift hold endpoints (-4.5 and -4.8 ps at SS with
+  placement parasitics), which the grade leaves to its post-route stages;
+  those stages were not run at N < 5 (run sizing-1).
+- At N = 3 a line of consecutive pixels never has a window fetch on a pass
+  write, so the pass's one-cycle wait is reached only by the gaps of the
+  64% load case, once and not by design (specification, section Sizing).
+- A level at fewer nodes would read the grade's `ID`; software tells N from
+  `CONFIG` alone.
+- The sizing bench's vertical pass test reads the evaluator's own signals,
+  so it is compiled only for make (`SIZING_PROBES`); sign-off runs the
+  sizing bench's port tests alone. On a netlist it cannot see a refused
+  write, so an extra cycle there is accepted on trust.
 
 - Five mutants survive, the same five as in release 1.2.1 under new numbers
   (0, 29, 96, 104 and 105; in the low-leakage derivative 0, 28, 95, 103 and
@@ -341,13 +393,13 @@ Open and noted:
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes |
 | `model/` | bit-exact reference model and its self-checks |
-| `rtl/` | SystemVerilog, one module per file; the low-leakage derivative's memories under the define `DMR_WIDE_MEMORIES` |
+| `rtl/` | SystemVerilog, one module per file; the low-leakage derivative's memories under the define `DMR_WIDE_MEMORIES`, the gray node count from `DMR_GRAY_NODES` |
 | `tb/` | self-checking testbench (locked), reset and scan benches, macro models, the open items (`tb/pending`) |
-| `tests/` | the own bench of the wide memories, the walk of the four-row reads, generated input and expected vectors with their generator (`tests/cases/`), planted faults (`tests/faults/`) |
+| `tests/` | the own benches of the wide memories and of the gray node count, the walk of the four-row reads, generated input and expected vectors with their generator (`tests/cases/`, at three to five nodes in `tests/cases/nodesN/`), planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the functional and scan shift modes, and each speed grade's clock periods |
 | `flow/` | one layout script a stage, with its settings, each derivative's settings and those of its trial arrangements, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | sign-off configuration of each level with its two power variants, the settings all share and those of the grades, locked limits, feed points |
+| `signoff/` | sign-off configuration of each level with its two power variants, the settings all share and those of the grades, locked limits, feed points, and the configurations of the trials at three and four gray nodes |
 | `runs/` | run table, run records, figures of the last sign-off, layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -359,7 +411,10 @@ project's sign-off. Everything is built under `build/`. Each make target
 builds the 1.125 GHz grade, with `GRADE=1g25` the 1.25 GHz grade under
 `build/1g25/`, with `GRADE=compact` the compact derivative under
 `build/compact/`, and with `GRADE=lp` the low-leakage derivative under
-`build/lp/`; `make signoff` runs the four levels in turn.
+`build/lp/`; `make signoff` runs the four levels in turn. `GRADE=n3` and
+`n4` build the 1.125 GHz grade at three and four gray nodes, and
+`GRADE=lp_n3` and `lp_n4` the wide memories at those counts, as trials
+under `build/GRADE/`.
 
 The test command is `bash .ci/run`. It runs each step of `make ci-steps`:
 the bench, coverage and mutants through sign-off, the model's and the own
@@ -369,8 +424,11 @@ sign-off on the placed design, and the equivalence of its netlist with the
 RTL, then the bench and the flow steps again for the 1.25 GHz grade, the
 compact derivative and the low-leakage derivative, which also runs its own
 bench of the wide memories, the walk of its four-row reads and the
-four-state check. The four levels run side by side, each level's steps one
-after the other. It ends with a line `N passed, N failed`.
+four-state check, and last the sizing benches at three and four gray nodes
+in both memory organizations, the wide-memory bench at both, and the
+synthesis at three with its equivalence. The four levels and the sizing
+steps run side by side, each group's steps one after the other. It ends
+with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -385,6 +443,9 @@ after the other. It ends with a line `N passed, N failed`.
 | `make signoff-ir-crossings` | the same for the 1.125 GHz grade's released layout with its feed points on the M8 crossings, the derivatives' rule |
 | `make test-memories-lp` | the own bench of the low-leakage derivative's wide memories |
 | `make report-units` | setup at SS by unit on a stage's database (`UNITS_STAGE`, `UNITS_SPEF`) |
+| `make report-modes` | setup and hold in `func` and `shift` at SS and FF on a stage's database (`MODES_STAGE`) |
+| `make test-sizing` | the sizing bench on the level's RTL at its node count (with `GRADE=n3`, `n4`, `lp_n3`, `lp_n4`) |
+| `make test-sizing-netlist`, `test-sizing-locked`, `check-sizing-fault` | the sizing bench on the synthesized netlist, on the locked cases beside the locked bench, and against two bad inputs |
 | `make signoff` | all of the above for the four levels, the whole sign-off in both power variants, then the own checks |
 | `signoff run signoff/albula_dmr.toml --release` | after `make signoff`, the release run of the 1.125 GHz grade: every check again, with the faults that need the routed database planted; `signoff/albula_dmr_1g25.toml` for the 1.25 GHz grade, `signoff/albula_dmr_compact.toml` and `signoff/albula_dmr_lp.toml` for the derivatives |
 

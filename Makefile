@@ -593,6 +593,19 @@ check-views-fault: $(VIEWS)
 	  $(call run_pnr,tests/faults/moved_pin.tcl,$(BUILD)/faults/moved_pin.log) | grep '^fault'
 	$(call check_views,$(VIEWS_FAULT_DIR),$(BUILD)/faults/views_check)
 
+# Each register clock gate and leaf group of the core tree against the mean
+# register arrival at SS, on a stage's database; the final one on its
+# extracted parasitics unless GATES_PARASITICS names others.
+GATES_STAGE ?= 20_finish
+GATES_PARASITICS ?= $(if $(filter 20_finish,$(GATES_STAGE)),$(call views_spef,ss),estimate)
+
+.PHONY: report-gates
+report-gates: $(call flow_odb,$(GATES_STAGE)) $(filter-out estimate,$(GATES_PARASITICS))
+	@FLOW_DIR=$(FLOW_DIR) SDC="$(FUNC_SDC)" GATES_CORNER=ss GATES_DB=$< GATES_PARASITICS=$(GATES_PARASITICS) \
+	  $(call run_pnr,checks/report_clock_gates.tcl,$(FLOW_DIR)/gates_$(GATES_STAGE).log) > /dev/null \
+	  || { tail -n 20 $(FLOW_DIR)/gates_$(GATES_STAGE).log; exit 1; }
+	@sed -n '/^gates /,$$p' $(FLOW_DIR)/gates_$(GATES_STAGE).log
+
 # clock trees of the routed block, one corner a session
 CLOCK_CHECK_DIR := $(BUILD)/signoff_setup/clocks
 CLOCK_DB ?= $(VIEWS_DB)

@@ -606,24 +606,25 @@ report-gates: $(call flow_odb,$(GATES_STAGE)) $(filter-out estimate,$(GATES_PARA
 	  || { tail -n 20 $(FLOW_DIR)/gates_$(GATES_STAGE).log; exit 1; }
 	@sed -n '/^gates /,$$p' $(FLOW_DIR)/gates_$(GATES_STAGE).log
 
-# clock trees of the routed block, one corner a session
+# clock trees of the routed block, one mode and corner a session
 CLOCK_CHECK_DIR := $(BUILD)/signoff_setup/clocks
 CLOCK_DB ?= $(VIEWS_DB)
 CLOCK_PARASITICS ?= extracted
 CLOCK_LIMIT_PS ?=
-clock_env = FLOW_DIR=$(FLOW_DIR) SDC="$(FLOW_SDC)" CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_LIMIT_PS),CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS))
+clock_env = FLOW_DIR=$(FLOW_DIR) CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_LIMIT_PS),CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS))
 
 .PHONY: check-clocks
 check-clocks: $(call as_built,$(CLOCK_DB) $(if $(filter extracted,$(CLOCK_PARASITICS)),$(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))))
 	@mkdir -p $(CLOCK_CHECK_DIR)
-	@status=0; for corner in $(VIEWS_CORNERS); do \
-	  report=$(CLOCK_CHECK_DIR)/$$corner.rpt; rm -f $$report; \
+	@status=0; for mode in func shift; do for corner in $(VIEWS_CORNERS); do \
+	  sdc="$(FUNC_SDC)"; test $$mode = shift && sdc=constraints/shift.sdc; \
+	  report=$(CLOCK_CHECK_DIR)/$${mode}_$$corner.rpt; rm -f $$report; \
 	  parasitics=$(if $(filter extracted,$(CLOCK_PARASITICS)),$(VIEWS_DIR)/$(FLOW_DESIGN)_$$corner.spef,estimate); \
-	  $(clock_env) CLOCK_CORNER=$$corner CLOCK_PARASITICS=$$parasitics CLOCK_REPORT=$$report \
-	    $(call run_pnr,checks/check_clocks.tcl,$(CLOCK_CHECK_DIR)/$$corner.log) > /dev/null || status=1; \
-	  if [ -s $$report ]; then cat $$report; else echo "clock check $$corner: FAIL (no report, see $(CLOCK_CHECK_DIR)/$$corner.log)"; fi; \
-	  grep -q "^clock check $$corner: PASS" $$report 2>/dev/null || status=1; \
-	done; exit $$status
+	  $(clock_env) SDC="$$sdc" CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PARASITICS=$$parasitics CLOCK_REPORT=$$report \
+	    $(call run_pnr,checks/check_clocks.tcl,$(CLOCK_CHECK_DIR)/$${mode}_$$corner.log) > /dev/null || status=1; \
+	  if [ -s $$report ]; then cat $$report; else echo "clock check $$mode $$corner: FAIL (no report, see $(CLOCK_CHECK_DIR)/$${mode}_$$corner.log)"; fi; \
+	  grep -q "^clock check $$mode $$corner: PASS" $$report 2>/dev/null || status=1; \
+	done; done; exit $$status
 
 # scan_en timed in shift from its pin to every scan flop and clock gate, one corner a session
 SCAN_ENABLE_DIR := $(BUILD)/signoff_setup/scan_enable

@@ -2,12 +2,13 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
 
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 set database $::env(CLOCK_DB)
 set parasitics $::env(CLOCK_PARASITICS)
 set report_path $::env(CLOCK_REPORT)
 set report [open $report_path w]
 
-set title "clock check $corner"
+set title "clock check $mode $corner"
 source [file join [file dirname [info script]] report.tcl]
 
 # inputs
@@ -79,7 +80,8 @@ if {$parasitics eq "estimate"} {
 
 # A register on a port path must be clocked within 5% of the period or 30 ps
 # of its tree's mean arrival, the specification's limit. The smaller of the
-# two is taken, which is 30 ps for both clocks. CLOCK_LIMIT_PS replaces it.
+# two is taken, which is 30 ps for both clocks in both modes. CLOCK_LIMIT_PS
+# replaces it.
 set limit_override [expr {[info exists env(CLOCK_LIMIT_PS)] ? $env(CLOCK_LIMIT_PS) : ""}]
 
 # Register sinks of each tree, at the middle of early and late arrival.
@@ -88,7 +90,8 @@ proc sink_arrivals {clock} {
   set arrivals [dict create]
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set inst [$pin instance]
-    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} {
+    set master [[[ord::get_db_block] findInst [get_full_name $inst]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
     set early [get_property $pin arrival_min_rise]
@@ -117,22 +120,27 @@ foreach clock {clk axi_clk} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   dict set means $clock $mean
-  line [format "%s %s: insertion delay min %.1f max %.1f mean %.1f ps, skew %.1f ps" \
-    $clock $corner $low $high $mean [expr {$high - $low}]]
+  line [format "%s %s %s: insertion delay min %.1f max %.1f mean %.1f ps, skew %.1f ps" \
+    $clock $mode $corner $low $high $mean [expr {$high - $low}]]
 }
 if {[dict size $means] == 2} {
-  line [format "clk to axi_clk %s: mean arrivals differ by %.1f ps" $corner \
+  line [format "clk to axi_clk %s %s: mean arrivals differ by %.1f ps" $mode $corner \
     [expr {[dict get $means axi_clk] - [dict get $means clk]}]]
 }
 
-# registers on the port paths, by port group
+# Registers on the port paths of this mode, by port group. An input's
+# registers are the ends that the timer reaches from it, which leaves out
+# what case analysis blocks, and an output's are the registers that start
+# its paths.
 proc port_registers {clock direction ports} {
+  set registers {}
   if {$direction eq "input"} {
-    set cells [get_fanout -from $ports -endpoints_only -only_cells]
+    set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set cells [lmap end $ends {get_property [get_property $end endpoint] instance}]
   } else {
     set cells [get_fanin -to $ports -startpoints_only -only_cells]
   }
-  set registers {}
   foreach cell $cells {
     set name [get_full_name $cell]
     if {[dict exists $::sinks $clock $name]} {
@@ -142,38 +150,67 @@ proc port_registers {clock direction ports} {
   return [lsort -unique $registers]
 }
 
+proc names {objects} {
+  return [lmap object $objects {get_full_name $object}]
+}
+
+# The reset pins are asynchronous in func, bounded without clock latency, so
+# the arrival at their first synchronizer stage does not enter a budget
+# there. Pins under case analysis are not timed.
 set groups [list \
-  pixel_input clk input [get_ports pix_in_*] {u_pixel_pipe.rank1_*} \
-  pixel_output clk output [get_ports pix_out_*] {u_pixel_pipe.*rank13_*} \
-  bus_input axi_clk input [get_ports -filter "direction == input" s_axi_*] {} \
-  bus_output axi_clk output [get_ports -filter "direction == output" s_axi_*] {}]
-foreach {group clock direction ports pattern} $groups {
-  if {![dict exists $means $clock]} {
-    verdict 0 "$group: no mean arrival of $clock"
-    continue
+  pixel_input input [get_ports pix_in_*] {u_pixel_pipe.rank1_*} \
+  pixel_output output [get_ports pix_out_*] {u_pixel_pipe.*rank13_*} \
+  bus_input input [get_ports -filter "direction == input" s_axi_*] {} \
+  bus_output output [get_ports -filter "direction == output" s_axi_*] {} \
+  scan_input input [get_ports scan_in*] {} \
+  scan_output output [get_ports scan_out*] {}]
+if {$mode eq "shift"} {
+  lappend groups scan_enable input [get_ports scan_en] {} reset_input input [get_ports {rst_n axi_rst_n}] {}
+}
+set untimed [expr {$mode eq "shift" ? {scan_mode} : {scan_en scan_mode rst_n axi_rst_n}}]
+set grouped [lsort [concat {*}[lmap {group direction ports pattern} $groups {names $ports}] $untimed clk axi_clk]]
+set ungrouped {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+    lappend ungrouped [$bterm getName]
   }
-  set period [get_property [get_clocks $clock] period]
-  set limit [expr {$limit_override ne "" ? $limit_override : min(0.05 * $period, 30.0)}]
-  set mean [dict get $means $clock]
-  set registers [port_registers $clock $direction $ports]
-  verdict [expr {[llength $registers] > 0}] "$group: [llength $registers] port registers on $clock"
-  if {$pattern ne ""} {
-    set named [lsort [lmap cell [get_cells -quiet $pattern] {
-      if {[dict exists $sinks $clock [get_full_name $cell]]} {get_full_name $cell} else continue
-    }]]
-    verdict [expr {$named eq $registers}] "$group: port registers are exactly $pattern ([llength $named])"
-  }
-  set worst 0.0
-  set worst_name ""
-  foreach name $registers {
-    set offset [expr {[dict get $sinks $clock $name] - $mean}]
-    if {abs($offset) >= abs($worst)} {
-      set worst $offset
-      set worst_name $name
+}
+verdict [expr {[llength $ungrouped] == 0}] \
+  "$mode: every port is grouped, a clock, or not timed here ([join $untimed {, }])[expr {[llength $ungrouped] > 0 ? ", not [lrange $ungrouped 0 4]" : ""}]"
+
+foreach {group direction ports pattern} $groups {
+  set found 0
+  foreach clock {clk axi_clk} {
+    if {![dict exists $means $clock]} {
+      continue
     }
+    set registers [port_registers $clock $direction $ports]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    incr found [llength $registers]
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {$limit_override ne "" ? $limit_override : min(0.05 * $period, 30.0)}]
+    set mean [dict get $means $clock]
+    if {$pattern ne ""} {
+      set named [lsort [lmap cell [get_cells -quiet $pattern] {
+        if {[dict exists $sinks $clock [get_full_name $cell]]} {get_full_name $cell} else continue
+      }]]
+      verdict [expr {$named eq $registers}] "$mode $group: port registers are exactly $pattern ([llength $named])"
+    }
+    set worst 0.0
+    set worst_name ""
+    foreach name $registers {
+      set offset [expr {[dict get $sinks $clock $name] - $mean}]
+      if {abs($offset) >= abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    verdict [expr {abs($worst) <= $limit}] [format "%s %s: %d port registers on %s, farthest from the mean by %+.1f ps, limit %.1f ps (%s)" \
+      $mode $group [llength $registers] $clock $worst $limit $worst_name]
   }
-  verdict [expr {abs($worst) <= $limit}] [format "%s: farthest from the %s mean by %+.1f ps, limit %.1f ps (%s)" \
-    $group $clock $worst $limit $worst_name]
+  verdict [expr {$found > 0}] "$mode $group: $found port registers"
 }
 
 finish

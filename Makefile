@@ -73,7 +73,7 @@ LEVEL_SETTINGS := $(if $(FLOW_LEVEL),$(if $(filter $(LEVEL_BASE),$(FLOW_LEVEL)),
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LEVEL_SETTINGS)
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
-flow_env = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC="$(FLOW_SDC)" ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
+flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_GRADE=$(GRADE) NETLIST=$(FLOW_NETLIST) SDC="$(FLOW_SDC)" ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_ENV)
 
 # A stage runs again only when the content of its inputs changes. NAME.inputs
 # holds their hashes and is rewritten only when these differ, so dates alone

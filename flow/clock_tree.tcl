@@ -110,11 +110,235 @@ foreach entry $memory_gates {
 }
 global_connect
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# The builder hangs a clock gate on the tree by its count of levels, not by
+# the delay of the subtree behind it, and it leaves some ungated leaves late
+# as well, so groups of registers came out up to 15 ps from the mean here
+# and 30 ps after routing. Each register group (a gate's subtree, or a leaf
+# buffer that drives registers alone) is moved to the tree net whose arrival
+# nearby, plus the group's own delay, best meets the mean register arrival.
+# A net takes one group a round. A move is taken back where its group gains
+# less than 1 ps, or where another group on the new net loses more than that
+# and ends further off than the farthest group before the move.
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no rising clk arrival at [get_full_name $pin]"
+}
+
+proc pin_kind {pin} {
+  set cell [get_property $pin instance]
+  set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  foreach kind {ICG BUF} {
+    if {[string match $kind* [$master getName]]} {
+      return [string tolower $kind]
+    }
+  }
+  return register
+}
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc pin_xy {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Clock nets below a net, through buffers and, with gates set, through the
+# register clock gates too, and the register clock pins on them.
+proc clock_nets {root gates} {
+  set nets {}
+  set registers {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_property $pin instance]
+        switch [pin_kind $pin] {
+          register {
+            lappend registers $pin
+          }
+          buf {
+            lappend next [output_net $cell]
+          }
+          icg {
+            if {$gates && [get_full_name $cell] in $::register_gates} {
+              lappend next [output_net $cell]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $nets $registers]
+}
+
+set memory_gate_names [lmap entry $memory_gates {[lindex $entry 1] getName}]
+set register_gates {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[get_full_name $cell] ni $memory_gate_names} {
+    lappend register_gates [get_full_name $cell]
+  }
+}
+set root_net [get_nets -of_objects [get_ports clk]]
+
+# groups by their input pin: the register gates, and the leaf buffers whose
+# loads are registers alone
+set groups [dict create]
+foreach net [lindex [clock_nets $root_net 0] 0] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property $pin instance]
+    set kind [pin_kind $pin]
+    if {$kind eq "icg" && [get_full_name $cell] in $register_gates} {
+      dict set groups [get_full_name $cell] $pin
+    } elseif {$kind eq "buf"} {
+      set loads [lmap load [get_pins -quiet -of_objects [output_net $cell] -filter "direction == input"] {pin_kind $load}]
+      if {[llength $loads] > 0 && [lsort -unique $loads] eq "register"} {
+        dict set groups [get_full_name $cell] $pin
+      }
+    }
+  }
+}
+puts "register groups on the clk tree: [dict size $groups] ([llength $register_gates] gates)"
+
+# slow arrival at every register, and each group's input arrival and mean
+proc measure_groups {root groups} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach pin [lindex [clock_nets $root 1] 1] {
+    dict set arrivals $pin [slow_arrival $pin]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set found [dict create]
+  dict for {name input} $groups {
+    set values [lmap pin [lindex [clock_nets [output_net [get_property $input instance]] 1] 1] {dict get $arrivals $pin}]
+    dict set found $name [list [slow_arrival $input] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] \
+      [get_nets -of_objects $input]]
+  }
+  return [list $mean $found $arrivals]
+}
+
+proc move_input {input net} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [get_full_name [get_property $input instance]]] findITerm [get_property $input lib_pin_name]]
+  $iterm disconnect
+  $iterm connect [$block findNet [get_full_name $net]]
+}
+
+set moves [dict create]
+set settled [dict create]
+for {set round 1} {$round <= $clock_group_rounds} {incr round} {
+  lassign [measure_groups $root_net $groups] mean measured arrivals
+  set worst 0.0
+  dict for {name values} $measured {
+    set worst [expr {max($worst, abs([lindex $values 1] - $mean))}]
+  }
+  puts [format "round %d: register mean %.1f ps, farthest group %.1f ps from it" $round $mean $worst]
+  dict for {name move} $moves {
+    lassign $move before others old_net new_net
+    set after [expr {abs([lindex [dict get $measured $name] 1] - $mean)}]
+    set others_after 0.0
+    dict for {other values} $measured {
+      if {$other ne $name && [lindex $values 3] eq $new_net} {
+        set others_after [expr {max($others_after, abs([lindex $values 1] - $mean))}]
+      }
+    }
+    if {$after > $before - 1.0 || ($others_after > $others + 1.0 && $others_after > $farthest)} {
+      move_input [dict get $groups $name] $old_net
+      dict set settled $name 1
+      puts [format "  %s back on %s (%.1f ps off there, %.1f after the move, others on %s %.1f to %.1f)" \
+        $name [get_full_name $old_net] $before $after [get_full_name $new_net] $others $others_after]
+    }
+  }
+  if {$round == $clock_group_rounds} {
+    break
+  }
+  if {[llength [lmap name [dict keys $moves] {expr {[dict exists $settled $name] ? $name : [continue]}}]] > 0} {
+    lassign [measure_groups $root_net $groups] mean measured arrivals
+  }
+  set farthest 0.0
+  dict for {name values} $measured {
+    set farthest [expr {max($farthest, abs([lindex $values 1] - $mean))}]
+  }
+
+  # arrivals along the ungated tree, at every pin
+  set points {}
+  foreach net [lindex [clock_nets $root_net 0] 0] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set arrival [expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [slow_arrival $pin]}]
+      lappend points [list $net {*}[pin_xy $pin] $arrival]
+    }
+  }
+
+  set moves [dict create]
+  set taken [dict create]
+  dict for {name values} $measured {
+    lassign $values input_arrival group_arrival count
+    set error [expr {$group_arrival - $mean}]
+    if {abs($error) <= $clock_group_tolerance || [dict exists $settled $name]} {
+      continue
+    }
+    set input [dict get $groups $name]
+    set wanted [expr {$input_arrival - $error}]
+    lassign [pin_xy $input] x y
+    set own_net [output_net [get_property $input instance]]
+    set feed_net [get_nets -of_objects $input]
+    set best ""
+    set best_score [expr {abs($error)}]
+    foreach point $points {
+      lassign $point net point_x point_y arrival
+      if {$net eq $own_net || $net eq $feed_net || [dict exists $taken $net]} {
+        continue
+      }
+      set distance [to_um [expr {abs($point_x - $x) + abs($point_y - $y)}]]
+      if {$distance > $clock_group_reach} {
+        continue
+      }
+      set estimate [expr {$arrival + $clock_group_wire_ps * $distance}]
+      set score [expr {abs($estimate - $wanted) + $clock_group_wire_ps * $distance}]
+      if {$score < $best_score - 2.0} {
+        set best $net
+        set best_score $score
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    # the worst of the other groups on the new net before the move
+    set others 0.0
+    dict for {other values} $measured {
+      if {[lindex $values 3] eq $best} {
+        set others [expr {max($others, abs([lindex $values 1] - $mean))}]
+      }
+    }
+    dict set moves $name [list [expr {abs($error)}] $others $feed_net $best]
+    dict set taken $best 1
+    puts [format "  %s (%d registers, %+.1f ps) from %s to %s" $name $count $error \
+      [get_full_name $feed_net] [get_full_name $best]]
+    move_input $input $best
+  }
+  if {[dict size $moves] == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+
 # The bus tree is far smaller than the core tree, and every path between the
 # two clocks is a single-cycle path, so buffers at the bus tree's root delay it
 # until the mean register arrivals of both clocks agree.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 set root [$block findBTerm axi_clk]
 set pin_box [$root getBBox]
 set core_top [to_um [[$block getCoreArea] yMax]]

@@ -137,6 +137,20 @@ set clock_max_skew 30
 set clock_max_slew 80
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_limit 12
+# Register groups further than the tolerance from the mean register arrival
+# move on the tree (clock_tree.tcl); no rounds keep the builder's tree.
+set clock_group_rounds 0
+set clock_group_tolerance 6.0
+set clock_group_reach 20.0
+set clock_group_wire_ps 0.3
+# The 1.25 GHz grade's tree spent the whole 30 ps on skew on purpose, the
+# port register limit itself, and routing then put one gated group 34 ps
+# after the mean. Its builder keeps half the limit for routing, and its
+# groups are balanced.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "1g25"} {
+  set clock_max_skew 15
+  set clock_group_rounds 6
+}
 
 # repair after the tree
 set hold_margin 10

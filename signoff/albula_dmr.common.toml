@@ -144,7 +144,7 @@ needs = ["$build/synth/albula_dmr.synth.v"]
 name = "delayed_port_clock"
 build = "make $build/faults/delayed_port_clock.odb AS_BUILT=1 GRADE=$grade && cp $build/faults/delayed_port_clock.odb $build/flow/20_finish.odb"
 command = "make check-clocks AS_BUILT=1 CLOCK_PARASITICS=estimate GRADE=$grade"
-says = "clock check ss: FAIL"
+says = "clock check func ss: FAIL"
 needs = ["$build/flow/20_finish.odb"]
 release = true
 

@@ -143,10 +143,10 @@ set clock_group_rounds 0
 set clock_group_tolerance 6.0
 set clock_group_reach 20.0
 set clock_group_wire_ps 0.3
-# The 1.25 GHz grade's tree spent the whole 30 ps on skew on purpose, the
-# port register limit itself, and routing then put one gated group 34 ps
-# after the mean. Its builder keeps half the limit for routing, and its
-# groups are balanced.
+# With the port register limit itself as its skew limit, the builder left
+# the 1.25 GHz grade's tree at 23 ps of skew, and routing then put one gated
+# group 34 ps after the mean. That grade's builder is held to half the
+# limit, and its groups are balanced.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "1g25"} {
   set clock_max_skew 15
   set clock_group_rounds 6

@@ -1015,3 +1015,112 @@ organizations; the vertical pass of 242, 320 and 398 cycles and where the
 window fetches meet its writes; the exception slots of 86, 107 and 128 bits
 and the streaming of back-to-back outliers; latency 13 and one pixel a
 cycle; 505 registers a node; and the narrower window stage of the slices.
+
+Review of release 1.7
+---------------------
+
+Release 1.7 follows the port register skew of the 1.25 GHz grade to its
+cause in the clock tree stage and extends the project's clock check to
+every register of the port register rule (specification, section Clock
+tree). R82 to R84 are what the diagnosis of the four released layouts
+found. The new section was then read against the requirements alone, with
+the clock gate reports and constraints of the four levels, and R85 to R90
+are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R82. A gated group of the 1.25 GHz grade lies outside the port
+       register limit.
+     - The gate of control macro 0's capture registers hangs on a late
+       level-3 net, and its 128 registers arrive 25.7 to 34.5 ps after the
+       mean at SS, two of them the ends of scan chains. The ungated leaf
+       ``leaf_17`` on the same branch arrives 27.3 to 30.9 ps after it.
+       The tree builder's skew limit was 30 ps, the port limit itself, and
+       routing moved the branch by 15 ps.
+     - serious
+     - The grade's builder is held to 15 ps and the tree stage moves the
+       register groups that still lie more than 6 ps off the mean.
+     - run clock-1, ``make check-clocks``
+   * - R83. The own port register check left out the registers of the scan
+       ports and the ``shift`` mode.
+     - It counted 72 registers on ``clk`` where sign-off counts 84 in
+       ``func`` and 7,408 in ``shift``, and passed the 1.25 GHz grade at
+       12.3 ps while its scan chain tail lay 33.8 ps off.
+     - serious
+     - The check judges every port group in both modes, with the registers
+       found by timing from each input and by the fan-in of each output.
+     - ``check-clocks-fault`` (a delayed chain tail fails the scan output
+       group); run clock-1
+   * - R84. The own check counted the macros among the register sinks.
+     - The layout tool sets no macro property on the Liberty cells, so the
+       nine macro clock pins entered the mean (7,417 sinks on ``clk``
+       against sign-off's 7,408).
+     - lesser
+     - Macros are told by their LEF class.
+     - run clock-1 (7,408 sinks)
+   * - R85. The balancing step as first written could move a group behind
+       another gate or into its own subtree.
+     - A leaf buffer inside a gated subtree, moved to an ungated net, would
+       lose its gate; an early gate without buffers could be hung on its own
+       output.
+     - serious
+     - The section defines a group as a gate's subtree or an ungated leaf
+       buffer, and allows only nets of the ungated tree other than the
+       group's own output, which is what the stage does.
+     - run clock-1 (the stage's list of moves)
+   * - R86. Keeping the other levels' trees rests on one layout's outcome.
+     - The cause applies to every level: the compact derivative's level-3
+       nets spread 51 ps at the tree stage, and the 1.125 GHz grade's tree
+       spans -9.9 to +17.0 ps there.
+     - serious
+     - The clock check after routing judges every level and fails a layout
+       that leaves the limit; such a layout takes the 1.25 GHz grade's
+       settings. The released layouts of the other levels hold every
+       register within 13.7 ps.
+     - ``make check-clocks`` in ``make signoff`` of each level (run
+       signoff-25)
+   * - R87. The account of release 1.6 named only the gated group.
+     - In ``shift`` every register counts, and ``leaf_17``'s 30 ungated
+       registers (up to +30.9 ps with sign-off's parasitics) also lie
+       outside. The level-4 nets spread 31 ps at the tree stage and 48 ps
+       after routing, more than the level-3 nets' 23 and 38 ps.
+     - lesser
+     - The run record names both groups and gives both spreads.
+     - run clock-1
+   * - R88. The step does not promise that every group ends within 6 ps.
+     - After its rounds a small leaf of two registers can still lie 11.7 ps
+       off at the tree stage, with no better net within 20 um.
+     - lesser
+     - None in the stage. The section says so, and the check after routing
+       judges the result against the limit.
+     - run clock-1
+   * - R89. The margin of the 15 ps limit was not derived.
+     - The builder's limit bounds the spread of the arrivals, not the
+       distance from the mean, and the report on placement parasitics read
+       -3.3 to +15.0 ps where the builder read 10.7 ps.
+     - lesser
+     - The section derives it: a spread within 15 ps keeps every register
+       within 15 ps of the mean, and routing moved a branch by up to
+       15 ps.
+     - run clock-1 (-11.0 to +17.6 ps after routing)
+   * - R90. ``scan_mode`` was missing from the table of covered registers.
+     - It has an input delay in ``func`` and case analysis in both modes.
+     - lesser
+     - A row says that it covers no register in either mode.
+     - none needed
+
+Cases of the same review that held: the limits of 44.4 and 40 ps on
+``clk``, 88.9 and 80 ps on ``axi_clk`` and 250 ps in ``shift``, all above
+30 ps; 33 and 39 pixel port registers and 105 AXI input registers; the
+timed ``SI`` checks that make ``scan_in`` a port path in ``func``; no
+``scan_en`` register in ``func`` and every scan flop in ``shift``; the
+reset rows against the constraints; ranks 1 and 13 ungated on all four
+levels; the figures of the 1.25 GHz grade's gated group, its feed net and
+the 15 ps moved by routing.

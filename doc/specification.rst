@@ -297,6 +297,103 @@ gated, to keep the port registers within the skew limit. The macro chip
 enables are held off while ``scan_en`` is high, because the flops that drive
 them change on every shift cycle and would otherwise write the memories.
 
+Clock tree
+----------
+
+Each clock gets one tree, built by the clock tree stage on the placed
+database with M5 wire values. The macro clock gates leave the tree while it
+is built and join it afterwards (section Macro clock gates). The register
+clock gates stay in it. The tree builder balances the branch behind each
+gate against the ungated leaves, with the gate's own delay and that of its
+subtree counted, by hanging the gate on a net of the level that the
+subtree's delay calls for, and it stops once the tree's skew is within its
+limit.
+
+A register on a port path must be clocked within 5% of its clock's period
+or 30 ps of the mean arrival of its tree's registers, whichever is smaller,
+at every corner and in every mode that sign-off times. For both clocks in
+both modes the smaller figure is 30 ps. The mean and each register's
+arrival are taken midway between the early and the late clock arrival.
+Macros and clock gates are not registers of the rule. It covers these
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers in ``func``
+     - Registers in ``shift``
+   * - ``pix_in_*``, ``pix_out_*``
+     - rank 1 (33) and rank 13 (39)
+     - the same
+   * - ``s_axi_*``
+     - the AXI interface's input registers (105) and output registers (39)
+     - the same
+   * - ``scan_in``, ``scan_out``
+     - the first and the last flop of each chain
+     - the same
+   * - ``scan_en``
+     - none, held at 0
+     - every scan flop
+   * - ``scan_mode``
+     - none, held at 0
+     - none, held at 1
+   * - ``rst_n``, ``axi_rst_n``
+     - none, since the pins are asynchronous and bounded without clock
+       latency (section Modes)
+     - every register that a reset reaches through the bypassed
+       synchronizers
+
+In ``shift`` every register of both trees is therefore held to the limit.
+The limit is stricter than sign-off's bound, which takes the larger of the
+two figures (40 ps at 800 ps, 250 ps in ``shift``). The project's clock
+check finds the registers of each group by timing from the inputs and by
+the fan-in of the outputs, judges each group against its clock's mean on
+the extracted parasitics of the routed block, and fails the level where
+one register lies outside.
+
+The builder's skew limit bounds the spread of the register arrivals at the
+tree stage, and so the distance of any register from the mean. Routing then
+moves whole branches, by up to 15 ps in the 1.25 GHz grade of release 1.6
+(run clock-1). The 1.25 GHz grade's builder is therefore held to 15 ps,
+half the port limit, and the stage then moves register groups that still
+lie off the mean. A group is the subtree of a register clock gate, or an
+ungated leaf buffer whose loads are registers alone. It moves only to a net
+of the ungated tree of its own clock, never to one behind a gate or its
+own output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.25 GHz grade
+     - Other levels
+   * - builder's skew limit
+     - 15 ps
+     - 30 ps
+   * - groups moved when their mean lies farther from the register mean than
+     - 6 ps
+     - no moves
+   * - new net within
+     - 20 um of the group's input
+     -
+   * - rounds of moves, one group a net and round
+     - at most five
+     -
+   * - a move is taken back where its group gains less than
+     - 1 ps, or where another group on the new net loses more than 1 ps and
+       ends farther off than the farthest group before the move
+     -
+
+The step takes no move that leaves its own group worse and stops when a
+round finds none. It does not promise that every group ends within 6 ps,
+since a small leaf may have no better net within reach. The other three
+levels keep the builder's tree, because their routed layouts of release 1.6
+hold every register within 13.7 ps of the mean in both modes, against the
+limit of 30 ps (run clock-1). The clock check after routing judges every
+level. A later layout of any of them that leaves the limit fails that
+check, and the level then takes the 1.25 GHz grade's settings.
+
 Floorplan
 ---------
 

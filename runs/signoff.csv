@@ -23,20 +23,20 @@ albula_dmr_1g25,bench_latency_cycles,13
 albula_dmr_1g25,bench_pixels_per_cycle,1
 albula_dmr_1g25,bench_workload_end_ns,12998.4
 albula_dmr_1g25,bench_workload_start_ns,7228
-albula_dmr_1g25,cell_area_um2,5995.91
+albula_dmr_1g25,cell_area_um2,6026.29
 albula_dmr_1g25,core_area_um2,34435
 albula_dmr_1g25,die_area_um2,36159
 albula_dmr_1g25,excepted_endpoints,10
 albula_dmr_1g25,exceptions,5
-albula_dmr_1g25,hold_slack_ns,0.009877
+albula_dmr_1g25,hold_slack_ns,0.008368
 albula_dmr_1g25,latency_spread_cycles,0
 albula_dmr_1g25,max_delays_ns,0.8
 albula_dmr_1g25,period_ns,0.8
-albula_dmr_1g25,power_mw,19.5195
-albula_dmr_1g25,setup_slack_ns,0.02604
+albula_dmr_1g25,power_mw,20.6831
+albula_dmr_1g25,setup_slack_ns,0.014569
 albula_dmr_1g25,synth_cells,31034
 albula_dmr_1g25,timed_endpoints,40497
-albula_dmr_1g25,wire_length_um,587559
+albula_dmr_1g25,wire_length_um,587807
 albula_dmr_compact,bench_cycles,23576
 albula_dmr_compact,bench_latency_cycles,13
 albula_dmr_compact,bench_pixels_per_cycle,1

@@ -261,11 +261,12 @@ these budgets.
 Every input is driven through a BUFx4 cell and every output drives 5 fF. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 
-The Liberty models of release 1.3 give the following slack at these budgets,
-read at the small top of ``make check-views`` (run signoff-17). The flat
-timing of the routed database agrees with each figure within 1.3 ps in the
-1.125 GHz grade and 1.8 ps in the 1.25 GHz grade, the largest gap in both
-being the setup of the scan outputs at SS.
+The Liberty models give the following slack at these budgets, read at the
+small top of ``make check-views``, for the 1.125 GHz grade of release 1.3
+(run signoff-17) and the 1.25 GHz grade of release 1.7 (run signoff-25).
+The flat timing of the routed database agrees with each figure within
+1.3 ps in the 1.125 GHz grade and 1.9 ps in the 1.25 GHz grade, the largest
+gap in both being that of the scan outputs' setup.
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +285,10 @@ being the setup of the scan outputs at SS.
      - +18.4 ps
    * -
      - 1.25 GHz
-     - +192.7 ps
-     - +74.6 ps
+     - +185.9 ps
+     - +69.5 ps
      - +310.2 ps
-     - +20.8 ps
+     - +20.1 ps
    * - pixel outputs
      - 1.125 GHz
      - +243.4 ps
@@ -296,10 +297,10 @@ being the setup of the scan outputs at SS.
      - +27.8 ps
    * -
      - 1.25 GHz
-     - +144.0 ps
-     - +88.7 ps
-     - +263.8 ps
-     - +38.0 ps
+     - +172.8 ps
+     - +61.8 ps
+     - +279.1 ps
+     - +24.2 ps
    * - AXI inputs
      - 1.125 GHz
      - +323.4 ps
@@ -308,10 +309,10 @@ being the setup of the scan outputs at SS.
      - +9.5 ps
    * -
      - 1.25 GHz
-     - +156.2 ps
-     - +34.0 ps
-     - +378.9 ps
-     - +9.7 ps
+     - +189.9 ps
+     - +35.5 ps
+     - +387.9 ps
+     - +7.2 ps
    * - AXI outputs
      - 1.125 GHz
      - +496.9 ps
@@ -320,10 +321,10 @@ being the setup of the scan outputs at SS.
      - +46.1 ps
    * -
      - 1.25 GHz
-     - +340.0 ps
-     - +106.9 ps
-     - +476.4 ps
-     - +45.3 ps
+     - +340.4 ps
+     - +104.1 ps
+     - +477.0 ps
+     - +43.6 ps
    * - resets
      - 1.125 GHz
      - +705.4 ps
@@ -332,9 +333,9 @@ being the setup of the scan outputs at SS.
      - no check
    * -
      - 1.25 GHz
-     - +594.6 ps
+     - +581.1 ps
      - no check
-     - +683.8 ps
+     - +676.7 ps
      - no check
    * - scan inputs (``func``)
      - 1.125 GHz
@@ -344,10 +345,10 @@ being the setup of the scan outputs at SS.
      - +15.9 ps
    * -
      - 1.25 GHz
-     - +97.7 ps
-     - +34.6 ps
-     - +217.8 ps
-     - +10.9 ps
+     - +102.1 ps
+     - +55.6 ps
+     - +219.1 ps
+     - +18.3 ps
    * - scan outputs (``func``)
      - 1.125 GHz
      - +74.6 ps
@@ -356,20 +357,23 @@ being the setup of the scan outputs at SS.
      - +42.9 ps
    * -
      - 1.25 GHz
-     - +17.5 ps
-     - +95.0 ps
-     - +149.4 ps
-     - +38.6 ps
+     - +17.0 ps
+     - +95.8 ps
+     - +119.3 ps
+     - +40.3 ps
 
 The budgets are the same in both grades, and the periods of the 1.25 GHz
 grade are 88.9 ps (``clk``) and 177.8 ps (``axi_clk``) shorter, so its setup
-slack is lower by about that much. It is 93 to 111 ps lower on the pixel
-ports, the resets and the scan inputs, 157 to 171 ps lower on the AXI ports,
-and 57 ps (SS) and 81 ps (FF) lower on the scan outputs. The least setup
+slack is lower by about that much. It is 71 to 124 ps lower on the pixel
+ports, the resets and the scan inputs, 133 to 167 ps lower on the AXI ports,
+and 58 ps (SS) and 111 ps (FF) lower on the scan outputs. The least setup
 slack of either grade is that of the scan outputs at SS in the 1.25 GHz
-grade, +17.5 ps. The hold slack of the two grades differs by 5 ps or less,
-except on the pixel inputs at SS (+9.0 ps) and the pixel outputs (+18.4 ps
-at SS, +10.2 ps at FF), where the 1.25 GHz grade has more.
+grade, +17.0 ps. The hold slack of the two grades differs by 9 ps or less,
+except on the scan inputs at SS, where the 1.25 GHz grade has 19.8 ps more.
+Its least hold slack is that of the AXI inputs at FF, +7.2 ps. Against
+release 1.6 the 1.25 GHz grade's later tree gives the pixel outputs 28.8 ps
+more setup at SS and 26.9 ps less hold, and the scan inputs 21.0 ps more
+hold at SS.
 
 Release 1.2.1 has the clocks of the 1.125 GHz grade (run signoff-10).
 Against it, the 1.125 GHz grade has 73.4 ps (SS) and 37.3 ps (FF) more setup
@@ -381,7 +385,7 @@ Every other figure moved by 17 ps or less.
 
 The worst arcs of each group in the models of both grades are listed below.
 ``make report-port-arcs`` read them at the same small top, on the views of
-run signoff-17. They are taken at the clock pins' slew of that top, 5 fF of
+run signoff-17 and, for the 1.25 GHz grade, run signoff-25. They are taken at the clock pins' slew of that top, 5 fF of
 load and the top's 5% derates. Setup and hold count from the edge at the
 block's ``clk`` or ``axi_clk`` pin, and a negative figure means that the
 internal clock latency exceeds the data path. The slew at the pins is:
@@ -396,18 +400,19 @@ internal clock latency exceeds the data path. The slew at the pins is:
      - FF, 1.25 GHz
    * - ``clk``
      - 28.8 to 30.6 ps
-     - 42.1 to 43.9 ps
+     - 44.2 to 46.0 ps
      - 14.0 to 14.7 ps
-     - 19.7 to 20.3 ps
+     - 20.5 to 21.2 ps
    * - ``axi_clk``
      - 14.4 to 14.8 ps
      - 14.6 to 15.1 ps
      - 7.1 to 7.3 ps
      - 7.2 to 7.4 ps
 
-The ``clk`` pin of the 1.25 GHz grade has 9.59 fF of capacitance at SS,
-against 5.69 fF in the 1.125 GHz grade (Liberty views of run signoff-17), so
-the same driver gives it the slower edge.
+The ``clk`` pin of the 1.25 GHz grade has 10.19 fF of capacitance at SS
+(9.59 fF in release 1.6), against 5.69 fF in the 1.125 GHz grade (Liberty
+views of runs signoff-25 and signoff-17), so the same driver gives it the
+slower edge.
 
 .. list-table::
    :header-rows: 1
@@ -419,46 +424,46 @@ the same driver gives it the slower edge.
      - FF, 1.25 GHz
    * - pixel inputs, setup and hold
      - 27.5 ps, 79.4 ps
-     - 23.5 ps, 79.4 ps
+     - 14.3 ps, 100.2 ps
      - -10.4 ps, 65.5 ps
-     - -11.9 ps, 67.1 ps
+     - -22.1 ps, 79.4 ps
    * - AXI inputs, setup and hold
      - 251.0 ps, 127.2 ps
-     - 210.4 ps, 152.6 ps
+     - 166.7 ps, 162.5 ps
      - 106.9 ps, 82.1 ps
-     - 83.2 ps, 96.0 ps
+     - 67.4 ps, 105.8 ps
    * - resets, setup
      - -35.3 ps
-     - -22.6 ps
+     - -24.9 ps
      - -29.9 ps
-     - -29.5 ps
+     - -32.7 ps
    * - scan inputs, setup and hold
      - 24.2 ps, 109.6 ps
-     - 29.9 ps, 119.1 ps
+     - 9.2 ps, 114.5 ps
      - -7.8 ps, 68.1 ps
-     - -7.8 ps, 77.4 ps
+     - -19.3 ps, 81.4 ps
    * - pixel outputs, clock to output (min to max)
      - 268.5 to 370.5 ps
-     - 296.2 to 390.0 ps
+     - 285.2 to 376.9 ps
      - 148.0 to 196.5 ps
-     - 164.0 to 205.5 ps
+     - 160.4 to 200.9 ps
    * - AXI outputs, clock to output
      - 312.3 to 442.9 ps
-     - 336.6 to 446.1 ps
+     - 346.5 to 457.1 ps
      - 166.9 to 226.2 ps
-     - 181.9 to 229.6 ps
+     - 188.2 to 236.3 ps
    * - scan outputs, clock to output
      - 298.7 to 495.3 ps
-     - 317.3 to 472.6 ps
+     - 329.4 to 488.8 ps
      - 167.0 to 278.5 ps
-     - 171.5 to 275.8 ps
+     - 183.8 to 316.7 ps
 
-The arcs of the two grades differ by up to 40.6 ps. The trees of the
+The arcs of the two grades differ by up to 84.3 ps. The trees of the
 1.25 GHz grade are later (section Clocks), which accounts for much of it.
-Its clock to output minimum is 15 to 28 ps higher on the pixel and AXI
-outputs, and its AXI inputs have 40.6 ps (SS) and 23.7 ps (FF) less setup
-and 25.4 ps and 13.9 ps more hold. The pixel inputs have a negative setup at
-FF in both grades, so they may arrive up to 10.4 ps (1.125 GHz) or 11.9 ps
+Its clock to output minimum is 12 to 34 ps higher on the pixel and AXI
+outputs, and its AXI inputs have 84.3 ps (SS) and 39.5 ps (FF) less setup
+and 35.3 ps and 23.7 ps more hold. The pixel inputs have a negative setup at
+FF in both grades, so they may arrive up to 10.4 ps (1.125 GHz) or 22.1 ps
 (1.25 GHz) after the clock edge at the pin. A higher setup or clock to
 output figure takes that much more of the neighbour's share of the budget,
 and the slack table above gives what is left.
@@ -467,8 +472,8 @@ Against release 1.2.1 (run signoff-10) the pixel ports moved most. The setup
 of the pixel inputs at FF is negative again, as in release 1.2 (-11.2 ps),
 where release 1.2.1 had +1.8 ps, and their hold at SS rose from 51.8 ps to
 79.4 ps. The clock to output maximum of the pixel outputs at SS fell from
-406.0 ps to 370.5 ps (1.125 GHz) and 390.0 ps (1.25 GHz), and the setup of
-the AXI inputs at SS from 321.1 ps to 251.0 ps and 210.4 ps.
+406.0 ps to 370.5 ps (1.125 GHz) and 376.9 ps (1.25 GHz, release 1.7), and
+the setup of the AXI inputs at SS from 321.1 ps to 251.0 ps and 166.7 ps.
 
 The models are read as follows:
 
@@ -477,9 +482,10 @@ The models are read as follows:
   block's instance, as a global derate does. No cell-check derate may be set
   on it.
 - On the outputs, a model's slack is up to 20.2 ps (SS) and 10.9 ps (FF) in
-  the 1.125 GHz grade, and 26.2 ps and 14.4 ps in the 1.25 GHz grade, below
+  the 1.125 GHz grade, and 26.2 ps and 14.3 ps in the 1.25 GHz grade, below
   the port slack that the block's own constraints give on the routed
-  database, all on the AXI outputs (run signoff-17, ``make check-views``).
+  database, all on the AXI outputs (runs signoff-17 and signoff-25, ``make
+  check-views``).
   Sign-off and those constraints count the budgets from one register near
   the mean arrival, and credit the clock path that this register shares with
   the port registers. The neighbours share no part of the block's tree, so
@@ -496,7 +502,7 @@ The models are read as follows:
 - The ``shift`` mode has no model. It is timed at the top with the netlist,
   the SPEF and ``albula_dmr.shift.sdc``.
 - The hold slack of the AXI inputs at FF is 9.5 ps in the 1.125 GHz grade
-  and 9.7 ps in the 1.25 GHz grade (run signoff-17). Skew between
+  (run signoff-17) and 7.2 ps in the 1.25 GHz grade (run signoff-25). Skew between
   ``axi_clk`` at the MCU's registers and at the block's registers counts
   against it in full.
 
@@ -512,7 +518,10 @@ block balanced. Skew between them at the pins counts directly against the
 setup and hold margins of these paths. The insertion delay of each tree
 inside the block, from its pin to the register clock pins, measured on the
 routed database with extracted parasitics and the pins driven by a BUFx4
-cell (run signoff-17, ``make check-clocks``), is:
+cell (``make check-clocks``), is given below for the 1.125 GHz grade of
+release 1.6 (run clock-1) and the 1.25 GHz grade of release 1.7 (run
+signoff-25). Macros and clock gates are not counted among the register
+sinks.
 
 .. list-table::
    :header-rows: 1
@@ -526,18 +535,18 @@ cell (run signoff-17, ``make check-clocks``), is:
      - Skew, FF
    * - ``clk``
      - 1.125 GHz
-     - 7,417
-     - 167.5 to 194.0 ps (182.3 ps)
-     - 26.6 ps
-     - 88.8 to 117.9 ps (107.1 ps)
-     - 29.1 ps
+     - 7,408
+     - 171.7 to 194.0 ps (182.3 ps)
+     - 22.3 ps
+     - 93.4 to 117.9 ps (107.1 ps)
+     - 24.5 ps
    * -
      - 1.25 GHz
-     - 7,417
-     - 178.8 to 232.3 ps (198.5 ps)
-     - 53.5 ps
-     - 95.8 to 144.6 ps (115.5 ps)
-     - 48.8 ps
+     - 7,408
+     - 204.3 to 233.0 ps (215.4 ps)
+     - 28.7 ps
+     - 119.5 to 135.2 ps (126.4 ps)
+     - 15.7 ps
    * - ``axi_clk``
      - 1.125 GHz
      - 108
@@ -548,30 +557,35 @@ cell (run signoff-17, ``make check-clocks``), is:
    * -
      - 1.25 GHz
      - 108
-     - 209.1 to 210.3 ps (209.7 ps)
-     - 1.2 ps
-     - 121.3 to 122.6 ps (121.9 ps)
-     - 1.3 ps
+     - 220.6 to 222.0 ps (221.6 ps)
+     - 1.5 ps
+     - 128.2 to 130.1 ps (129.5 ps)
+     - 1.9 ps
 
 Each level has trees of its own, and those of the derivative are given in
 section Compact derivative. Those of the 1.25 GHz grade arrive later than
-those of the 1.125 GHz grade, on ``clk`` by 16.2 ps at SS and 8.4 ps at FF and
-on ``axi_clk`` by 25.9 ps and 15.0 ps, so the top's tree must be balanced to
-the means of the level that the chip takes. The means of the 1.125 GHz grade
-lie 8.3 ps (SS) and 4.6 ps (FF) later on ``clk`` and 3.2 ps and 1.8 ps earlier
-on ``axi_clk`` than those of release 1.2.1 (run signoff-10). The views check
-of run signoff-17 measured the same means.
+those of the 1.125 GHz grade, on ``clk`` by 33.1 ps at SS and 19.3 ps at FF
+and on ``axi_clk`` by 37.8 ps and 22.6 ps, so the top's tree must be
+balanced to the means of the level that the chip takes. The 1.25 GHz
+grade's tree of release 1.7 is held to a tighter skew (specification,
+section Clock tree), and its ``clk`` mean lies 16.9 ps (SS) and 10.9 ps
+(FF) later than that of release 1.6, its ``axi_clk`` mean 11.9 ps and
+7.6 ps later. The means of the 1.125 GHz grade lie 8.3 ps (SS) and 4.6 ps
+(FF) later on ``clk`` and 3.2 ps and 1.8 ps earlier on ``axi_clk`` than
+those of release 1.2.1 (run signoff-10).
 
 The mean arrivals of the two trees differ by 1.4 ps at SS and 0.2 ps at FF in
-the 1.125 GHz grade, and by 11.2 ps and 6.5 ps in the 1.25 GHz grade.
+the 1.125 GHz grade, and by 6.2 ps and 3.1 ps in the 1.25 GHz grade.
 ``axi_clk`` is the later, except in the 1.125 GHz grade at FF. Release 1.2.1
 had 13.0 ps and 6.3 ps (run signoff-10). The paths between the two domains
 inside the block are timed with the trees as built, so the top still
 delivers the two clocks balanced at the block pins.
 
-Every port register lies within the specification's limit of 30 ps from the
-mean of its tree. The farthest of each group lies as follows (run
-signoff-17, ``make check-clocks``):
+Every register on a port path lies within the specification's limit of
+30 ps from the mean of its tree, in both modes (specification, section
+Clock tree). The farthest of each group lies as follows (``make
+check-clocks``, runs clock-1 and signoff-25). In ``shift`` every register
+counts, through ``scan_en``, and the last row gives the farthest of all.
 
 .. list-table::
    :header-rows: 1
@@ -588,40 +602,62 @@ signoff-17, ``make check-clocks``):
      - 33
      - +11.0 ps
      - +8.2 ps
-     - +12.3 ps
-     - +8.9 ps
+     - +6.1 ps
+     - +5.7 ps
    * - pixel outputs (``u_pixel_pipe.*rank13_*``)
      - ``clk``
      - 39
      - +7.0 ps
      - +4.3 ps
-     - +1.5 ps
-     - +1.7 ps
+     - -8.9 ps
+     - -6.1 ps
    * - AXI inputs
      - ``axi_clk``
      - 105
      - -0.9 ps
      - -1.1 ps
-     - +0.7 ps
-     - -0.7 ps
+     - -1.0 ps
+     - -1.3 ps
    * - AXI outputs
      - ``axi_clk``
      - 39
      - -0.8 ps
      - -0.9 ps
-     - +0.7 ps
-     - -0.7 ps
+     - -1.0 ps
+     - -1.3 ps
+   * - first flops of the chains (``scan_in``)
+     - ``clk``
+     - 8
+     - -6.7 ps
+     - -7.5 ps
+     - +10.5 ps
+     - -4.2 ps
+   * - last flops of the chains (``scan_out``)
+     - ``clk``, ``axi_clk``
+     - 6, 2
+     - +8.6 ps
+     - +4.3 ps
+     - +17.6 ps
+     - +8.8 ps
+   * - every register, ``shift``
+     - ``clk``
+     - 7,408
+     - +11.7 ps
+     - -13.7 ps
+     - +17.6 ps
+     - +8.8 ps
 
-Sign-off reports a port register skew of 14.3 ps in the 1.125 GHz grade and
-34.4 ps in the 1.25 GHz grade (run signoff-17). It counts other registers
-than this table, and the two figures were not reconciled.
+Sign-off reads a port register skew of 14.3 ps in the 1.125 GHz grade (run
+signoff-17) and 17.6 ps in the 1.25 GHz grade (run signoff-25), where
+release 1.6 read 34.4 ps, as the scan chain ends behind control macro 0's
+clock gate lay that far from the mean (run clock-1).
 
 The top's tree must clock the neighbours' port registers at the block pin's
 arrival plus the mean insertion delay of the first table, since the port
 budgets count from that mean. The Liberty models also carry the insertion
 delay, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 clock pin. These are nominal, without derates, and read from the pin at zero
-slew (views of run signoff-17):
+slew (views of runs signoff-17 and, for the 1.25 GHz grade, signoff-25):
 
 .. list-table::
    :header-rows: 1
@@ -636,19 +672,19 @@ slew (views of run signoff-17):
      - 79.6 to 114.5 ps
    * -
      - 1.25 GHz
-     - 149.6 to 213.7 ps
-     - 83.5 to 139.1 ps
+     - 170.8 to 221.9 ps
+     - 106.0 to 131.2 ps
    * - ``axi_clk``
      - 1.125 GHz
      - 173.6 to 181.5 ps
      - 101.7 to 106.3 ps
    * -
      - 1.25 GHz
-     - 199.4 to 207.3 ps
-     - 116.9 to 121.2 ps
+     - 210.8 to 219.1 ps
+     - 123.8 to 128.8 ps
 
 They cover other sinks and conditions than the register sinks of the first
-table, and their middle lies up to 18.6 ps below the registers' mean, so the
+table, and their middle lies up to 19.1 ps below the registers' mean, so the
 top balances to the mean of that table.
 
 Resets
@@ -677,8 +713,8 @@ The tester may switch ``scan_en`` between shift and capture cycles at the
 shift clock. It has 2 ns of the 5 ns cycle on the pin, and the block's tree to
 every scan flop, clock gate and macro chip enable takes the rest, with
 +1,775.4 ps of setup at SS and +48.9 ps of hold at FF in the 1.125 GHz grade
-and +1,497.2 ps and +35.6 ps in the 1.25 GHz grade (run signoff-17,
-``make check-scan-enable``). ``scan_mode`` must be steady for the whole test.
+(run signoff-17) and +1,441.1 ps and +40.6 ps in the 1.25 GHz grade (run
+signoff-25), as ``make check-scan-enable`` reads them. ``scan_mode`` must be steady for the whole test.
 With ``scan_mode`` high the reset pins are test inputs of their own clock,
 with the same 2 ns as the scan inputs.
 

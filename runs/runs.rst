@@ -598,3 +598,13 @@ verdict of the DRC deck.
      - 0
      - 35,875, 37,217, 36,971 and 37,642 placed cells
      - `release-1.6 <release-1.6.rst>`_
+   * - clock-1
+     - 1ee3b1d
+     - clock gate report on the four released layouts; the port register check extended to both modes and every port group, failing the 1.25 GHz grade of release 1.6 at +33.8 ps; that grade's tree rebuilt with a 15 ps limit and its groups balanced, routed, its port registers within 17.6 ps; its sign-off with the record renewed, SIGNOFF PASS
+     - +14.6 (1.25 GHz)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 37,412 placed cells
+     - `clock-1 <clock-1.rst>`_

@@ -775,8 +775,8 @@ then counts at no less than its figure. The figures are estimates at one
 access per cycle, and those of the 1.25 GHz grade are the 1.125 GHz grade's
 scaled by 10/9 to its clock (Albula-DMR specification, section Speed grades).
 The derivative takes the figures of the 1.125 GHz grade. The ``ir`` variant
-draws 40.21 mW in the 1.125 GHz grade and 45.09 mW in the 1.25 GHz grade,
-which is not the block's power (run signoff-17).
+draws 40.21 mW in the 1.125 GHz grade (run signoff-17) and 46.25 mW in the
+1.25 GHz grade (run signoff-25), which is not the block's power.
 
 .. list-table::
    :header-rows: 1
@@ -806,15 +806,15 @@ is given in section Compact derivative.
    * - 1.125 GHz, ``ir`` variant (run signoff-17)
      - 2.45% (15.5 mV)
      - 1.34% (8.42 mV)
-   * - 1.25 GHz, ``ir`` variant (run signoff-17)
-     - 2.71% (17.1 mV)
-     - 1.47% (9.27 mV)
+   * - 1.25 GHz, ``ir`` variant (run signoff-25)
+     - 2.77% (17.4 mV)
+     - 1.45% (9.14 mV)
    * - 1.125 GHz, workload (run signoff-17)
      - 2.10% (13.2 mV)
      - 1.18% (7.42 mV)
-   * - 1.25 GHz, workload (run signoff-17)
-     - 2.32% (14.6 mV)
-     - 1.31% (8.25 mV)
+   * - 1.25 GHz, workload (run signoff-25)
+     - 2.38% (15.0 mV)
+     - 1.29% (8.13 mV)
    * - releases 1.0 and 1.1, each macro at the higher of its figure and its
        Liberty power (runs signoff-4 and signoff-7)
      - 2.61% (16.4 mV)
@@ -827,8 +827,9 @@ of the chip's budget.
 Power
 -----
 
-The block draws 17.21 mW in the 1.125 GHz grade and 19.52 mW in the 1.25 GHz
-grade on the sign-off workload at SS, 0.63 V and 100 C (run signoff-17),
+The block draws 17.21 mW in the 1.125 GHz grade (run signoff-17) and
+20.68 mW in the 1.25 GHz grade (run signoff-25; 19.52 mW in release 1.6) on
+the sign-off workload at SS, 0.63 V and 100 C,
 against 17.14 mW in release 1.2.1 (run signoff-10) and 45.21 mW in release
 1.2 (run signoff-8). Nearly all of the saving against release 1.2 is in the
 macros, whose clocks run only in the cycles that access them. The figures
@@ -843,33 +844,37 @@ section Compact derivative.
 
    * - Group
      - 1.125 GHz (run signoff-17)
-     - 1.25 GHz (run signoff-17)
+     - 1.25 GHz (run signoff-25)
    * - macros
      - 1.558 mW
      - 1.602 mW
    * - clock
      - 2.059 mW
-     - 2.342 mW
+     - 3.022 mW
    * - sequential
      - 7.019 mW
-     - 7.870 mW
+     - 7.952 mW
    * - combinational
      - 6.571 mW
-     - 7.706 mW
+     - 8.108 mW
    * - block on the workload
      - 17.21 mW
-     - 19.52 mW
+     - 20.68 mW
    * - leakage at SS, included above
      - 1.452 mW
-     - 1.494 mW
+     - 1.661 mW
 
-With the clocks stopped the block draws its leakage alone, 1.452 mW in the
-1.125 GHz grade and 1.494 mW in the 1.25 GHz grade at SS (run signoff-17).
+The 1.25 GHz grade's tighter tree of release 1.7 draws 0.68 mW more than
+that of release 1.6, and its cells leak 0.167 mW more, because the layout
+left detailed routing with less setup slack and fewer cells could be raised
+to a higher threshold voltage (run clock-1). With the clocks stopped the
+block draws its leakage alone, 1.452 mW in the 1.125 GHz grade and
+1.661 mW in the 1.25 GHz grade at SS.
 A stage of the
 flow after routing raised cells whose paths had slack to spare to a higher
 threshold voltage, which gives the following mix of the placed standard
-cells, spares included and fill, decap and tap cells left out (run
-signoff-17, ``make check-vt-routed``):
+cells, spares included and fill, decap and tap cells left out (runs
+signoff-17 and signoff-25, ``make check-vt-routed``):
 
 .. list-table::
    :header-rows: 1
@@ -879,16 +884,16 @@ signoff-17, ``make check-vt-routed``):
      - 1.25 GHz
    * - SLVT
      - 1,597 (4.45%)
-     - 1,729 (4.65%)
+     - 4,957 (13.25%)
    * - LVT
      - 10,912 (30.42%)
-     - 13,018 (34.98%)
+     - 12,152 (32.48%)
    * - RVT
      - 23,366 (65.13%)
-     - 22,470 (60.38%)
+     - 20,303 (54.27%)
    * - standard cells
      - 35,875
-     - 37,217
+     - 37,412
 
 The macro clock pins toggle only in the cycles that access the macro, where
 in release 1.2 they toggled twice in every cycle (run signoff-8). On the
@@ -1687,9 +1692,10 @@ Estimates from the memories' views
 The memories have one typical timing and power view, which every corner
 reads. The following rest on it and are estimates:
 
-- the block's power on the workload (17.21 mW at 1.125 GHz and 19.52 mW at
+- the block's power on the workload (17.21 mW at 1.125 GHz and 20.68 mW at
   1.25 GHz, of which 1.558 mW and 1.602 mW in the macros), its leakage and
-  the static IR drop of both power variants (run signoff-17);
+  the static IR drop of both power variants (runs signoff-17 and
+  signoff-25);
 - the same figures of the derivative (16.81 mW, of which 1.557 mW in the
   macros, run signoff-20) and its drop (runs compact-2 and signoff-20);
 - the same figures of the low-leakage derivative (16.74 mW, of which

@@ -608,3 +608,23 @@ verdict of the DRC deck.
      - 0
      - 37,412 placed cells
      - `clock-1 <clock-1.rst>`_
+   * - signoff-25
+     - c303b5c
+     - make signoff on a fresh clone, four levels; SIGNOFF PASS four times, every own check passed, the extended clock check included; three final databases bit-identical to release 1.6, the 1.25 GHz grade's that of clock-1
+     - +23.9, +14.6, +24.8, +25.6
+     - 0
+     - +9.9, +8.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,412, 36,971 and 37,642 placed cells
+     - `release-1.7 <release-1.7.rst>`_
+   * - release-1.7
+     - c303b5c
+     - release runs of the four levels after signoff-25, twelve faults each; released
+     - +23.9, +14.6, +24.8, +25.6
+     - 0
+     - +9.9, +8.4, +9.5, +8.9
+     - 0
+     - 0
+     - 35,875, 37,412, 36,971 and 37,642 placed cells
+     - `release-1.7 <release-1.7.rst>`_

@@ -14,62 +14,61 @@ smaller, and the low-leakage derivative `albula_dmr_lp`, a drop-in for the
 1.125 GHz grade with five wider memories instead of nine and a third less
 leakage for the always-on display mode.
 
-![the low-leakage derivative of release 1.5, unchanged in release 1.6, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
+![the low-leakage derivative of release 1.5, unchanged in releases 1.6 and 1.7, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
 
-This is release 1.6 of `albula_dmr`. It adds no level and changes no
-layout. It builds and tests the sizing range that the architecture claims,
-three and four gray nodes in place of five, in both memory organizations
-(specification, section Sizing): the RTL at N = 3 and 4 run bit-exact
-against the model by a bench of its own, synthesized with the 1.125 GHz
-grade's settings, proved equal to the RTL, and the grade's netlists placed
-and globally routed in its frozen outline (run sizing-1, section Three and
-four gray nodes below). The RTL takes `GRAY_NODES` from the define
-`DMR_GRAY_NODES`, 5 unless set, and stops its elaboration outside 3 to 5.
-The four levels keep five nodes, and the 1.125 GHz grade's synthesized
-netlist (7e7d42f1...) and the four levels' final databases are those of
-release 1.5 bit for bit (`20_finish.odb` 31671ae7..., 46ef8568...,
-ff2f9f40... and f5346c8a...).
-Release 1.6 is commit 63dc65d. From a clean checkout of it, `make signoff`
+This is release 1.7 of `albula_dmr`. It rebuilds the clock tree of the
+1.25 GHz grade, whose 128 capture registers behind control macro 0's clock
+gate arrived up to 34.5 ps after the tree's mean, over the specification's
+port register limit of 30 ps for the two scan chain ends among them, and it
+extends the own port register check to every register that the rule covers
+in both modes (section Port register skew below, run clock-1). That grade's
+tree builder is held to 15 ps of skew in place of 30 ps, and the tree stage
+balances its gated and leaf groups (specification, section Clock tree); the
+grade was routed and closed again with its stages otherwise unchanged. The
+other three levels keep their layouts, and their final databases are those
+of release 1.6 bit for bit (`20_finish.odb` 31671ae7..., ff2f9f40... and
+f5346c8a...); the 1.25 GHz grade's is 8868a02b... (46ef8568... before).
+Release 1.7 is commit c303b5c. From a clean checkout of it, `make signoff`
 passed for all four levels with SIGNOFF PASS and every own check passing
-(run signoff-24, 126 minutes), and `signoff run signoff/NAME.toml
+(run signoff-25, 127 minutes), and `signoff run signoff/NAME.toml
 --release`, which also plants the faults of each level and allows nothing
 open, passed for `albula_dmr`, `albula_dmr_1g25`, `albula_dmr_compact` and
-`albula_dmr_lp`, twelve faults caught in each (run release-1.6). Releases
-1.3, 1.4 and 1.5, built again from fresh clones of their commits, give the
-same final databases, and releases 1.0 to 1.2 were built from theirs in the
-release clone. runs/release-1.6.rst records these runs. `tb/pending` is
-empty. The commits after 63dc65d change the README and run records only.
-The figures below are those of the same layouts in runs signoff-17 (the
-grades, runs/signoff-17.rst), signoff-20 (the compact derivative) and
-signoff-22 (the low-leakage derivative, which added its name to
-runs/signoff.csv).
+`albula_dmr_lp`, twelve faults caught in each (run release-1.7). Releases 1.0 to 1.2 were built from their commits in the
+release clone, and releases 1.3 to 1.6 from fresh clones of theirs in run
+release-1.6 and before. runs/release-1.7.rst records these runs.
+`tb/pending` is empty. The commits after c303b5c change the README, the
+integration notes and run records only. The figures below are those of
+runs signoff-17 (the 1.125 GHz grade), signoff-20 (the compact
+derivative), signoff-22 (the low-leakage derivative) and signoff-25 (the
+1.25 GHz grade of release 1.7, whose row of runs/signoff.csv run clock-1
+renewed).
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |
 |---|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +26.0 ps | +24.8 ps | +25.6 ps |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +10.4 ps (FF), +28.1 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) | +8.9 ps (FF), +28.1 ps (SS) |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,527.7 ps (SS), +9.9 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) | +2,015.4 ps (SS), +8.9 ps (FF) |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,497.2 ps setup (SS), +35.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) | +1,991.2 ps setup (SS), +57.2 ps hold (FF) |
+| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +14.6 ps | +24.8 ps | +25.6 ps |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +8.4 ps (FF), +22.7 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) | +8.9 ps (FF), +28.1 ps (SS) |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,471.9 ps (SS), +8.4 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) | +2,015.4 ps (SS), +8.9 ps (FF) |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,441.1 ps setup (SS), +40.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) | +1,991.2 ps setup (SS), +57.2 ps hold (FF) |
 | Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 | 1.0 |
 | Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 | 13, spread 0 |
 | Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs | the same runs |
-| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 19.52 mW, an estimate | 16.81 mW, an estimate | 16.74 mW, an estimate |
-| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.452 mW, of which the macros 1.160 mW | 1.494 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW | 0.937 mW (limit 1.00 mW), of which the macros 0.645 mW |
-| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 4.65% of 37,217 | 4.83% of 36,971 | 4.28% of 37,642 |
-| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.71%, VSS 1.47% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.62%, VSS 1.29% (5.0 and 3 mW), feed points on the M8 crossings |
+| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 20.68 mW, an estimate | 16.81 mW, an estimate | 16.74 mW, an estimate |
+| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.452 mW, of which the macros 1.160 mW | 1.661 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW | 0.937 mW (limit 1.00 mW), of which the macros 0.645 mW |
+| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 13.25% of 37,412 | 4.83% of 36,971 | 4.28% of 37,642 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.77%, VSS 1.45% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.62%, VSS 1.29% (5.0 and 3 mW), feed points on the M8 crossings |
 | Outline | 2:1 at 53% starting utilization; the compact derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.93% starting utilization | 268.920 by 134.460 um (36,159 um2), as the 1.125 GHz grade, 53.39% starting utilization |
 | Frozen against release 1.2 | ports, pins, pin order, outline; the compact derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order | 0 changes on each |
 | Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
 | Pin order | slice bit order, west and east | matches | matches | matches | matches |
 | Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Port register skew | sign-off's bound, and 30 ps in the own check | 14.3 ps (sign-off), 11.0 ps (own check) | 34.4 ps (sign-off, within 5% of 800 ps), 12.3 ps (own check) | 13.7 ps (sign-off), 11.9 ps (own check) | 12.6 ps (sign-off), 2.9 ps (own check) |
-| Clock pin slew | 60 ps at TT | 45.7 ps | 47.3 ps | 44.9 ps | 43.4 ps |
+| Port register skew | sign-off's bound; 30 ps in the own check, every port register of both modes | 14.3 ps (sign-off), 13.7 ps (own check) | 17.6 ps (sign-off), 17.6 ps (own check) | 13.7 ps (sign-off), 12.8 ps (own check) | 12.6 ps (sign-off), 11.8 ps (own check) |
+| Clock pin slew | 60 ps at TT | 45.7 ps | 30.2 ps | 44.9 ps | 43.4 ps |
 | Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same | four of 936 and four of 935, each against the stitch record; memories unchanged |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
-| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,217 placed | 30,320 synthesized, 36,971 placed | 32,224 synthesized, 37,642 placed |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.8 ps at SS and FF | within 1.1 ps at SS and FF | within 0.7 ps at SS and FF |
+| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,412 placed | 30,320 synthesized, 36,971 placed | 32,224 synthesized, 37,642 placed |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.9 ps at SS and FF | within 1.1 ps at SS and FF | within 0.7 ps at SS and FF |
 
 All figures are sign-off's on the final layout of each level, but the
 `scan_en` tree, the own port register check, the SLVT share, the slots, the
@@ -243,6 +242,8 @@ and release 1.5 (ca156ed), built again from fresh clones of their commits,
 give their final databases bit for bit (31671ae7... and 46ef8568... for the
 grades, ff2f9f40... for the compact derivative of releases 1.4 and 1.5 and
 f5346c8a... for the low-leakage derivative of release 1.5, run
+release-1.6). Release 1.6 (63dc65d) was built and signed off from a clean
+checkout of its commit, with the same four databases (runs signoff-24 and
 release-1.6). A release commit
 checked out on its own fails sign-off's lock check, and that alone, because
 the lock now holds the bench of release 1.2, which the commit's `tb/` before
@@ -251,47 +252,61 @@ commit before release 1.3 has, those of the compact derivative, which no
 commit before release 1.4 has, and those of the low-leakage derivative,
 which no commit before release 1.5 has.
 
-## Port register skew of the 1.25 GHz grade
+## Port register skew
 
-Sign-off reads 34.4 ps (bound 40 ps, 5% of 800 ps) where the own check reads
-12.3 ps (limit 30 ps). Both take each register's clock arrival midway
-between its early and late arrival and measure the largest distance of a
-port register from the mean over the tree's register sinks, and on
-sign-off's parasitics they agree within 0.1 ps for the same registers. They
-count different registers. Sign-off counts every register timed from an
-input port or into a constrained output, which in `func` includes the first
-flops of the scan chains and the last ones, since the scan ports have
-delays in `func`: 84 registers on `clk`. The own check counts only the
-registers of the pixel and AXI ports, 72 on `clk`, over which sign-off's
-own arrivals give 12.1 ps. The 34.4 ps is set by
-`u_vertical_eval.g_macro[0].capture_q[54]`, the last flop of chain 3, at
-232.8 ps against a mean of 198.3 ps. The capture registers of control macro
-0 sit behind their clock gate `u_vertical_eval.g_macro[0].u_gate.u_icg`,
-which the tree builder hung on a leaf net (`clknet_leaf_4_clk`), so the
-gate's own subtree of about 54 ps comes on top of a full-depth branch. All
-128 capture registers of that macro arrive 25.7 to 34.4 ps after the mean,
-and those of the other five macros within 7 ps of it. The earliest port
-register is `u_mem_access.read_lane_q[10]` (chain 4's end) at -11.6 ps. In
-the 1.125 GHz grade the same group sits near +12 ps and ends no chain, and
-its 14.3 ps comes from a register counted in `shift` alone.
+Every register on a port path must be clocked within 30 ps of its tree's
+mean arrival, the smaller of 5% of the period and 30 ps (specification,
+section Clock tree). In `func` that covers the pixel and AXI port
+registers and the first and last flops of the scan chains, and in `shift`,
+where `scan_en` and the resets are timed, every register. Sign-off judges
+the same registers against the larger figure (40 ps at 800 ps, 44.4 ps at
+888.889 ps, 250 ps in `shift`). Until release 1.6 the own check counted the
+pixel and AXI registers alone, in `func`, and it counted the macros among
+the tree's registers.
 
-For the next layout of the 1.25 GHz grade: feed that gate's clock pin one
-level up the tree (from `clknet_leaf_0_clk`), which moves the 128 registers
-by about -34 ps in an estimate on placement parasitics, or stitch the
-chains so that no chain ends on a capture register of macro 0. The own
-check should count the scan ports' registers too, which would have failed
-it at 34.4 ps against its 30 ps. The released layouts were not changed.
+In release 1.6 the 1.25 GHz grade's gate of control macro 0's capture
+registers hung on a late level-3 net, and the 128 registers arrived 25.7 to
+34.5 ps after the mean at SS, two of them scan chain ends, with the 30
+ungated registers of the leaf behind the same net at up to 30.9 ps. The tree
+builder had 30 ps of skew limit, the port limit itself, and stopped at
+23.1 ps at the tree stage; routing then moved that branch by 15 ps (run
+clock-1). The grade's builder now has 15 ps, and the tree stage moves gated
+and leaf groups that still lie more than 6 ps off the mean. The other
+levels keep their trees, since every register of their routed layouts lies
+within 13.7 ps of the mean; the own check fails any later layout that
+leaves the limit.
+
+| Level | Release 1.6, sign-off | Release 1.6, own check of release 1.7 | Release 1.7, sign-off | Release 1.7, own check |
+|---|---|---|---|---|
+| 1.125 GHz | 14.3 ps (run signoff-17) | 13.7 ps, PASS (run clock-1) | the same layout | the same |
+| 1.25 GHz | 34.4 ps (run signoff-17) | 33.8 ps at SS in both modes, FAIL (run clock-1) | 17.6 ps (run signoff-25) | 17.6 ps, PASS (run signoff-25) |
+| Compact | 13.7 ps (run signoff-20) | 12.8 ps, PASS (run clock-1) | the same layout | the same |
+| Low leakage | 12.6 ps (run signoff-22) | 11.8 ps, PASS (run clock-1) | the same layout | the same |
+
+The own check reads the views' parasitics and sign-off its own extraction,
+which agree within 0.9 ps on these registers. In the 1.25 GHz grade the
+farthest register is now `u_mem_access.read_lane_q[10]`, the end of chain 4,
+at +17.6 ps, and control macro 0's capture registers lie -2.3 to -0.9 ps
+from the mean. Its tree is 17 ps later than before (mean 215.2 ps at SS),
+its skew 27.1 ps (47.8 ps before) and its clock pin slew 30.2 ps at TT. The
+new layout came out of detailed routing with -39.4 ps of setup at SS in the
+flow's extraction, where release 1.6 had +20.4 ps, so the leakage stage
+found no slack to raise cells to higher thresholds and the ECO stage
+closed the rest. It ends at +14.6 ps of setup against +26.0 ps, with
+13.25% SLVT cells against 4.65% and 1.661 mW of leakage against 1.494 mW,
+within the grade's 25% and 2.00 mW (run signoff-25).
 
 ## State
 
-Closed: the specification and design review (R1 to R81), the reference
+Closed: the specification and design review (R1 to R90), the reference
 model, the RTL at `GRAY_NODES` = 5 in two speed grades, the compact
 derivative and the low-leakage derivative with its wide memories, the
 sizing range at three and four gray nodes in both memory organizations as
 trials to global routing (run sizing-1), the self-checking bench (locked),
 the own bench of the wide memories and the sizing bench,
 constraints for both modes and grades, synthesis, the flow to GDS with its
-spare cells, leakage recovery and post-route ECO in both modes, the own
+spare cells, leakage recovery and post-route ECO in both modes, the clock
+tree with the port register rule met in both modes at every level, the own
 checks, the hand-off views of all four levels with their own read-back
 check, the integration notes and the whole sign-off of all four levels with
 their faults, at release.
@@ -360,13 +375,20 @@ Open and noted:
   reset test around a commit judge the commit's outcome at the ports; where
   the Resets section leaves the response (OKAY or SLVERR) open, the bench
   accepts either and still requires the effect.
-- Sign-off reads the port register skew of the 1.25 GHz grade as 34.4 ps
-  and the own check 12.3 ps, because sign-off also counts the scan ports'
-  registers (section Port register skew of the 1.25 GHz grade). The own
-  check does not count them.
-- The tightest hold is +9.9 ps at FF in the 1.125 GHz grade and +10.4 ps in
-  the 1.25 GHz grade, in both modes, and +8.9 ps in the low-leakage
-  derivative, from the AXI address input `s_axi_araddr[2]` to its register.
+- The 1.25 GHz grade alone takes the tighter tree and the balancing of its
+  register groups. The other levels keep their released trees, whose
+  routed registers lie within 13.7 ps of the mean; a later layout of any of
+  them that leaves the port limit fails the own clock check (review R86).
+- The tree stage's group moves do not promise that every group ends within
+  6 ps of the mean: in the 1.25 GHz grade a leaf of two registers
+  (`clknet_leaf_34_clk`) stays 11.7 ps off at the tree stage and 16.5 ps
+  after routing (review R88, run clock-1).
+- The 1.25 GHz grade's SLVT share rose from 4.65% to 13.25% and its leakage
+  from 1.494 to 1.661 mW with the new tree, within its limits.
+- The tightest hold is +9.9 ps at FF in the 1.125 GHz grade and +8.9 ps in
+  the low-leakage derivative, in both modes, from the AXI address input
+  `s_axi_araddr[2]` to its register, and +8.4 ps in the 1.25 GHz grade,
+  from `s_axi_awaddr[15]` to its register.
 - The own `scan_en` check reads less setup than sign-off on the same path,
   from the extraction, as in release 1.2 (specification, section Modes).
 - The SPEF views of SS and FF, written from one set of extraction rules,

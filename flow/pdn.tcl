@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-# M9 is thin, so the chip grid's straps repeat every 12.5 um, twice per
-# bump pitch of a rail, to keep the static drop under 3% at 0.63 V.
+# M9 is thin, so each rail's straps of the chip grid repeat every 12.5 um,
+# four per bump pitch of a rail, to keep the static drop under 3% at 0.63 V.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -54,7 +54,9 @@ module albula_dmr #(
   logic core_early_reset;
   logic core_rst;
   logic axi_reset;
+  logic axi_async_reset;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dmr_reset_sync #(
     .DELAY_STAGES (3)
   ) u_core_reset (
@@ -62,10 +64,10 @@ module albula_dmr #(
     .reset_n     (rst_n),
     .scan_mode   (scan_mode),
     .early_reset (core_early_reset),
-    .late_reset  (core_rst)
+    .late_reset  (core_rst),
+    .async_reset ()
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   dmr_reset_sync #(
     .DELAY_STAGES (0)
   ) u_axi_reset (
@@ -73,7 +75,8 @@ module albula_dmr #(
     .reset_n     (axi_rst_n),
     .scan_mode   (scan_mode),
     .early_reset (axi_reset),
-    .late_reset  ()
+    .late_reset  (),
+    .async_reset (axi_async_reset)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -89,6 +92,7 @@ module albula_dmr #(
   dmr_axi_slave u_axi (
     .axi_clk          (axi_clk),
     .axi_reset        (axi_reset),
+    .axi_async_reset  (axi_async_reset),
     .clk              (clk),
     .core_early_reset (core_early_reset),
     .core_reset       (core_rst),

@@ -1,6 +1,7 @@
 module dmr_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_async_reset,
   input  logic        clk,
   input  logic        core_early_reset,
   input  logic        core_reset,
@@ -131,8 +132,6 @@ module dmr_axi_slave (
       busy_q <= 1'b0;
       busy_write_q <= 1'b0;
       request_toggle_q <= 1'b0;
-      bvalid_q <= 1'b0;
-      rvalid_q <= 1'b0;
     end else begin
       awready_q <= ~core_in_reset & ~write_address_held_next & ~busy_next & ~bvalid_next;
       wready_q <= ~core_in_reset & ~write_data_held_next & ~busy_next & ~bvalid_next;
@@ -145,10 +144,25 @@ module dmr_axi_slave (
         busy_write_q <= issue_write;
         request_toggle_q <= ~request_toggle_q;
       end
-      bvalid_q <= bvalid_next;
-      rvalid_q <= rvalid_next;
     end
   end
+
+  // The AXI reset rule wants BVALID and RVALID low from the first edge at
+  // which axi_rst_n is low, two edges before the synchronizer acts, so these
+  // two clear at once from the pin.
+  dmr_clear_flop u_bvalid (
+    .clk   (axi_clk),
+    .clear (axi_async_reset),
+    .d     (bvalid_next),
+    .q     (bvalid_q)
+  );
+
+  dmr_clear_flop u_rvalid (
+    .clk   (axi_clk),
+    .clear (axi_async_reset),
+    .d     (rvalid_next),
+    .q     (rvalid_q)
+  );
 
   // captured address and data
   always_ff @(posedge axi_clk) begin

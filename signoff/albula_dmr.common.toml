@@ -89,6 +89,13 @@ modes = ["func"]
 reason = "asynchronous reset pin of the core, through its own two-flop synchronizer on clk"
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi.u_bvalid.u_flop", "u_axi.u_rvalid.u_flop"]
+modes = ["func"]
+reason = "BVALID and RVALID clear at once from the pin, as the AXI reset rule asks; their release comes from the synchronizer's last stage, and the pin's rise alone releases nothing"
+
+[[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
@@ -124,6 +131,12 @@ name = "sticky_without_reset"
 patch = "tests/faults/sticky_without_reset.patch"
 command = "make xcheck GRADE=$grade"
 says = "XCHECK FAIL"
+
+[[fault]]
+name = "axi_valid_late_clear"
+patch = "tests/faults/axi_valid_late_clear.patch"
+command = "make test-axi-reset GRADE=$grade"
+says = "TEST FAIL"
 
 [[fault]]
 name = "scan_en_held"

@@ -486,6 +486,10 @@ module albula_dmr_tb;
     logic [31:0] write_data;
     axi_reset_history = {axi_reset_history[2:0], axi_rst_n};
 
+    // no response while axi_rst_n is low, which the AXI reset rule asks of a slave
+    if (!axi_reset_history[0] && !axi_reset_history[1] && (seen_bvalid !== 1'b0 || seen_rvalid !== 1'b0))
+      fail($sformatf("BVALID %b or RVALID %b high while axi_rst_n is low", seen_bvalid, seen_rvalid));
+
     // ready low while a reset is seen at the previous edge
     if (!axi_reset_history[3]) begin
       if (seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0 || seen_bvalid !== 1'b0
@@ -1681,6 +1685,10 @@ module albula_dmr_tb;
     int hits_before;
     logic [31:0] data;
     logic [1:0] resp;
+    longint frame_edge;
+    int busy_before;
+    int refill_reads;
+    int refill_busy;
     int unsorted [30] = '{5, 6, 6, 7, 3, 20, 19, 21, 21, 22, 510, 511, 512, 513, 514, 515, 516, 600, 400, 601,
                           602, 1530, 1531, 1532, 1533, 1534, 1535, 1535, 0, 1000};
     start_block();
@@ -1784,6 +1792,44 @@ module albula_dmr_tb;
     send_frame(512, 3, 530, 30);
     if (model.exception_hits - hits_before != 1)
       fail($sformatf("%0d exception hits planned after the reset, 1 expected", model.exception_hits - hits_before));
+
+    // BUSY while the queue reads the entries after a run of hits, with no pass or rewind running
+    disable_engine();
+    bus_write(ADDR_WIDTH, 1440);
+    bus_write(ADDR_HEIGHT, 2);
+    for (int e = 0; e < 200; e++)
+      load_exception(e, 700 + e);
+    bus_write(ADDR_COUNT, 200);
+    bus_write(ADDR_CTRL, 3);
+    wait_ready();
+    busy_before = 0;
+    refill_reads = 0;
+    refill_busy = 0;
+    hits_before = model.exception_hits;
+    frame_edge = cycle + 2;
+    fork
+      send_frame(1440, 2, 1500, 30);
+      begin
+        // the pass of line 1 ends 420 cycles after the frame start, and the outliers are at x = 700 to 899
+        wait_edge(frame_edge + 480);
+        while (cycle < frame_edge + 660) begin
+          axi_read(ADDR_STATUS, data, resp);
+          busy_before += int'(data[0]);
+        end
+        wait_edge(frame_edge + 720);
+        while (cycle < frame_edge + 880) begin
+          axi_read(ADDR_STATUS, data, resp);
+          refill_reads++;
+          refill_busy += int'(data[0]);
+        end
+      end
+    join
+    if (model.exception_hits - hits_before != 200)
+      fail($sformatf("%0d of the 200 outliers planned", model.exception_hits - hits_before));
+    if (busy_before != 0)
+      fail("STATUS.BUSY read 1 after the pass, before the outliers");
+    if (refill_reads == 0 || refill_busy != refill_reads)
+      fail($sformatf("STATUS.BUSY read 1 in %0d of %0d reads during the run of outliers", refill_busy, refill_reads));
   endtask
 
   task automatic test_frames();

@@ -296,6 +296,18 @@ test-axi-reset: $(DESIGN_JSON)
 	  grep -E '^(TEST|ERROR)' $(AXI_RESET_TEST_DIR)/axi_reset.log; \
 	  grep -q '^TEST PASS' $(AXI_RESET_TEST_DIR)/axi_reset.log && exit $$status; exit 1
 
+# STATUS.BUSY during the exception queue's reads: one STATUS read an outlier,
+# at a set offset from the outlier's sampling edge to the AR handshake
+BUSY_TEST_DIR := $(BUILD)/tests/busy_timing
+
+.PHONY: test-busy-timing
+test-busy-timing: $(DESIGN_JSON)
+	@mkdir -p $(BUSY_TEST_DIR)
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/busy_timing_tb.sv > $(BUSY_TEST_DIR)/files.f
+	@$(call run_sim,$(BUSY_TEST_DIR)/files.f,busy_timing_tb,1) > $(BUSY_TEST_DIR)/busy_timing.log 2>&1; status=$$?; \
+	  grep -E '^(TEST|ERROR)' $(BUSY_TEST_DIR)/busy_timing.log; \
+	  grep -q '^TEST PASS' $(BUSY_TEST_DIR)/busy_timing.log && exit $$status; exit 1
+
 # The project's own bench of the wide memories of the low-leakage
 # derivative, and the walk of its four-row reads over the grid
 MEMORIES_TEST_DIR := $(BUILD)/tests
@@ -464,10 +476,10 @@ equiv-placed: $(FLOW_DIR)/8_global_place.odb
 # its own bench of the wide memories and its flow, and the sizing trials the
 # own benches at three and four gray nodes in both memory organizations and
 # the synthesis at three with its equivalence
-CI_STEPS := bench mutants check-model check-checks xcheck test-axi-reset ci-place check-floorplan-placed early equiv-placed \
+CI_STEPS := bench mutants check-model check-checks xcheck test-axi-reset test-busy-timing ci-place check-floorplan-placed early equiv-placed \
   bench-1g25 ci-place-1g25 check-floorplan-placed-1g25 early-1g25 equiv-placed-1g25 \
   bench-compact ci-place-compact check-floorplan-placed-compact early-compact equiv-placed-compact \
-  bench-lp test-memories-lp check-four-row-reads-lp xcheck-lp test-axi-reset-lp ci-place-lp check-floorplan-placed-lp early-lp equiv-placed-lp \
+  bench-lp test-memories-lp check-four-row-reads-lp xcheck-lp test-axi-reset-lp test-busy-timing-lp ci-place-lp check-floorplan-placed-lp early-lp equiv-placed-lp \
   test-sizing-n3 test-sizing-n4 test-sizing-lp_n3 test-sizing-lp_n4 test-memories-lp_n3 test-memories-lp_n4 equiv-n3
 
 # STEP-1g25 runs STEP in the 1.25 GHz grade, STEP-compact in the derivative
@@ -689,7 +701,7 @@ scan-routed: $(call as_built,$(FINAL_DIR)/$(FLOW_DESIGN).final.v)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_setup/steps
 SIGNOFF_STEPS := signoff-run signoff-ir check-feed-points check-floorplan-routed check-slots-routed check-vt-routed \
-  xcheck test-axi-reset scan-routed check-clocks check-scan-enable check-views
+  xcheck test-axi-reset test-busy-timing scan-routed check-clocks check-scan-enable check-views
 
 .PHONY: signoff signoff-build signoff-run
 # the frozen check compares the layout with the release 1.2 database

@@ -6,7 +6,6 @@
     "rtl/dmr_sram_256x128.sv",
     "rtl/dmr_sram_64x256.sv",
     "rtl/dmr_reset_sync.sv",
-    "rtl/dmr_clear_flop.sv",
     "rtl/dmr_metal_tie.sv",
     "rtl/dmr_bracket.sv",
     "rtl/dmr_horizontal_eval.sv",

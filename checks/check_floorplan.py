@@ -316,17 +316,7 @@ def check_chains(report, layout, nets, settings):
     report.item(not loose, "spare flops tied off",
                 f"{len(spares)} spare flops" + (f", not tied: {', '.join(loose[:3])}" if loose else ""))
     scan_flops = flops - spares
-
-    # No scan flop has an asynchronous reset, so a plain flop whose reset is
-    # driven by logic may stay off the chains.
-    def reset_in_use(inst):
-        net = pin_net.get((inst, "RESETN"))
-        return any(other != inst and other != "PIN" and not components.get(other, {}).get("master", "").startswith("TIE")
-                   for other, _ in loads.get(net, []))
-
     plain_flops = sorted(name for name, c in components.items() if re.match(r"^(ASYNC_)?DFF", c["master"]))
-    reset_flops = [name for name in plain_flops if reset_in_use(name)]
-    plain_flops = [name for name in plain_flops if name not in reset_flops]
     lengths, seen, problems = [], set(), []
     for chain in range(count):
         port_in = f"{settings['scan_in_port']}[{chain}]"
@@ -355,8 +345,7 @@ def check_chains(report, layout, nets, settings):
                 "; ".join(problems[:4]) or f"lengths {min(lengths)} to {max(lengths)}")
     unchained = scan_flops - seen
     report.item(not unchained and not plain_flops, "every flop on a chain",
-                f"{len(unchained)} scan flops off the chains, {len(plain_flops)} non-scan flops, "
-                f"{len(reset_flops)} with an asynchronous reset left out"
+                f"{len(unchained)} scan flops off the chains, {len(plain_flops)} non-scan flops"
                 + (f" ({', '.join(sorted(unchained)[:3] + plain_flops[:3])})" if unchained or plain_flops else ""))
 
 

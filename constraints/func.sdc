@@ -62,11 +62,13 @@ set_output_delay {*}$core -min 0 $scan_outputs
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$bus 0 [get_ports axi_rst_n]
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-# each reset pin is asynchronous and reaches the first stage of its own synchronizer, and
-# axi_rst_n also the asynchronous reset of the BVALID and RVALID flops, so its setup and
-# recovery are bounded to one core cycle without clock latency.
+# each reset pin is asynchronous and reaches only the first stage of its own synchronizer,
+# so its setup is bounded to one core cycle without clock latency.
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
-# The synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
-# The pin's rise never releases the BVALID and RVALID flops, whose reset the synchronizer's
-# last stage holds until its own edge, so no removal check applies from the pin either.
+# axi_rst_n also gates s_axi_bvalid and s_axi_rvalid. Their bound is the bus cycle less the
+# setup uncertainty, and the output delay counts within it, so the pin's fall reaches both
+# outputs within the output budget of the bus.
+set_max_delay -ignore_clock_latency [expr {$axi_clk_period - 27}] -from [get_ports axi_rst_n] \
+  -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+# the synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
 set_false_path -hold -from $reset_inputs

@@ -48,34 +48,13 @@ if {$loose > 0} {
   puts "$loose flops had no load on QN"
 }
 
-# No flop may stay out of scan but those whose asynchronous reset is driven
-# by logic, since no scan flop has one.
-proc reset_in_use {inst} {
-  set reset_pin [$inst findITerm RESETN]
-  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
-    return 0
-  }
-  foreach iterm [[$reset_pin getNet] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [expr {![string match TIE* [[[$iterm getInst] getMaster] getName]]}]
-    }
-  }
-  return 0
-}
-
+# no flop may stay out of scan
 set left {}
-set unscanned 0
 foreach inst [$block getInsts] {
-  if {![regexp {^DFF} [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[reset_in_use $inst]} {
-    incr unscanned
-  } else {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
     lappend left "[$inst getName] ([[$inst getMaster] getName])"
   }
 }
-puts "$unscanned flops with an asynchronous reset stay out of scan"
 if {[llength $left] > 0} {
   puts [join [lrange $left 0 19] \n]
   error "[llength $left] flops have no scan twin"

@@ -54,9 +54,7 @@ module albula_dmr #(
   logic core_early_reset;
   logic core_rst;
   logic axi_reset;
-  logic axi_async_reset;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   dmr_reset_sync #(
     .DELAY_STAGES (3)
   ) u_core_reset (
@@ -64,10 +62,10 @@ module albula_dmr #(
     .reset_n     (rst_n),
     .scan_mode   (scan_mode),
     .early_reset (core_early_reset),
-    .late_reset  (core_rst),
-    .async_reset ()
+    .late_reset  (core_rst)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dmr_reset_sync #(
     .DELAY_STAGES (0)
   ) u_axi_reset (
@@ -75,8 +73,7 @@ module albula_dmr #(
     .reset_n     (axi_rst_n),
     .scan_mode   (scan_mode),
     .early_reset (axi_reset),
-    .late_reset  (),
-    .async_reset (axi_async_reset)
+    .late_reset  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -91,8 +88,8 @@ module albula_dmr #(
 
   dmr_axi_slave u_axi (
     .axi_clk          (axi_clk),
+    .axi_rst_n        (axi_rst_n),
     .axi_reset        (axi_reset),
-    .axi_async_reset  (axi_async_reset),
     .clk              (clk),
     .core_early_reset (core_early_reset),
     .core_reset       (core_rst),

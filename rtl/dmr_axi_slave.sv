@@ -1,7 +1,7 @@
 module dmr_axi_slave (
   input  logic        axi_clk,
+  input  logic        axi_rst_n,
   input  logic        axi_reset,
-  input  logic        axi_async_reset,
   input  logic        clk,
   input  logic        core_early_reset,
   input  logic        core_reset,
@@ -132,6 +132,8 @@ module dmr_axi_slave (
       busy_q <= 1'b0;
       busy_write_q <= 1'b0;
       request_toggle_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       awready_q <= ~core_in_reset & ~write_address_held_next & ~busy_next & ~bvalid_next;
       wready_q <= ~core_in_reset & ~write_data_held_next & ~busy_next & ~bvalid_next;
@@ -144,25 +146,10 @@ module dmr_axi_slave (
         busy_write_q <= issue_write;
         request_toggle_q <= ~request_toggle_q;
       end
+      bvalid_q <= bvalid_next;
+      rvalid_q <= rvalid_next;
     end
   end
-
-  // The AXI reset rule wants BVALID and RVALID low from the first edge at
-  // which axi_rst_n is low, two edges before the synchronizer acts, so these
-  // two clear at once from the pin.
-  dmr_clear_flop u_bvalid (
-    .clk   (axi_clk),
-    .clear (axi_async_reset),
-    .d     (bvalid_next),
-    .q     (bvalid_q)
-  );
-
-  dmr_clear_flop u_rvalid (
-    .clk   (axi_clk),
-    .clear (axi_async_reset),
-    .d     (rvalid_next),
-    .q     (rvalid_q)
-  );
 
   // captured address and data
   always_ff @(posedge axi_clk) begin
@@ -196,9 +183,12 @@ module dmr_axi_slave (
   assign s_axi_awready = awready_q;
   assign s_axi_wready = wready_q;
   assign s_axi_arready = arready_q;
-  assign s_axi_bvalid = bvalid_q;
+  // The synchronizer clears the two valids two edges after the pin falls, and
+  // the AXI reset rule wants them low throughout a reset, so the pin itself
+  // gates them.
+  assign s_axi_bvalid = bvalid_q & axi_rst_n;
   assign s_axi_bresp = {bresp_error_q, 1'b0};
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q & axi_rst_n;
   assign s_axi_rresp = {rresp_error_q, 1'b0};
   assign s_axi_rdata = rdata_q;
 

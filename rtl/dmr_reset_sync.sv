@@ -5,8 +5,7 @@ module dmr_reset_sync #(
   input  logic reset_n,
   input  logic scan_mode,
   output logic early_reset,
-  output logic late_reset,
-  output logic async_reset
+  output logic late_reset
 );
 
   // synchronizer
@@ -36,9 +35,5 @@ module dmr_reset_sync #(
   // scan bypass
   assign early_reset = scan_mode ? ~reset_n : ~second_q;
   assign late_reset = scan_mode ? ~reset_n : ~chain[DELAY_STAGES];
-
-  // The pin asserts this at once and the synchronizer holds it until its own
-  // release, so it falls on a clock edge. It stays off in scan_mode.
-  assign async_reset = ~scan_mode & (~reset_n | ~second_q);
 
 endmodule

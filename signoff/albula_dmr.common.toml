@@ -89,13 +89,6 @@ modes = ["func"]
 reason = "asynchronous reset pin of the core, through its own two-flop synchronizer on clk"
 
 [[crossing]]
-scheme = "other"
-from = ["axi_rst_n"]
-to = ["u_axi.u_bvalid.u_flop", "u_axi.u_rvalid.u_flop"]
-modes = ["func"]
-reason = "BVALID and RVALID clear at once from the pin, as the AXI reset rule asks; their release comes from the synchronizer's last stage, and the pin's rise alone releases nothing"
-
-[[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
@@ -114,9 +107,9 @@ reason = "scan_mode bypasses both synchronizers, so in shift the reset pins are 
 # rail 50 um apart (Albula-DMR integration notes, section Power grid). The
 # chip level must confirm that pitch, and the points are written again if
 # it differs. Each outline has its own points, beside its [frozen] table.
-# The macros are counted at their Liberty power. macro_mw adds only what a
-# macro's figure in power/instances.tsv lacks of 2.5 mW (fakeram_256x128)
-# or 3 mW (fakeram7_64x256), taken from the first whole run.
+# The workload variant counts the macros at their Liberty power. Each ir
+# variant's macro_mw adds the macro's whole figure of the specification to
+# that power (Albula-DMR specification, section IR analysis).
 [power]
 mode = "func"
 corner = "SS"
@@ -133,9 +126,15 @@ command = "make xcheck GRADE=$grade"
 says = "XCHECK FAIL"
 
 [[fault]]
-name = "axi_valid_late_clear"
-patch = "tests/faults/axi_valid_late_clear.patch"
+name = "axi_valid_ungated"
+patch = "tests/faults/axi_valid_ungated.patch"
 command = "make test-axi-reset GRADE=$grade"
+says = "TEST FAIL"
+
+[[fault]]
+name = "busy_without_queue_reads"
+patch = "tests/faults/busy_without_queue_reads.patch"
+command = "make test-busy-timing GRADE=$grade"
 says = "TEST FAIL"
 
 [[fault]]

@@ -70,5 +70,7 @@ set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
 # outputs within the output budget of the bus.
 set_max_delay -ignore_clock_latency [expr {$axi_clk_period - 27}] -from [get_ports axi_rst_n] \
   -to [get_ports {s_axi_bvalid s_axi_rvalid}]
-# the synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
+# The synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
+# Nor does one to the two valids: the pin's rise never changes them, as their registers hold
+# 0 until the synchronizer releases, and its fall is asynchronous.
 set_false_path -hold -from $reset_inputs

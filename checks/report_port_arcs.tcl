@@ -39,6 +39,15 @@ proc picoseconds {value} {
   sta::time_sta_ui $value
 }
 
+# axi_rst_n gates s_axi_bvalid and s_axi_rvalid, the block's one arc from an
+# input pin to an output pin
+set gate_input axi_rst_n
+set gate_outputs {s_axi_bvalid s_axi_rvalid}
+
+proc gate_path {from to} {
+  expr {$from eq $::gate_input && $to in $::gate_outputs}
+}
+
 # largest check value of the setup (max) or hold (min) arcs that the ports
 # reach, with the port that sets it
 proc worst_check {ports side} {
@@ -47,6 +56,9 @@ proc worst_check {ports side} {
     set name [get_full_name $port]
     set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 8]
     foreach path_end $ends {
+      if {[gate_path $name [get_full_name [$path_end pin]]]} {
+        continue
+      }
       if {![$path_end is_check]} {
         fail "$name $side: path end is not a register check"
         continue
@@ -75,6 +87,9 @@ proc output_delays {ports side} {
     set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1000 -endpoint_path_count 8]
     foreach path_end $ends {
       set start [lindex [$path_end points] 0]
+      if {[gate_path [get_full_name [$start pin]] $name]} {
+        continue
+      }
       if {[get_full_name [$start pin]] ne "u_block/$name"} {
         fail "$name $side: path starts at [get_full_name [$start pin]], not at the block pin"
         continue
@@ -132,6 +147,24 @@ dict for {group ports} $output_groups {
   set earliest [lindex [lsort -real -index 0 $early] 0]
   set latest [lindex [lsort -real -index 0 $late] end]
   set text "$corner $group clock_to_output [figure $earliest] to [figure $latest]"
+  puts $report $text
+  puts $text
+}
+
+# Delay of the gate arc from the input pin to each output pin. Its hold is cut
+# with the reset pins', so the late delay alone is read, at each corner.
+set delays {}
+foreach output $gate_outputs {
+  foreach path_end [find_timing_paths -from [get_ports $gate_input] -to [get_ports $output] -path_delay max] {
+    set points [$path_end points]
+    lappend delays [list [expr {[picoseconds [[lindex $points end] arrival]] - [picoseconds [[lindex $points 0] arrival]]}] $output]
+  }
+}
+if {[llength $delays] != [llength $gate_outputs]} {
+  fail "reset gate: [llength $delays] arcs from $gate_input, [llength $gate_outputs] expected"
+} else {
+  set delays [lsort -real -index 0 $delays]
+  set text "$corner reset_gate $gate_input [figure [lindex $delays 0]] to [figure [lindex $delays end]]"
   puts $report $text
   puts $text
 }

@@ -62,5 +62,7 @@ set_input_delay -clock axi_clk -min $bus_early [get_ports axi_rst_n]
 # The reset pins are timed as inputs of their own clock. A bound without clock
 # latency, as in the block's constraints, would read about one insertion delay
 # too well here, because the model's arcs hold the synchronizers' clock latency.
-# the synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
+# The synchronizers resolve a reset edge that lands near the clock, so no hold check applies.
+# Nor does one to the two valids that axi_rst_n gates: its rise never changes them, and its
+# fall is asynchronous.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -293,7 +293,7 @@ test-axi-reset: $(DESIGN_JSON)
 	@mkdir -p $(AXI_RESET_TEST_DIR)
 	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/axi_reset_tb.sv > $(AXI_RESET_TEST_DIR)/files.f
 	@$(call run_sim,$(AXI_RESET_TEST_DIR)/files.f,axi_reset_tb,1) > $(AXI_RESET_TEST_DIR)/axi_reset.log 2>&1; status=$$?; \
-	  grep -E '^(TEST|ERROR)' $(AXI_RESET_TEST_DIR)/axi_reset.log; \
+	  grep -E '^(TEST|ERROR|FATAL)' $(AXI_RESET_TEST_DIR)/axi_reset.log; \
 	  grep -q '^TEST PASS' $(AXI_RESET_TEST_DIR)/axi_reset.log && exit $$status; exit 1
 
 # STATUS.BUSY during the exception queue's reads: one STATUS read an outlier,
@@ -305,7 +305,7 @@ test-busy-timing: $(DESIGN_JSON)
 	@mkdir -p $(BUSY_TEST_DIR)
 	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/busy_timing_tb.sv > $(BUSY_TEST_DIR)/files.f
 	@$(call run_sim,$(BUSY_TEST_DIR)/files.f,busy_timing_tb,1) > $(BUSY_TEST_DIR)/busy_timing.log 2>&1; status=$$?; \
-	  grep -E '^(TEST|ERROR)' $(BUSY_TEST_DIR)/busy_timing.log; \
+	  grep -E '^(TEST|ERROR|FATAL)' $(BUSY_TEST_DIR)/busy_timing.log; \
 	  grep -q '^TEST PASS' $(BUSY_TEST_DIR)/busy_timing.log && exit $$status; exit 1
 
 # The project's own bench of the wide memories of the low-leakage

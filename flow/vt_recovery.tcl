@@ -279,6 +279,12 @@ report_recovery_timing before
 # slack. The trace allows for the hundredths of a picosecond by which a swap
 # moves paths that it is not on.
 set setup_floor 25.0
+# The 1.125 GHz grade's routed setup is about 12 ps, so at 25 ps its cells
+# between the two are never swapped and it leaks over its limit. Its floor is
+# 15 ps, which sign-off reads about 6 ps better still.
+if {$::env(FLOW_GRADE) eq "1g125"} {
+  set setup_floor 15.0
+}
 set slack_trace 0.05
 proc short_paths {} {
   set slacks [dict create]

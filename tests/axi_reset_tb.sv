@@ -2,58 +2,14 @@
 
 module axi_reset_tb;
 
-  logic        clk = 1'b0;
-  logic        axi_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        axi_rst_n = 1'b0;
-  logic [29:0] pix_in_data = '0;
-  logic        pix_in_valid = 1'b0;
-  logic        pix_in_line_start = 1'b0;
-  logic        pix_in_frame_start = 1'b0;
-  logic [35:0] pix_out_data;
-  logic        pix_out_valid;
-  logic        pix_out_line_start;
-  logic        pix_out_frame_start;
-  logic [15:0] s_axi_awaddr = '0;
-  logic        s_axi_awvalid = 1'b0;
-  logic        s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0]  s_axi_wstrb = '0;
-  logic        s_axi_wvalid = 1'b0;
-  logic        s_axi_wready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready = 1'b0;
-  logic [15:0] s_axi_araddr = '0;
-  logic        s_axi_arvalid = 1'b0;
-  logic        s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready = 1'b0;
-  logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
-  logic [7:0]  scan_in = '0;
-  logic [7:0]  scan_out;
+  `include "tests/block_ports.svh"
+
   int          errors = 0;
   int          checked = 0;
 
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
   localparam logic [15:0] ADDR_WIDTH = 16'h0008;
   localparam int RESET_CYCLES = 8;
-
-  // axi_clk rises with every second rising edge of clk
-  initial begin
-    forever begin
-      clk = 1'b1;
-      axi_clk = ~axi_clk;
-      #0.444;
-      clk = 1'b0;
-      #0.445;
-    end
-  end
-
-  albula_dmr dut (.*);
 
   // what a master samples at an axi_clk edge, taken 0.1 ns ahead of it
   task automatic check_now(input string when, input int edge_number);
@@ -90,7 +46,10 @@ module axi_reset_tb;
   endtask
 
   initial begin
-    // power-up: both resets low from the start, registers unknown
+    // responses held by the master, and power-up with both resets low from
+    // the start, every register unknown
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
     #1.678;
     check_now("power-up", 0);
     for (int edge_number = 1; edge_number < RESET_CYCLES; edge_number++)

@@ -95,7 +95,8 @@ Ports
      - scan chain inputs and outputs
 
 There is no back-pressure on the pixel stream. Every output of the block
-comes from a register.
+comes from a register, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are also
+gated by ``axi_rst_n`` (section Resets).
 
 Pixel stream
 ------------
@@ -156,7 +157,8 @@ complete when its line start comes at least 420 cycles after the line start
 (or frame start) of the line before it, counted between the edges at which the
 two pixels are sampled. Line 0 of a corrected frame is complete by the
 definition of ready. When a line start inside the frame (1 <= y < H) finds its
-line incomplete, ``STATUS.LINE_INCOMPLETE`` is set and the rest of the frame
+line incomplete while the frame's correction has not ended,
+``STATUS.LINE_INCOMPLETE`` is set and the rest of the frame
 passes uncorrected. The engine then drops the pass in progress and starts a
 line-0 pass and a queue rewind at once, so that the next frame can be
 corrected.
@@ -169,7 +171,9 @@ Ready
 ~~~~~
 
 The engine is ready when the column values of line 0 are complete and the
-exception queue holds the list's first entries.
+exception queue holds the list's first entries. ``READY`` falls at the frame
+start of a corrected frame and rises again once the line-0 pass during line
+H - 1 and the queue rewind after the last pixel are done.
 
 * Line 0 is computed during the last line of each corrected frame (line
   H - 1, which is line 0 itself when H = 1) while the frame's correction has
@@ -184,7 +188,8 @@ exception queue holds the list's first entries.
   ready, within 600 cycles of the later of two events: the event that started
   them (the enabling write's response, or the frame start or line start that
   found the engine not ready) and the response of the last memory access. A
-  pass of any other line that is still in progress is dropped. During an uncorrected frame the engine
+  pass of any other line that is still in progress is dropped. A frame start
+  during a recovery does not restart it. During an uncorrected frame the engine
   runs no other pass and keeps the line-0 result until a frame start uses it.
 
 The line buffer has two halves, one read by the current line and one written
@@ -336,9 +341,15 @@ while it is locked, returns SLVERR (read data 0) and has no effect.
      - 0 ``BUSY``
      - RO
      - 0
-     - a pass or a queue rewind is in progress (a memory access never
-       overlaps a read of this register, since the interface holds one
-       access at a time)
+     - a pass, a queue rewind or a read of the next exception entry is in
+       progress. A read whose AR handshake comes 1 to 419 ``clk`` cycles after
+       the sampling edge of the line start or frame start that starts a pass
+       reads 1, at every N, since ``BUSY`` follows a pass timer of 419
+       cycles and not the evaluator's own cycles. The rewind shows from 1 to
+       15 cycles after the last pixel, and the read of the next entry from 2
+       to 4 cycles after each pixel that consumes or drops an entry, longer
+       for consecutive ones. A memory access never overlaps a read of this
+       register, since the interface holds one access at a time
    * -
      -
      - 1 ``READY``
@@ -362,7 +373,8 @@ while it is locked, returns SLVERR (read data 0) and has no effect.
      - 9 ``LINE_INCOMPLETE``
      - W1C
      - 0
-     - a line start in a corrected frame found its line incomplete
+     - a line start in a corrected frame found its line incomplete while
+       the frame's correction had not ended
    * -
      -
      - 10 ``NODE_ORDER``
@@ -480,7 +492,10 @@ applies to the whole 32-bit write data taken as unsigned, before the field is
 stored (0x800 written to ``FRAME_WIDTH`` gives 1440). Every pixel of
 a frame sees one set of shadow values. The shadow values reset to the reset
 values. Sticky status bits are set by their event even in the cycle of a
-write that clears them.
+write that clears them. A read sees the event of a pixel sampled at least 3
+``clk`` cycles before its AR handshake. A write that clears a sticky bit
+clears the events of pixels sampled at least 3 cycles before its W handshake
+and none of a pixel sampled at or after it. Nearer events may go either way.
 
 Memories
 ~~~~~~~~
@@ -513,8 +528,8 @@ lane-3 write is answered up to two ``axi_clk`` cycles later than in the other
 levels, after the shared word has been read and written back. Its outcome is
 the same.
 
-The memories are locked while ``ENABLE`` is set or ``STATUS.BUSY`` shows a pass
-or a queue rewind. A locked access returns SLVERR and changes nothing, the
+The memories are locked while ``ENABLE`` is set or ``STATUS.BUSY`` is 1. A
+locked access returns SLVERR and changes nothing, the
 staging word included. The staging word keeps its lanes across other
 accesses, and ``rst_n`` clears it.
 
@@ -551,7 +566,9 @@ Resets
 Each reset is asynchronous at its pin and is synchronized to its own clock,
 after which it acts as a synchronous reset. The minimum length of either reset
 is 8 cycles of its own clock (8 ``clk`` cycles for ``rst_n``, 8 ``axi_clk``
-cycles for ``axi_rst_n``). Both may be asserted together, in any order.
+cycles for ``axi_rst_n``). Both may be asserted together, in any order. A
+shorter low pulse, a glitch included, is not allowed: on ``axi_rst_n`` it can
+hide a response from the master while the interface takes it as delivered.
 
 .. list-table::
    :header-rows: 1
@@ -588,18 +605,30 @@ that first samples ``rst_n`` low (or high):
 
 ``axi_rst_n`` passes two ``axi_clk`` stages; the AXI interface is in reset
 from ``axi_clk`` edge +2 to edge +2 after release, and its ready outputs are
-low throughout.
+low throughout. ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated by the pin
+itself, so they are low at every ``axi_clk`` edge at which ``axi_rst_n`` is
+low, and stay low until the interface leaves reset. At the first such edge
+this holds when the pin fell at least the path's delay before it, which the
+constraints bound to one ``axi_clk`` period less 1,007 ps (770.8 ps, or
+593 ps in ``albula_dmr_1g25``), the output delay of the bus included. A
+response held across the pulse is dropped when the synchronizer acts, two
+edges after the pin is first sampled low.
 
 **Accesses around a reset.** An access accepted before the AXI side sees the
 early reset reaches the core before the core's own reset, and takes effect.
 When the AXI side sees the early reset while an accepted access still waits
 for the core, it ends that access with SLVERR (read data 0). An access whose
+response would come at the very ``axi_clk`` edge at which the early reset is
+first seen may get either response, and takes effect in both cases. An access whose
 handshake completes at the AXI edge at which the early reset is first seen
 also ends with SLVERR and has no effect. No access is
 accepted from the AXI edge at which the AXI side sees either reset until its
 ready outputs rise again. When both resets are asserted together, an access
-that waits for the core ends with SLVERR or with no response. The first access after a reset may be
-presented in the first ``axi_clk`` cycle after the ready outputs rise.
+that waits for the core ends with SLVERR or with no response. A write whose AW or W handshake came
+before the AXI side saw the early reset, and whose other half comes after the
+ready outputs rise, keeps the accepted half and is carried out and answered
+OKAY, in either order. The first access after a reset may be presented in the
+first ``axi_clk`` cycle after the ready outputs rise.
 
 Scan
 ----
@@ -656,7 +685,8 @@ Requests that meet
      - Outcome
    * - AXI read and write ready in the same cycle
      - write first
-   * - AXI memory access and a pass or queue rewind
+   * - AXI memory access and a pass, a queue rewind or a read of the next
+       exception entry
      - cannot meet: memories are locked while the engine is enabled or busy
    * - enable set while a memory access is in progress
      - the line-0 pass and rewind start once the access is done

@@ -1124,3 +1124,123 @@ timed ``SI`` checks that make ``scan_in`` a port path in ``func``; no
 reset rows against the constraints; ranks 1 and 13 ungated on all four
 levels; the figures of the 1.25 GHz grade's gated group, its feed net and
 the 15 ps moved by routing.
+
+Review of release 1.8
+---------------------
+
+Release 1.8 makes ``s_axi_bvalid`` and ``s_axi_rvalid`` low at every
+``axi_clk`` edge at which ``axi_rst_n`` is low, as the AXI reset rule asks
+(specification, section Clocks and resets). The first plan made the two
+registers plain flops with an asynchronous reset, asserted by the pin and
+released by the synchronizer. It was read against the requirements alone,
+and R91 to R96 are that review's findings. The plan was then changed to gate
+both outputs with the pin, and a second review of the changed plan gave R97
+to R102.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R91. Two flops off the chains break full scan.
+     - With their reset held off in ``scan_mode`` the two flops can be
+       neither loaded nor reset, so a test tool takes them as unknown and
+       their reset logic is never tested.
+     - serious
+     - Both registers stay scan flops with the synchronous reset, and the
+       pin gates the two outputs.
+     - run release-1.8 (four chains of 940 and four of 939)
+   * - R92. The reset assertion had no timed bound.
+     - The timer searches no clear arcs, so nothing bounded the path from
+       the pin through the reset pin to the outputs, and a fall 5 ps before
+       an edge still left the outputs high at that edge (56 ps from clear
+       to output at SS).
+     - serious
+     - The gate's path is a timed arc with its own bound, the bus cycle
+       less the uncertainty with the output delay counted in it. The
+       documents state the first edge's condition.
+     - ``make early``; run release-1.8 (slack of the arc)
+   * - R93. The flop's polarity was not stated.
+     - The flop has only QN, and a reset that drives QN high would hold the
+       valids high.
+     - lesser
+     - None needed with the gate.
+     - ``make test-axi-reset``
+   * - R94. The crossings check counts reset pins as crossing ends.
+     - The raw pin reached two flops that are not synchronizer stages.
+     - lesser
+     - None needed with the gate: the pin reaches no register beyond its
+       synchronizer, and the check passes with the reset entry alone.
+     - run release-1.8 (crossings)
+   * - R95. The release was safe only while the registers' inputs are 0.
+     - Had the synchronous reset term been dropped, a core answer in the
+       last cycle of a pulse could set a valid at the release edge.
+     - lesser
+     - The registers keep their synchronous reset.
+     - ``make test-axi-reset``, bench run ``test=reset_axi``
+   * - R96. A short glitch on the pin cleared a held response.
+     - A low pulse that no synchronizer stage samples cleared the flop
+       without resetting the interface, and the master would wait forever.
+     - lesser
+     - With the gate the register keeps its state. R97 covers what the
+       master sees.
+     - none needed
+   * - R97. The plan said that a glitch leaves the held response to be
+       presented again.
+     - A glitch that ends just before an edge with ``RREADY`` high can hide
+       ``RVALID`` from the master while the interface counts the handshake,
+       and the master then waits forever.
+     - serious
+     - The sentence is taken out. Pulses shorter than the minimum length
+       are not allowed (interface specification, section Resets), and the
+       integration notes ask for a glitch-free reset net.
+     - none needed
+   * - R98. The reason of the hold exception spoke of the synchronizers
+       only.
+     - ``set_false_path -hold -from`` the reset pins also covers the pin's
+       path to the two outputs.
+     - lesser
+     - The reason covers that path: the pin's rise never changes the
+       outputs, and its fall is asynchronous.
+     - ``make early`` (exceptions)
+   * - R99. The chip's timing of the arc was not given.
+     - At 1.25 GHz a 450 ps reset net and a 150 ps arc together exceed the
+       593 ps left by the output budget.
+     - lesser
+     - The integration notes give the arc's delays and the constraint the
+       chip level sets on the pin's fall.
+     - run release-1.8 (arc delays)
+   * - R100. What the master sees was not stated.
+     - A fall 900 ps before an edge reaches the master after that edge.
+     - lesser
+     - The integration notes state that a master sees both valids low from
+       the second edge after the fall, and that the flops that sample them
+       must be reset by the same assertion.
+     - none needed
+   * - R101. The departure from the AXI rule on combinational paths was not
+       stated.
+     - Section A3.1.1 allows no path from an input to an output, and a lint
+       of the bus ports flags the arc.
+     - lesser
+     - The specification states the departure and its reason.
+     - none needed
+   * - R102. The test of the gate was claimed without its conditions.
+     - No register samples the gate, so a stuck-at fault on it shows only at
+       the two outputs.
+     - lesser
+     - The documents say so. The bus outputs already have their 980 ps
+       output delay in ``shift``, so the arc is timed there too.
+     - run release-1.8 (shift timing)
+
+Cases of the two reviews that held: the pin falling just after an edge; the
+minimum pulse, which clears both registers at edge +2 and holds them until
++2 after release; the release, at which both registers hold 0; both resets
+together in either order; ``rst_n`` alone with a response held; a response
+held across a pulse, gated at once and then dropped; the reset pins in
+``shift``; the 770.8 and 593 ps budgets against one gate between pins on the
+north edge; 7,516 scan flops in chains of 940 and 939; the four-state
+simulation with the pin low.

@@ -8,7 +8,7 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.6, which comes in four levels from one RTL. The two speed
+This is release 1.8, which comes in four levels from one RTL. The two speed
 grades are ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for
 the panel modes up to 240 Hz (Albula-DMR specification, section Speed grades).
 The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
@@ -16,10 +16,12 @@ smaller outline of 3:2, for a chip with less room for the block, and it is
 not pin-compatible with the grades (section Compact derivative). The
 low-leakage derivative ``albula_dmr_lp`` is the 1.125 GHz grade with five
 wider memories instead of nine, a drop-in for that grade with a third less
-leakage (section Low-leakage derivative). Release 1.6 adds no level: it
-builds and tests three and four gray nodes, from which a derivative for a
-panel calibrated at fewer gray levels would start (section Three and four
-gray nodes), and the four levels' layouts are those of release 1.5. Both
+leakage (section Low-leakage derivative). Release 1.6 built and tested three
+and four gray nodes, from which a derivative for a panel calibrated at fewer
+gray levels would start (section Three and four gray nodes). Release 1.8
+gates ``s_axi_bvalid`` and ``s_axi_rvalid`` with ``axi_rst_n``, so that both
+are low throughout an AXI reset (section Resets), and all four levels are
+laid out anew from that RTL on their floorplans of release 1.7. Both
 grades have the function, the ports, the pins and their order, the outline and the ID
 (0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
 floorplan of release 1.2, so they are pin-compatible with each other and with
@@ -32,13 +34,18 @@ level takes the views of one level as a set.
 Every cell and signal wire of each layout is new, and so is every view.
 The chip must take all the views of one level together, the GDS and the
 netlist included, and must not mix levels or releases. ``ID`` reads
-0xD3A1_0012 in releases 1.2 to 1.6 and in every level, so firmware
+0xD3A1_0012 in release 1.2 and every later release and level, so firmware
 cannot tell them apart, and the chip level tells them apart by the views that
 it takes. The 1.125 GHz views are built in ``build/views/``, the 1.25 GHz
 views in ``build/1g25/views/`` and those of the derivatives in
 ``build/compact/views/`` and ``build/lp/views/``.
 
-Every figure below names the run that made it. Run signoff-17 is the
+Every figure below names the run that made it. Run signoff-26 is the
+``make signoff`` of release 1.8, all four levels, and runs reset-1 and
+release-1.8 hold its figures. Figures of runs before it are those of the
+layouts of releases 1.3 to 1.7, which release 1.8 replaces cell for cell;
+the ports, pins, budgets and chains that they describe are unchanged, and
+the README gives the sign-off figures of the new layouts. Run signoff-17 is the
 ``make signoff`` of release 1.3, both grades, with the views check, the
 clock check and the scan test. Run signoff-20 is the sign-off of the
 derivative with the same checks, and run compact-2 its supply drop analysis.
@@ -254,6 +261,10 @@ these budgets.
    * - ``rst_n``, ``axi_rst_n`` in ``func``
      - ``clk``, ``axi_clk``
      - asynchronous, bounded to one ``clk`` period
+   * - ``axi_rst_n`` to ``s_axi_bvalid`` and ``s_axi_rvalid`` in ``func``
+     - ``axi_clk``
+     - one ``axi_clk`` period less 27 ps, the output delay of 980 ps counted
+       in it
    * - ``rst_n``, ``axi_rst_n`` in ``shift``
      - ``clk``, ``axi_clk``
      - input 2.0 ns, as the scan inputs
@@ -695,7 +706,40 @@ in any order. Each must be held for at least its minimum length, given in the
 Albula-DMR interface specification, section Resets. The resets act
 synchronously after their synchronizers, so both clocks must run while a
 reset is held. The lag from a reset pin to the core and the AXI ready outputs
-is given in the same section.
+is given in the same section. Both reset nets must be free of glitches, since
+a low pulse shorter than the minimum is not allowed.
+
+``axi_rst_n`` also gates ``s_axi_bvalid`` and ``s_axi_rvalid`` (Albula-DMR
+specification, section Clocks and resets). The Liberty models carry this arc
+from the pin to both outputs, with the late delays below at the budgets'
+drive and load (``make report-port-arcs``, release 1.8). The pin's rise never
+changes the outputs, since both registers hold 0 until the synchronizer
+releases, so the chip level times the fall alone: a false path on the rising
+transition, and on the falling one a maximum delay of one ``axi_clk`` period
+from the chip's reset source through the arc to every master flop that
+samples the two valids. A master then sees both valids low from the second
+``axi_clk`` edge after the pin falls. Every master flop that samples them
+must be reset by the same assertion, so that no master waits for a response
+that the reset drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - FF
+   * - ``albula_dmr``
+     - 136.4 to 152.2 ps
+     - 66.1 to 73.8 ps
+   * - ``albula_dmr_1g25``
+     - 173.8 to 183.8 ps
+     - 82.5 to 87.8 ps
+   * - ``albula_dmr_compact``
+     - 176.5 to 187.6 ps
+     - 84.8 to 90.1 ps
+   * - ``albula_dmr_lp``
+     - 184.0 to 203.5 ps
+     - 87.7 to 97.6 ps
 
 Scan
 ----
@@ -716,7 +760,9 @@ every scan flop, clock gate and macro chip enable takes the rest, with
 (run signoff-17) and +1,441.1 ps and +40.6 ps in the 1.25 GHz grade (run
 signoff-25), as ``make check-scan-enable`` reads them. ``scan_mode`` must be steady for the whole test.
 With ``scan_mode`` high the reset pins are test inputs of their own clock,
-with the same 2 ns as the scan inputs.
+with the same 2 ns as the scan inputs. ``axi_rst_n`` low forces
+``s_axi_bvalid`` and ``s_axi_rvalid`` low in test too, and their gate is seen
+at those two outputs alone, since no register samples it.
 
 .. list-table::
    :header-rows: 1
@@ -1718,9 +1764,8 @@ Memories). The registers named below are described in section Registers,
 and the engine's readiness in section Pixel stream, subsection Ready.
 
 1. Read ``ID`` to find the release. A read that answers SLVERR means
-   release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2,
-   1.2.1, 1.3, 1.4, 1.5 or 1.6 in any level, which behave alike at the
-   registers. From
+   release 1.0, 0xD3A1_0011 release 1.1, and 0xD3A1_0012 release 1.2 or
+   later in any level, which behave alike at the registers. From
    release 1.2 on, a write to ``CONFIG`` or ``ID`` is answered with SLVERR.
 2. Clear ``CTRL.ENABLE`` and wait until ``STATUS.BUSY`` reads 0.
 3. Load the control-grid and exception memories, each word as four writes

@@ -57,6 +57,7 @@ are instantiated only through their wrappers.
      - ``dmr_axi_slave``
      - AXI4-Lite slave in ``axi_clk`` with one read and one write held, write
        first when both are ready, every output from an ``axi_clk`` register
+       (``s_axi_bvalid`` and ``s_axi_rvalid`` gated by ``axi_rst_n``)
    * - register file
      - ``dmr_regfile``
      - control, status, frame width and height, exception count, gray nodes
@@ -219,6 +220,23 @@ register behind a closed gate is still cleared. The nine macro clock gates of
 release 1.2.1 are the exception, since no register behind them is cleared
 by a reset (section Power).
 
+The AXI reset rule (AMBA AXI protocol specification, section A3.1.2) wants
+``s_axi_bvalid`` and ``s_axi_rvalid`` low throughout a reset, and the
+synchronizer clears their registers only two ``axi_clk`` edges after the pin
+is first sampled low. Both outputs are therefore the register ANDed with the
+``axi_rst_n`` pin. This departs from section A3.1.1 of the same
+specification, which allows no combinational path from an input to an
+output and output changes only after a rising clock edge, because only a
+path from the pin can give low outputs at the first edge of a reset. It is
+the block's one path from an input pin to an output pin. The pin's fall is
+asynchronous, and its rise never changes the outputs, since both registers
+hold 0 until the synchronizer releases. The path has its own bound of one
+bus cycle less the setup uncertainty, within which the output delay of the
+bus counts, so both outputs fall within 770.8 ps of the pin (593 ps in the
+1.25 GHz grade), and no hold check applies. Both registers stay scan flops.
+In test the pin forces both outputs low, and the gate is seen at those two
+outputs alone, since no register samples it.
+
 The ``rst_n`` chain has two taps. The AXI side watches the early tap, and the
 core is reset from a tap three ``clk`` stages later. The AXI ready outputs
 therefore fall before the core enters reset and rise only after it has left
@@ -281,7 +299,8 @@ With ``scan_mode`` high the reset synchronizers are bypassed, and the reset
 pins act on the registers in the capture cycles like any other test input.
 In ``shift`` they are therefore timed as scan inputs of their own clock, with
 2 ns for the tester, for setup and for hold. In ``func`` they are asynchronous
-and reach only the first stage of their synchronizers.
+and reach only the first stage of their synchronizers and, for ``axi_rst_n``,
+the gates of the two response valids.
 
 The block has full scan in eight chains, balanced to within one flop. At the
 planned 7,400 flops a chain holds about 920, and the routed block of run
@@ -2087,7 +2106,7 @@ the input register sits at the west edge and the output register at the east
 edge. The AXI output budget rules out a path from a ``clk`` register. Such a
 path, launched at a ``clk`` edge between two ``axi_clk`` edges, would have
 888.889 - 980 ps (800 - 980 ps at 1.25 GHz), which is negative, so every AXI output comes from an
-``axi_clk`` register. The macros have a typical timing view only, so their
+``axi_clk`` register, through the reset gate for the two response valids. The macros have a typical timing view only, so their
 218 ps clock-to-output time gets a 10% derate in place of 5%. The read data
 is captured next to the macro, so the rest of the budget covers only a short
 wire and the setup time.

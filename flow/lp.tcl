@@ -19,9 +19,3 @@ set exception_count 1
 set paired_kinds {}
 # the south row from west to east
 set macro_row {line control exception control control}
-
-# Hold repair keeps 5 ps in hand here, not 10. With 10 ps the derivative's
-# netlist of release 1.8 took 902 hold buffers after global routing to raise
-# 41 endpoints from 2 to 10 ps, and its routed utilization left the band of
-# the floorplan by 0.24 points; sign-off reads hold within 1 ps of the flow.
-set hold_margin 5

@@ -628,3 +628,43 @@ verdict of the DRC deck.
      - 0
      - 35,875, 37,412, 36,971 and 37,642 placed cells
      - `release-1.7 <release-1.7.rst>`_
+   * - reset-1
+     - e281722 to 5b3f837
+     - AXI reset mend, the four levels laid out anew, the 1.125 GHz grade's whole sign-off on the development build (leakage 1.5259 mW, then 1.4870 mW with a floor of 15 ps), the derivative's hold margin trial
+     - +18.7, then +18.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36,274 placed cells
+     - `reset-1 <reset-1.rst>`_
+   * - mutants-2
+     - 74f15ff
+     - the mutant runs of the four levels in signoff-26, and the BUSY timing test
+     - not applicable
+     - not applicable
+     - not applicable
+     - not run
+     - not run
+     - 28 of 30 and 17 of 20 caught at each level
+     - `mutants-2 <mutants-2.rst>`_
+   * - signoff-26
+     - 74f15ff
+     - make signoff of the four levels from a clean checkout: SIGNOFF PASS at each, the derivative's own floorplan check failed (54.74%)
+     - +18.4, +20.0, +26.7, +26.7
+     - 0
+     - +9.4, +9.2, +6.8, +9.2
+     - 0
+     - 0
+     - 36,274, 36,885, 35,273 and 39,304 placed cells
+     - `release-1.8 <release-1.8.rst>`_
+   * - release-1.8
+     - 74f15ff to 5b3f837
+     - release runs of the four levels after signoff-26, fourteen faults each
+     - +18.4, +20.0, +26.7, +26.7
+     - 0
+     - +9.4, +9.2, +6.8, +9.2
+     - 0
+     - 0
+     - 36,274, 36,885, 35,273 and 39,304 placed cells
+     - `release-1.8 <release-1.8.rst>`_

@@ -109,3 +109,40 @@ The other three levels keep the floor of 25 ps. Their stage's standard-cell
 leakage after recovery is 0.288 mW (1.25 GHz), 0.248 mW (compact) and
 0.281 mW (low leakage), within their limits with the macros. The figures of
 the released layouts are those of runs signoff-26 and release-1.8.
+
+The derivative's floorplan band
+-------------------------------
+
+The low-leakage derivative's new layout passed sign-off but not the own
+floorplan check of run signoff-26::
+
+    FAIL utilization: 54.74% (cells 6121.5 + macros 12728.1 over core 34435.0 um2), target 53.0% +- 1.5 points, setting 0.53
+
+It places 39,304 cells against 37,642 in release 1.7. Its hold repair after
+the tree put in 1,614 buffers and after global routing 920, the second
+round raising 41 endpoints from 2.1 to 10 ps. A trial with the derivative's
+hold margin at 5 ps (commit d98b26b) read 54.72%, so the buffers serve real
+misses and not the margin: at the tree stage 263 macro input pins lie under
+10 ps of hold at FF (worst -16.5 ps), against 24 in the 1.125 GHz grade,
+whose worst is +3.9 ps. The trial was taken back (commit 5b3f837), and the
+miss stands in ``tb/pending`` with its figure. The cause, the arrival of the
+wide macros' clocks against their input registers, was not worked on.
+
+.. list-table:: Hold endpoints under 10 ps at FF, tree stage, placement parasitics
+   :header-rows: 1
+
+   * - Endpoints
+     - Low-leakage derivative
+     - 1.125 GHz grade
+   * - macro input pins
+     - 263, worst -16.5 ps
+     - 24, worst +3.9 ps
+   * - scan inputs (SI)
+     - 124, worst -13.6 ps
+     - 177, worst -10.7 ps
+   * - from the pixel input pins
+     - 33, worst -25.2 ps
+     - 32, worst -29.9 ps
+   * - from the AXI address pins
+     - 5, worst +7.5 ps
+     - 7, worst +7.7 ps

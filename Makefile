@@ -284,29 +284,26 @@ xcheck: $(DESIGN_JSON)
 	  grep -E 'XCHECK|unknown' $(XCHECK_DIR)/xcheck.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status; exit 1
 
+# An own bench on the level's RTL: $(call own_bench,FOLDER,BENCH,TOP)
+define own_bench
+	@mkdir -p $(1)
+	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) $(2) > $(1)/files.f
+	@$(call run_sim,$(1)/files.f,$(3),1) > $(1)/$(3).log 2>&1; status=$$?; \
+	  grep -E '^(TEST|ERROR|FATAL)' $(1)/$(3).log; \
+	  grep -q '^TEST PASS' $(1)/$(3).log && exit $$status; exit 1
+endef
+
 # AXI reset: BVALID and RVALID low at every axi_clk edge at which axi_rst_n
 # is low, the first edge included, at power-up and with held responses
-AXI_RESET_TEST_DIR := $(BUILD)/tests/axi_reset
-
 .PHONY: test-axi-reset
 test-axi-reset: $(DESIGN_JSON)
-	@mkdir -p $(AXI_RESET_TEST_DIR)
-	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/axi_reset_tb.sv > $(AXI_RESET_TEST_DIR)/files.f
-	@$(call run_sim,$(AXI_RESET_TEST_DIR)/files.f,axi_reset_tb,1) > $(AXI_RESET_TEST_DIR)/axi_reset.log 2>&1; status=$$?; \
-	  grep -E '^(TEST|ERROR|FATAL)' $(AXI_RESET_TEST_DIR)/axi_reset.log; \
-	  grep -q '^TEST PASS' $(AXI_RESET_TEST_DIR)/axi_reset.log && exit $$status; exit 1
+	$(call own_bench,$(BUILD)/tests/axi_reset,tests/axi_reset_tb.sv,axi_reset_tb)
 
 # STATUS.BUSY during the exception queue's reads: one STATUS read an outlier,
 # at a set offset from the outlier's sampling edge to the AR handshake
-BUSY_TEST_DIR := $(BUILD)/tests/busy_timing
-
 .PHONY: test-busy-timing
 test-busy-timing: $(DESIGN_JSON)
-	@mkdir -p $(BUSY_TEST_DIR)
-	@printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(call design_files,$(DESIGN_JSON)) $(XCHECK_MODELS) tests/busy_timing_tb.sv > $(BUSY_TEST_DIR)/files.f
-	@$(call run_sim,$(BUSY_TEST_DIR)/files.f,busy_timing_tb,1) > $(BUSY_TEST_DIR)/busy_timing.log 2>&1; status=$$?; \
-	  grep -E '^(TEST|ERROR|FATAL)' $(BUSY_TEST_DIR)/busy_timing.log; \
-	  grep -q '^TEST PASS' $(BUSY_TEST_DIR)/busy_timing.log && exit $$status; exit 1
+	$(call own_bench,$(BUILD)/tests/busy_timing,tests/busy_timing_tb.sv,busy_timing_tb)
 
 # The project's own bench of the wide memories of the low-leakage
 # derivative, and the walk of its four-row reads over the grid

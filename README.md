@@ -14,61 +14,69 @@ smaller, and the low-leakage derivative `albula_dmr_lp`, a drop-in for the
 1.125 GHz grade with five wider memories instead of nine and a third less
 leakage for the always-on display mode.
 
-![the low-leakage derivative of release 1.5, unchanged in releases 1.6 and 1.7, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
+![the low-leakage derivative of release 1.8, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
 
-This is release 1.7 of `albula_dmr`. It rebuilds the clock tree of the
-1.25 GHz grade, whose 128 capture registers behind control macro 0's clock
-gate arrived up to 34.5 ps after the tree's mean, over the specification's
-port register limit of 30 ps for the two scan chain ends among them, and it
-extends the own port register check to every register that the rule covers
-in both modes (section Port register skew below, run clock-1). That grade's
-tree builder is held to 15 ps of skew in place of 30 ps, and the tree stage
-balances its gated and leaf groups (specification, section Clock tree); the
-grade was routed and closed again with its stages otherwise unchanged. The
-other three levels keep their layouts, and their final databases are those
-of release 1.6 bit for bit (`20_finish.odb` 31671ae7..., ff2f9f40... and
-f5346c8a...); the 1.25 GHz grade's is 8868a02b... (46ef8568... before).
-Release 1.7 is commit c303b5c. From a clean checkout of it, `make signoff`
-passed for all four levels with SIGNOFF PASS and every own check passing
-(run signoff-25, 127 minutes), and `signoff run signoff/NAME.toml
---release`, which also plants the faults of each level and allows nothing
-open, passed for `albula_dmr`, `albula_dmr_1g25`, `albula_dmr_compact` and
-`albula_dmr_lp`, twelve faults caught in each (run release-1.7). Releases 1.0 to 1.2 were built from their commits in the
-release clone, and releases 1.3 to 1.6 from fresh clones of theirs in run
-release-1.6 and before. runs/release-1.7.rst records these runs.
-`tb/pending` is empty. The commits after c303b5c change the README, the
-integration notes and run records only. The figures below are those of
-runs signoff-17 (the 1.125 GHz grade), signoff-20 (the compact
-derivative), signoff-22 (the low-leakage derivative) and signoff-25 (the
-1.25 GHz grade of release 1.7, whose row of runs/signoff.csv run clock-1
-renewed).
+This is release 1.8 of `albula_dmr`. It makes `s_axi_bvalid` and
+`s_axi_rvalid` low at every `axi_clk` edge at which `axi_rst_n` is low, as
+the AXI reset rule asks of a slave. Their registers were cleared only
+through the pin's synchronizer, two edges late; both outputs are now gated
+by the pin itself (specification, section Clocks and resets; run reset-1).
+The change is in the RTL, so all four levels were synthesized and laid out
+anew on their floorplans, with the 1.125 GHz grade's leakage stage held to
+15 ps of setup in place of 25 ps to stay within its leakage limit. The
+release also answers the exception queue's surviving mutant with a test at
+the ports (run mutants-2) and corrects the interface specification on
+`BUSY`, `READY`, the status bits and accesses around the resets.
+
+Release 1.8 is commit 74f15ff. From a clean checkout of it, with release
+1.2 built from its commit for the frozen check, the four levels built in
+17 minutes to bit-identical copies of the development builds
+(`20_finish.odb` c562c3da... for the 1.125 GHz grade, 6b24d190... at
+1.25 GHz, 21f527ee... compact and d5ce4621... low leakage). `make signoff`
+(run signoff-26, 84 minutes, with `--record`, which renewed
+runs/signoff.csv) gave SIGNOFF PASS at all four levels, and every own check
+passed but one: the low-leakage derivative's routed utilization is 54.74%,
+0.24 points over the own floorplan check's band of 53% plus or minus 1.5
+points, so that level is not signed off in release 1.8 and the miss stands
+in `tb/pending` (section State). `signoff run signoff/NAME.toml --release`,
+which also compares the record, plants the faults of each level and allows
+nothing open, passed for `albula_dmr`, `albula_dmr_1g25` and
+`albula_dmr_compact`, fourteen faults caught in each, and failed for
+`albula_dmr_lp` on one fault, whose own floorplan check fails without it
+on the same miss (run release-1.8). runs/release-1.8.rst
+records these runs. The commits after 74f15ff change the own tests' shared
+declarations, the README, the documents and run records only, but for one
+trial setting of the derivative that was taken back (commits d98b26b and
+5b3f837, run reset-1). Every figure below is from run signoff-26 on the
+layouts of release 1.8.
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |
 |---|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +23.9 ps | +14.6 ps | +24.8 ps | +25.6 ps |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.9 ps (FF), +27.7 ps (SS) | +8.4 ps (FF), +22.7 ps (SS) | +9.5 ps (FF), +29.6 ps (SS) | +8.9 ps (FF), +28.1 ps (SS) |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,812.1 ps (SS), +9.9 ps (FF) | +1,471.9 ps (SS), +8.4 ps (FF) | +1,749.7 ps (SS), +9.5 ps (FF) | +2,015.4 ps (SS), +8.9 ps (FF) |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,775.4 ps setup (SS), +48.9 ps hold (FF) | +1,441.1 ps setup (SS), +40.6 ps hold (FF) | +1,733.2 ps setup (SS), +60.6 ps hold (FF) | +1,991.2 ps setup (SS), +57.2 ps hold (FF) |
+| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +18.4 ps | +20.0 ps | +26.7 ps | +26.7 ps |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.4 ps (FF), +28.5 ps (SS) | +9.2 ps (FF), +29.1 ps (SS) | +6.8 ps (FF), +28.2 ps (SS) | +9.2 ps (FF), +31.2 ps (SS) |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,742.9 ps (SS), +9.4 ps (FF) | +1,809.9 ps (SS), +9.2 ps (FF) | +1,807.0 ps (SS), +2.0 ps (FF) | +1,788.5 ps (SS), +9.2 ps (FF) |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,724.4 ps setup (SS), +44.4 ps hold (FF) | +1,831.3 ps setup (SS), +32.4 ps hold (FF) | +1,858.0 ps setup (SS), +41.4 ps hold (FF) | +1,926.9 ps setup (SS), +82.2 ps hold (FF) |
 | Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 | 1.0 |
 | Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 | 13, spread 0 |
 | Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs | the same runs |
-| Power on the workload | at most 30.0 mW | 17.21 mW, an estimate (typical-only macro views) | 20.68 mW, an estimate | 16.81 mW, an estimate | 16.74 mW, an estimate |
-| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.452 mW, of which the macros 1.160 mW | 1.661 mW, of which the macros 1.160 mW | 1.464 mW, of which the macros 1.160 mW | 0.937 mW (limit 1.00 mW), of which the macros 0.645 mW |
-| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 4.45% of 35,875 | 13.25% of 37,412 | 4.83% of 36,971 | 4.28% of 37,642 |
-| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.45%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.77%, VSS 1.45% (2.78 and 3.33 mW) | VDD 1.61%, VSS 1.50% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.62%, VSS 1.29% (5.0 and 3 mW), feed points on the M8 crossings |
-| Outline | 2:1 at 53% starting utilization; the compact derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2 | the same | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.93% starting utilization | 268.920 by 134.460 um (36,159 um2), as the 1.125 GHz grade, 53.39% starting utilization |
+| Power on the workload | at most 30.0 mW | 17.43 mW, an estimate (typical-only macro views) | 19.57 mW, an estimate | 16.63 mW, an estimate | 16.93 mW, an estimate |
+| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.487 mW, of which the macros 1.160 mW | 1.476 mW, of which the macros 1.160 mW | 1.428 mW, of which the macros 1.160 mW | 0.953 mW (limit 1.00 mW), of which the macros 0.645 mW |
+| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 6.31% of 36,274 | 4.49% of 36,885 | 3.67% of 35,273 | 5.22% of 39,304 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.42%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.69%, VSS 1.39% (2.78 and 3.33 mW) | VDD 1.44%, VSS 1.35% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.64%, VSS 1.32% (5.0 and 3 mW), feed points on the M8 crossings |
+| Outline | 2:1 at 53% starting utilization; the compact derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2, 53.26% starting utilization | the same outline, 53.41% | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.99% starting utilization | 268.920 by 134.460 um (36,159 um2), as the 1.125 GHz grade, 53.39% starting utilization |
+| Routed utilization, own floorplan check | 53% plus or minus 1.5 points, the compact derivative 63% | 54.21% | 54.52%, reported without judging | 63.93% | 54.74%, FAIL: 0.24 points over the band |
 | Frozen against release 1.2 | ports, pins, pin order, outline; the compact derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order | 0 changes on each |
 | Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
 | Pin order | slice bit order, west and east | matches | matches | matches | matches |
 | Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Port register skew | sign-off's bound; 30 ps in the own check, every port register of both modes | 14.3 ps (sign-off), 13.7 ps (own check) | 17.6 ps (sign-off), 17.6 ps (own check) | 13.7 ps (sign-off), 12.8 ps (own check) | 12.6 ps (sign-off), 11.8 ps (own check) |
-| Clock pin slew | 60 ps at TT | 45.7 ps | 30.2 ps | 44.9 ps | 43.4 ps |
+| Port register skew | sign-off's bound; 30 ps in the own check, every port register of both modes | 11.2 ps func, 17.0 ps shift (sign-off), 15.8 ps (own check) | 10.5 ps func, 11.0 ps shift (sign-off), 10.8 ps (own check) | 11.3 ps func, 11.6 ps shift (sign-off), 11.8 ps (own check) | 12.8 ps func, 13.8 ps shift (sign-off), 14.1 ps (own check) |
+| Clock pin slew | 60 ps at TT | 41.5 ps | 39.9 ps | 49.1 ps | 47.1 ps |
 | Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same | four of 936 and four of 935, each against the stitch record; memories unchanged |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
-| Cells | ceiling 67,000 | 30,320 synthesized, 35,875 placed | 31,034 synthesized, 37,412 placed | 30,320 synthesized, 36,971 placed | 32,224 synthesized, 37,642 placed |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.9 ps at SS and FF | within 1.1 ps at SS and FF | within 0.7 ps at SS and FF |
+| Cells | ceiling 67,000 | 30,641 synthesized, 36,274 placed | 30,950 synthesized, 36,885 placed | 30,641 synthesized, 35,273 placed | 32,165 synthesized, 39,304 placed |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.7 ps at SS and FF | within 1.9 ps at SS and FF | within 1.3 ps at SS and FF |
 
 All figures are sign-off's on the final layout of each level, but the
 `scan_en` tree, the own port register check, the SLVT share, the slots, the
@@ -260,59 +268,56 @@ section Clock tree). In `func` that covers the pixel and AXI port
 registers and the first and last flops of the scan chains, and in `shift`,
 where `scan_en` and the resets are timed, every register. Sign-off judges
 the same registers against the larger figure (40 ps at 800 ps, 44.4 ps at
-888.889 ps, 250 ps in `shift`). Until release 1.6 the own check counted the
-pixel and AXI registers alone, in `func`, and it counted the macros among
-the tree's registers.
+888.889 ps, 250 ps in `shift`). The 1.25 GHz grade's tree builder has 15 ps
+of skew limit and balances its gated and leaf groups (run clock-1); the
+other levels keep 30 ps and no balancing, and their new layouts stay within
+the limit. The figures are those of run signoff-26, at the worst of SS, TT
+and FF.
 
-In release 1.6 the 1.25 GHz grade's gate of control macro 0's capture
-registers hung on a late level-3 net, and the 128 registers arrived 25.7 to
-34.5 ps after the mean at SS, two of them scan chain ends, with the 30
-ungated registers of the leaf behind the same net at up to 30.9 ps. The tree
-builder had 30 ps of skew limit, the port limit itself, and stopped at
-23.1 ps at the tree stage; routing then moved that branch by 15 ps (run
-clock-1). The grade's builder now has 15 ps, and the tree stage moves gated
-and leaf groups that still lie more than 6 ps off the mean. The other
-levels keep their trees, since every register of their routed layouts lies
-within 13.7 ps of the mean; the own check fails any later layout that
-leaves the limit.
+| Level | Sign-off, func | Sign-off, shift | Own check, both modes |
+|---|---|---|---|
+| 1.125 GHz | 11.2 ps | 17.0 ps | 15.8 ps, PASS |
+| 1.25 GHz | 10.5 ps | 11.0 ps | 10.8 ps, PASS |
+| Compact | 11.3 ps | 11.6 ps | 11.8 ps, PASS |
+| Low leakage | 12.8 ps | 13.8 ps | 14.1 ps, PASS |
 
-| Level | Release 1.6, sign-off | Release 1.6, own check of release 1.7 | Release 1.7, sign-off | Release 1.7, own check |
-|---|---|---|---|---|
-| 1.125 GHz | 14.3 ps (run signoff-17) | 13.7 ps, PASS (run clock-1) | the same layout | the same |
-| 1.25 GHz | 34.4 ps (run signoff-17) | 33.8 ps at SS in both modes, FAIL (run clock-1) | 17.6 ps (run signoff-25) | 17.6 ps, PASS (run signoff-25) |
-| Compact | 13.7 ps (run signoff-20) | 12.8 ps, PASS (run clock-1) | the same layout | the same |
-| Low leakage | 12.6 ps (run signoff-22) | 11.8 ps, PASS (run clock-1) | the same layout | the same |
-
-The own check reads the views' parasitics and sign-off its own extraction,
-which agree within 0.9 ps on these registers. In the 1.25 GHz grade the
-farthest register is now `u_mem_access.read_lane_q[10]`, the end of chain 4,
-at +17.6 ps, and control macro 0's capture registers lie -2.3 to -0.9 ps
-from the mean. Its tree is 17 ps later than before (mean 215.2 ps at SS),
-its skew 27.1 ps (47.8 ps before) and its clock pin slew 30.2 ps at TT. The
-new layout came out of detailed routing with -39.4 ps of setup at SS in the
-flow's extraction, where release 1.6 had +20.4 ps, so the leakage stage
-found no slack to raise cells to higher thresholds and the ECO stage
-closed the rest. It ends at +14.6 ps of setup against +26.0 ps, with
-13.25% SLVT cells against 4.65% and 1.661 mW of leakage against 1.494 mW,
-within the grade's 25% and 2.00 mW (run signoff-25).
+The own check reads the views' parasitics and sign-off its own extraction.
 
 ## State
 
-Closed: the specification and design review (R1 to R90), the reference
+Closed: the specification and design review (R1 to R102), the reference
 model, the RTL at `GRAY_NODES` = 5 in two speed grades, the compact
 derivative and the low-leakage derivative with its wide memories, the
 sizing range at three and four gray nodes in both memory organizations as
 trials to global routing (run sizing-1), the self-checking bench (locked),
-the own bench of the wide memories and the sizing bench,
-constraints for both modes and grades, synthesis, the flow to GDS with its
-spare cells, leakage recovery and post-route ECO in both modes, the clock
-tree with the port register rule met in both modes at every level, the own
-checks, the hand-off views of all four levels with their own read-back
-check, the integration notes and the whole sign-off of all four levels with
-their faults, at release.
+the own bench of the wide memories and the sizing bench, the AXI reset
+test and the `BUSY` timing test, constraints for both modes and grades,
+synthesis, the flow to GDS with its spare cells, leakage recovery and
+post-route ECO in both modes, the clock tree with the port register rule
+met in both modes at every level, the own checks, the hand-off views of all
+four levels with their own read-back check, the integration notes, and
+sign-off with SIGNOFF PASS at all four levels. `make signoff` passes at
+three levels; at the low-leakage derivative the own floorplan check fails
+(first item below).
 
 Open and noted:
 
+- The low-leakage derivative is not signed off in release 1.8. The own
+  floorplan check holds it, in the 1.125 GHz grade's outline, to 53%
+  utilization plus or minus 1.5 points, and its routed layout reads 54.74%
+  (cells 6,121.5 um2 and macros 12,728.1 um2 over the 34,435.0 um2 core),
+  0.24 points over; release 1.7's read 54.26%. It places 39,304 cells
+  against 37,642 in release 1.7. At the tree stage 263 macro input pins lie
+  under the 10 ps hold margin at FF (worst -16.5 ps), against 24 in the
+  1.125 GHz grade, and the hold repair after the tree and after global
+  routing puts in 2,534 buffers. One trial with a
+  hold margin of 5 ps read 54.72% and was taken back (run reset-1). The
+  miss stands in `tb/pending`. Sign-off itself passes at that level, but
+  its release run fails on the fault `pixel_pin_east`, which the same own
+  check judges and so cannot see while it fails on a clean copy. The
+  1.125 GHz grade reads 54.21% and the 1.25 GHz grade 54.52%, which the
+  check reports without judging, since that grade's limits fix its outline
+  as the 1.125 GHz grade's.
 - No level at three or four gray nodes is released. Their trials stop at
   global routing: there, after the stage's repair, N = 3 has six hold
   buffers with slews of 323 to 402 ps against the 320 ps limit, and both
@@ -329,10 +334,22 @@ Open and noted:
   sizing bench's port tests alone. On a netlist it cannot see a refused
   write, so an extra cycle there is accepted on trust.
 
-- Five mutants survive, the same five as in release 1.2.1 under new numbers
-  (0, 29, 96, 104 and 105; in the low-leakage derivative 0, 28, 95, 103 and
-  104). Each was looked at and none shows at the ports
-  under the interface specification (runs/mutants-1.rst).
+- Five mutants survive the locked bench in each level (0, 29, 96, 104 and
+  105; in the low-leakage derivative 0, 28, 95, 103 and 104). Survivor 96
+  (95), `BUSY` without the exception queue's read and fetch stages, shows at
+  the ports: `make test-busy-timing` catches it, and the fault
+  `busy_without_queue_reads` plants it, but sign-off's mutant figures count
+  the locked bench alone. The other four show nothing at the ports under the
+  interface specification (runs/mutants-2.rst).
+- `s_axi_bvalid` and `s_axi_rvalid` pass through a gate on the `axi_rst_n`
+  pin, the block's one path from an input to an output, against the AXI
+  rule on combinational paths, so that both are low throughout a reset
+  (specification, section Clocks and resets). At the first edge after the
+  pin falls they are low only if it fell at least the arc's delay before the
+  edge, and a low pulse shorter than the minimum length is not allowed.
+- The 1.125 GHz grade's leakage stage keeps 15 ps of setup, the other levels
+  25 ps; with 25 ps the grade's new layout leaked 1.5259 mW against its
+  limit of 1.50 mW (run reset-1).
 - The bench judges function alone. A macro clock gate whose enable were held
   on would clock its macro in every cycle and change only the power, which
   the bench cannot see. Sign-off's power of each macro shows it.
@@ -350,24 +367,12 @@ Open and noted:
 - The compact derivative's pin channels are 7.668 um against the Floorplan
   section's 14 um, which the derivative's own check replaces with 7.5 um
   (specification, section Compact derivative). The own floorplan check
-  reads its routed utilization as 64.38%, within 1.5 points of 63%, and
-  sign-off as 64.8%, since sign-off counts its 4,432 taps (129.2 um2, 0.44
-  points) and the own check leaves them out.
+  reads its routed utilization as 63.93%, within 1.5 points of 63%; it
+  leaves out the taps, which sign-off counts.
 - The two corner arrangements of run compact-1 were laid out only to
   compare, and their settings are kept with the record.
 - At 1.25 GHz the workload's power window holds no frame start, so its power
   is that of four lines of the same stream.
-- The own floorplan check holds the 1.125 GHz grade to 53% utilization plus
-  or minus 1.5 points (54.11% routed, 54.5% as sign-off counts it with the
-  taps). The 1.25 GHz grade has 54.6% in the same outline, which its limits
-  fix as the 1.125 GHz grade's, so the check reports that figure without
-  judging it. The low-leakage derivative, in the same outline, is judged
-  against 53% as its issue of the targets asks: 54.26% routed, 0.24 points
-  inside the band, after its merge was moved into the capture registers
-  (run lp-2); with the merge before the macros it read 54.56% and failed.
-- The low-leakage derivative's routed cell area is 117 um2 above the
-  grade's, and a larger netlist in this outline would leave the band of the
-  floorplan check.
 - The low-leakage derivative's shared-channel arrangement was laid out only
   to global routing, to compare (run lp-1), and its settings are kept with
   the record.
@@ -376,19 +381,17 @@ Open and noted:
   the Resets section leaves the response (OKAY or SLVERR) open, the bench
   accepts either and still requires the effect.
 - The 1.25 GHz grade alone takes the tighter tree and the balancing of its
-  register groups. The other levels keep their released trees, whose
-  routed registers lie within 13.7 ps of the mean; a later layout of any of
-  them that leaves the port limit fails the own clock check (review R86).
+  register groups. The other levels keep the builder's tree, whose routed
+  port registers lie within 15.8 ps of the mean in release 1.8; a later
+  layout of any of them that leaves the port limit fails the own clock
+  check (review R86).
 - The tree stage's group moves do not promise that every group ends within
-  6 ps of the mean: in the 1.25 GHz grade a leaf of two registers
-  (`clknet_leaf_34_clk`) stays 11.7 ps off at the tree stage and 16.5 ps
-  after routing (review R88, run clock-1).
-- The 1.25 GHz grade's SLVT share rose from 4.65% to 13.25% and its leakage
-  from 1.494 to 1.661 mW with the new tree, within its limits.
-- The tightest hold is +9.9 ps at FF in the 1.125 GHz grade and +8.9 ps in
-  the low-leakage derivative, in both modes, from the AXI address input
-  `s_axi_araddr[2]` to its register, and +8.4 ps in the 1.25 GHz grade,
-  from `s_axi_awaddr[15]` to its register.
+  6 ps of the mean (review R88, run clock-1).
+- The tightest hold at FF is +6.8 ps in `func` and +2.0 ps in `shift` in the
+  compact derivative, from `s_axi_araddr[6]` to its register and from
+  `rst_n` to its synchronizer's first stage, +9.4 ps in the 1.125 GHz grade
+  (`s_axi_araddr[15]`), and +9.2 ps in the 1.25 GHz grade and the
+  low-leakage derivative.
 - The own `scan_en` check reads less setup than sign-off on the same path,
   from the extraction, as in release 1.2 (specification, section Modes).
 - The SPEF views of SS and FF, written from one set of extraction rules,
@@ -417,7 +420,7 @@ Open and noted:
 | `model/` | bit-exact reference model and its self-checks |
 | `rtl/` | SystemVerilog, one module per file; the low-leakage derivative's memories under the define `DMR_WIDE_MEMORIES`, the gray node count from `DMR_GRAY_NODES` |
 | `tb/` | self-checking testbench (locked), reset and scan benches, macro models, the open items (`tb/pending`) |
-| `tests/` | the own benches of the wide memories and of the gray node count, the walk of the four-row reads, generated input and expected vectors with their generator (`tests/cases/`, at three to five nodes in `tests/cases/nodesN/`), planted faults (`tests/faults/`) |
+| `tests/` | the own benches of the wide memories, of the gray node count, of the AXI reset and of the `BUSY` timing, the walk of the four-row reads, generated input and expected vectors with their generator (`tests/cases/`, at three to five nodes in `tests/cases/nodesN/`), planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the functional and scan shift modes, and each speed grade's clock periods |
 | `flow/` | one layout script a stage, with its settings, each derivative's settings and those of its trial arrangements, and the view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
@@ -440,13 +443,14 @@ under `build/GRADE/`.
 
 The test command is `bash .ci/run`. It runs each step of `make ci-steps`:
 the bench, coverage and mutants through sign-off, the model's and the own
-checks' self-tests, the four-state reset check, the flow through global
+checks' self-tests, the four-state reset check, the AXI reset test and the
+`BUSY` timing test, the flow through global
 placement with its placement checks, the floorplan targets, the early
 sign-off on the placed design, and the equivalence of its netlist with the
 RTL, then the bench and the flow steps again for the 1.25 GHz grade, the
 compact derivative and the low-leakage derivative, which also runs its own
-bench of the wide memories, the walk of its four-row reads and the
-four-state check, and last the sizing benches at three and four gray nodes
+bench of the wide memories, the walk of its four-row reads, the four-state
+check and the two tests above, and last the sizing benches at three and four gray nodes
 in both memory organizations, the wide-memory bench at both, and the
 synthesis at three with its equivalence. The four levels and the sizing
 steps run side by side, each group's steps one after the other. It ends
@@ -464,6 +468,8 @@ with a line `N passed, N failed`.
 | `make signoff-ir` | sign-off's power and IR drop in the `ir` variant, each macro at its specification figure |
 | `make signoff-ir-crossings` | the same for the 1.125 GHz grade's released layout with its feed points on the M8 crossings, the derivatives' rule |
 | `make test-memories-lp` | the own bench of the low-leakage derivative's wide memories |
+| `make test-axi-reset` | `s_axi_bvalid` and `s_axi_rvalid` at every `axi_clk` edge with `axi_rst_n` low, the first included |
+| `make test-busy-timing` | `STATUS.BUSY` read at set offsets after outliers, while the exception queue reads its next entries |
 | `make report-units` | setup at SS by unit on a stage's database (`UNITS_STAGE`, `UNITS_SPEF`) |
 | `make report-modes` | setup and hold in `func` and `shift` at SS and FF on a stage's database (`MODES_STAGE`) |
 | `make test-sizing` | the sizing bench on the level's RTL at its node count (with `GRADE=n3`, `n4`, `lp_n3`, `lp_n4`) |

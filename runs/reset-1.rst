@@ -125,8 +125,11 @@ hold margin at 5 ps (commit d98b26b) read 54.72%, so the buffers serve real
 misses and not the margin: at the tree stage 263 macro input pins lie under
 10 ps of hold at FF (worst -16.5 ps), against 24 in the 1.125 GHz grade,
 whose worst is +3.9 ps. The trial was taken back (commit 5b3f837), and the
-miss stands in ``tb/pending`` with its figure. The cause, the arrival of the
-wide macros' clocks against their input registers, was not worked on.
+miss stands in ``tb/pending`` with its figure. The macro clocks arrive at
+their mean (104.8 to 117.3 ps at FF against a register mean of 113.0 ps),
+and 152 of the 263 pins are control macro 0's, worst -16.5 ps; the next
+macros have 47 each, worst -2.9 and -1.9 ps. Why control macro 0's inputs
+lie so close to their drivers was not worked on.
 
 .. list-table:: Hold endpoints under 10 ps at FF, tree stage, placement parasitics
    :header-rows: 1

@@ -405,11 +405,11 @@ Open and noted:
   loaded again after one (design review, cases of R33 to R35).
 - The spare-cell stage does not judge the spares' share of the placed cells,
   since it runs before repair and the clock tree add theirs.
-- Sign-off's RTL check proves the netlist against the RTL but for about
-  1,100 of 24,015 compare points, the memory access unit's read lane among
-  them, which it covers by 20,000 random cycles, as in release 1.2.1 (run
-  release-1.3). Equivalence of the final netlist with the synthesized one
-  is a full proof.
+- Sign-off's RTL check proves the netlist against the RTL but for 1,096 of
+  24,015 compare points, the memory access unit's read lane among them,
+  which it covers by 64 random runs of 20,000 cycles (run signoff-26, the
+  1.125 GHz grade). Equivalence of the final netlist with the synthesized
+  one is a full proof.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository

@@ -18,7 +18,11 @@ two of the three cycles in which the queue reads the entry after each one
 that is consumed or dropped, with no pass or rewind running. The new case
 of the locked bench reads ``STATUS`` during a run of consecutive outliers,
 where the fill stage is busy in every cycle, so it catches ``busy`` held at
-0 but not this mutant, which survives it in every level.
+0 but not this mutant, which survives it in every level. Both were planted
+by hand in the 1.125 GHz grade's RTL and run through sign-off's bench: with
+``busy`` held at 0 ``test=exceptions`` fails ("STATUS.BUSY read 1 in 0 of
+21 reads during the run of outliers"), and with ``busy = fill_q`` all 15
+runs pass.
 
 ``tests/busy_timing_tb.sv`` (``make test-busy-timing``, in CI and in
 ``make signoff``) places six outliers at x = 430 to 491 of both lines of a

@@ -348,7 +348,8 @@ while it is locked, returns SLVERR (read data 0) and has no effect.
        cycles and not the evaluator's own cycles. The rewind shows from 1 to
        15 cycles after the last pixel, and the read of the next entry from 2
        to 4 cycles after each pixel that consumes or drops an entry, longer
-       for consecutive ones. A memory access never overlaps a read of this
+       for consecutive ones. A read held with a write counts from that
+       write's response. A memory access never overlaps a read of this
        register, since the interface holds one access at a time
    * -
      -
@@ -494,8 +495,8 @@ a frame sees one set of shadow values. The shadow values reset to the reset
 values. Sticky status bits are set by their event even in the cycle of a
 write that clears them. A read sees the event of a pixel sampled at least 3
 ``clk`` cycles before its AR handshake. A write that clears a sticky bit
-clears the events of pixels sampled at least 3 cycles before its W handshake
-and none of a pixel sampled at or after it. Nearer events may go either way.
+clears the events of pixels sampled at least 3 cycles before the later of its
+AW and W handshakes and none of a pixel sampled at or after it. Nearer events may go either way.
 
 Memories
 ~~~~~~~~

@@ -336,6 +336,84 @@ for {set round 1} {$round <= $clock_group_rounds} {incr round} {
 }
 estimate_parasitics -placement
 
+# Where a memory's write data comes from registers beside it, its inputs'
+# hold paths are a flop and a gate long, and the memory's hold time of 50 ps
+# then needs buffers on every data pin unless its clock comes earlier. Such
+# a level names a hold target, and each memory gate is moved to the tree net
+# nearby that brings the memory's inputs nearest that hold at FF, the latest
+# of those that reach it, while the gate's clock pin keeps the tree's slew
+# limit and its enable and the memory's other paths keep their margins.
+proc worst_slack {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc memory_feed_figures {memory gate} {
+  estimate_parasitics -placement
+  set name [$memory getName]
+  set inputs [get_pins $name/* -filter "direction == input && lib_pin_name != $::memory_clock_pin"]
+  set outputs [get_pins $name/* -filter "direction == output"]
+  set enable [get_pins [$gate getName]/ENA]
+  set hold [worst_slack [find_timing_paths -to $inputs -path_delay min -scene fast -group_path_count 1]]
+  set others [expr {min([worst_slack [find_timing_paths -from $outputs -path_delay min -scene fast -group_path_count 1]],
+    [worst_slack [find_timing_paths -to $enable -path_delay min -scene fast -group_path_count 1]]) - $::hold_margin}]
+  set setup [expr {min([worst_slack [find_timing_paths -to $inputs -path_delay max -scene slow -group_path_count 1]],
+    [worst_slack [find_timing_paths -to $enable -path_delay max -scene slow -group_path_count 1]],
+    [worst_slack [find_timing_paths -from $outputs -path_delay max -scene slow -group_path_count 1]]) - $::setup_margin}]
+  set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+  with_output_to_variable text {report_arrival -scene fast -digits 3 [get_pins $name/$::memory_clock_pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising clk arrival at $name/$::memory_clock_pin"
+  }
+  return [list $hold $others $setup $slew $arrival]
+}
+
+# A second round chooses again with every other gate on its new net, since
+# gates that share a net slow each other.
+if {$memory_feed_hold ne ""} {
+  set tree_nets [lrange [lindex [clock_nets $root_net 0] 0] 1 end]
+  foreach entry [concat $memory_gates $memory_gates] {
+    lassign $entry memory gate
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set start_net [$clock_pin getNet]
+    set best ""
+    foreach net $tree_nets {
+      set db_net [$block findNet [get_full_name $net]]
+      set distance 1e9
+      foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {min($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+      if {$db_net ne $start_net && [to_um $distance] > $memory_feed_reach} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $db_net
+      lassign [memory_feed_figures $memory $gate] hold others setup slew arrival
+      if {$others < 0 || $setup < 0 || $slew > $clock_max_slew} {
+        continue
+      }
+      set score [list [expr {min($hold, $memory_feed_hold)}] $arrival]
+      if {$best eq "" || [lindex $score 0] > [lindex $best 1 0] ||
+          ([lindex $score 0] == [lindex $best 1 0] && $arrival > [lindex $best 1 1])} {
+        set best [list $db_net $score $hold $slew]
+      }
+    }
+    if {$best eq ""} {
+      error "no tree net feeds [$gate getName] within its margins"
+    }
+    lassign $best db_net score hold slew
+    $clock_pin disconnect
+    $clock_pin connect $db_net
+    puts [format "%s/%s: gate fed from %s, input hold %.1f ps at FF, clock %.1f ps, gate clock slew %.1f ps" \
+      [$memory getName] $memory_clock_pin [$db_net getName] $hold [lindex $score 1] $slew]
+  }
+}
+
 # The bus tree is far smaller than the core tree, and every path between the
 # two clocks is a single-cycle path, so buffers at the bus tree's root delay it
 # until the mean register arrivals of both clocks agree.

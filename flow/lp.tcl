@@ -19,3 +19,11 @@ set exception_count 1
 set paired_kinds {}
 # the south row from west to east
 set macro_row {line control exception control control}
+
+# A commit's merge makes each wide macro's capture registers, beside it, its
+# write data, so each memory gate is fed to give the macro's inputs this much
+# hold at FF before repair, and the data pins need few hold buffers.
+set memory_feed_hold 20.0
+# The gate is most of the delay from the tree to the macro, and the low Vt
+# gate clocks the macro 8 ps earlier at FF for the same feed.
+set memory_gate_master ICGx5_ASAP7_75t_L

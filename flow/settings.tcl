@@ -130,6 +130,10 @@ set memory_clock_pin clk
 # The RTL's gate is an ICGx1, which drove a macro clock pin at 385 ps at SS,
 # over the library's 320 ps limit, so each macro's gate is resized beside it.
 set memory_gate_master ICGx5_ASAP7_75t_R
+# a level whose memories take write data from registers beside them gives a
+# hold target (ps at FF) for choosing each memory gate's feed
+set memory_feed_hold ""
+set memory_feed_reach 60.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5

@@ -412,6 +412,17 @@ if {$memory_feed_hold ne ""} {
     puts [format "%s/%s: gate fed from %s, input hold %.1f ps at FF, clock %.1f ps, gate clock slew %.1f ps" \
       [$memory getName] $memory_clock_pin [$db_net getName] $hold [lindex $score 1] $slew]
   }
+
+  # every gate on its final net
+  foreach entry $memory_gates {
+    lassign $entry memory gate
+    lassign [memory_feed_figures $memory $gate] hold others setup slew arrival
+    puts [format "%s/%s: final feed %s, input hold %.1f ps at FF (target %.1f), clock %.1f ps, gate clock slew %.1f ps" \
+      [$memory getName] $memory_clock_pin [[[$gate findITerm CLK] getNet] getName] $hold $memory_feed_hold $arrival $slew]
+    if {$others < 0 || $setup < 0 || $slew > $clock_max_slew} {
+      error "[$gate getName] leaves a margin or the slew limit on its final feed"
+    }
+  }
 }
 
 # The bus tree is far smaller than the core tree, and every path between the

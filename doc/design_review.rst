@@ -1244,3 +1244,74 @@ held across a pulse, gated at once and then dropped; the reset pins in
 ``shift``; the 770.8 and 593 ps budgets against one gate between pins on the
 north edge; 7,516 scan flops in chains of 940 and 939; the four-state
 simulation with the pin low.
+
+Review of the low-leakage derivative's macro clock feed
+-------------------------------------------------------
+
+Release 1.8.1 feeds each memory clock gate of the low-leakage derivative
+from the tree net that gives its macro's inputs 20 ps of hold at FF
+(specification, section Macro clock gates). The changed plan was read
+against the requirements alone, and R103 to R107 are that review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 30 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R103. The gate's load moves every register below the chosen net.
+     - A gate with a 60 um stub adds 12.4 fF to its net, which makes the
+       net 5.7 to 16 ps later at SS by its driver, and two gates on one
+       BUFx8 net move its subtree 16.4 ps. Every register is held to 30 ps
+       from the mean in ``shift``, and the choice measures no register.
+     - serious
+     - None in the flow. A buffer at the tap would add back the delay that
+       the choice removes. The level balances no groups, so no balancing
+       is undone, the port budgets count from the mean, which moves with
+       the tree, and the own clock check after routing judges every
+       register of both modes. The specification states the shift.
+     - ``make check-clocks``, run lp-3 (at most 13.8 ps from the mean)
+   * - R104. The hold target is met on placement wires only.
+     - Routing moved branches by up to 8.5 ps at FF in run clock-1, and a
+       stub routed on M3 adds about 4 ps, which would leave about 2.5 ps
+       of the 20.
+     - lesser
+     - None needed: on the routed layout the macro inputs keep 25.7 to
+       41.7 ps at FF, and no hold buffer stands on a macro pin.
+     - run lp-3
+   * - R105. The second round does not check the final assignment.
+     - A gate accepted at 71.4 ps of slew on a BUFx8 net goes to 90 ps when
+       a later gate joins that net, and its macro's hold falls by 4 ps.
+     - lesser
+     - The stage times every gate on its final net, logs its figures and
+       fails where a margin or the slew limit is broken.
+     - run lp-3 (tree stage log)
+   * - R106. Nothing bounds the gate's clock slew after routing.
+     - The post-route repair of slow clock pins and sign-off's 60 ps at TT
+       cover register clock pins only, and the timer does not count the
+       gate's clock pin as one.
+     - lesser
+     - None in the flow: 80 ps is the tree builder's target, and the
+       Liberty limit of 320 ps, which sign-off checks, holds at the gate.
+       The routed slews are recorded.
+     - run lp-3 (29 to 68 ps)
+   * - R107. The plan gave an early range without its cases.
+     - A flop and an inverter take 41 ps at FF, so 20 ps of hold asks for
+       a macro about 40 ps early, and the plan said neither which macro
+       stood where nor what the flow does where no net reaches the target.
+     - lesser
+     - The specification states the fallback, the net with the most hold,
+       and gives the routed hold and slew in place of the range.
+     - none needed
+
+Cases of the review that held: the read path from a macro clocked 55 ps
+early at SS (about 710 ps left) and its hold at FF (about +120 ps on the
+typical-only view); the macro input setup at SS; the gate's enable, whose
+hold improves; the macro inputs and chip enables in ``shift``; common-path
+pessimism on the shorter shared path, which the repair's derates include;
+the leakage of five low-Vt gates (0.22 uW); the stubs' switching power;
+the integration views, through which no port path passes a macro.

@@ -758,6 +758,26 @@ layout-1.2.1). The macro is then clocked
 at about the time of the registers that capture its read data, as the macro
 clock budget of section Budgets assumes.
 
+The low-leakage derivative chooses each feed by hold instead. Its macros
+take their write data from their own capture registers beside them
+(section Low-leakage derivative), so each data pin's hold path is a flop and
+an inverter long against the macro's hold time of 50 ps, and a macro clocked
+with those registers needs hold buffers on most of its data pins. Its gates
+are ICGx5 of low Vt. For each gate the flow tries every tree net within
+60 um, the root buffer's output included, and takes the net that clocks the
+macro latest of those that give the macro's inputs 20 ps of hold at FF with
+placement wires, or the net with the most hold where none does. The gate's
+clock pin stays within the tree's slew limit of 80 ps, and the macro's
+inputs and read paths and the gate's enable keep the setup and hold margins
+of timing repair. The choice is made twice, because gates on one net slow
+each other, and the stage fails if a gate on its final net breaks a margin
+or the slew limit. The extra load on the chosen nets makes every register
+of the tree a few picoseconds later, which the port budgets follow, since
+they count from the mean register arrival. On the routed layout the
+derivative's macro inputs keep 25.7 to 41.7 ps of hold at FF without hold
+buffers and at least 186 ps of setup at SS, and the gates' clock pins see
+29 to 68 ps of slew (run lp-3).
+
 Leakage recovery
 ~~~~~~~~~~~~~~~~
 

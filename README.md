@@ -285,7 +285,7 @@ The own check reads the views' parasitics and sign-off its own extraction.
 
 ## State
 
-Closed: the specification and design review (R1 to R102), the reference
+Closed: the specification and design review (R1 to R107), the reference
 model, the RTL at `GRAY_NODES` = 5 in two speed grades, the compact
 derivative and the low-leakage derivative with its wide memories, the
 sizing range at three and four gray nodes in both memory organizations as

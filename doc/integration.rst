@@ -1698,8 +1698,9 @@ Differences from the 1.125 GHz grade
   pin channel of 18.738 um on its west side;
 - the later answer to a lane-3 write, by up to two ``axi_clk`` cycles;
 - feed points on the M8 crossings of the grade's straps;
-- its own clock trees, scan order (chains of 935 and 936 flops) and port
-  arcs, given above;
+- its own clock trees, whose macro clock gates are fed for the macros'
+  input hold (Albula-DMR specification, section Macro clock gates), scan
+  order (chains of 935 and 936 flops) and port arcs, given above;
 - 39 spare clusters as in the grade, in its own places.
 
 Three and four gray nodes

@@ -62,17 +62,17 @@ albula_dmr_lp,bench_latency_cycles,13
 albula_dmr_lp,bench_pixels_per_cycle,1
 albula_dmr_lp,bench_workload_end_ns,14990.2
 albula_dmr_lp,bench_workload_start_ns,8578.67
-albula_dmr_lp,cell_area_um2,6121.53
+albula_dmr_lp,cell_area_um2,5959.55
 albula_dmr_lp,core_area_um2,34435
 albula_dmr_lp,die_area_um2,36159
 albula_dmr_lp,excepted_endpoints,16
 albula_dmr_lp,exceptions,6
-albula_dmr_lp,hold_slack_ns,0.009159
+albula_dmr_lp,hold_slack_ns,0.010029
 albula_dmr_lp,latency_spread_cycles,0
 albula_dmr_lp,max_delays_ns,2.63967
 albula_dmr_lp,period_ns,0.888889
-albula_dmr_lp,power_mw,16.9251
-albula_dmr_lp,setup_slack_ns,0.026662
+albula_dmr_lp,power_mw,16.8299
+albula_dmr_lp,setup_slack_ns,0.027751
 albula_dmr_lp,synth_cells,32165
 albula_dmr_lp,timed_endpoints,40242
-albula_dmr_lp,wire_length_um,585357
+albula_dmr_lp,wire_length_um,586894

@@ -668,3 +668,23 @@ verdict of the DRC deck.
      - 0
      - 36,274, 36,885, 35,273 and 39,304 placed cells
      - `release-1.8 <release-1.8.rst>`_
+   * - lp-3
+     - 98096c1, 273d0dc
+     - the low-leakage derivative's memory gates fed by hold, three trials to global routing, the kept one to GDS (development build, flow's figures)
+     - +24.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,459 placed cells, 54.27%
+     - `lp-3 <lp-3.rst>`_
+   * - signoff-27
+     - 98096c1
+     - make signoff of the four levels from a clean checkout: SIGNOFF PASS at each, every own check passed
+     - +18.4, +20.0, +26.7, +27.8
+     - 0
+     - +9.4, +9.2, +6.8, +10.0
+     - 0
+     - 0
+     - 36,274, 36,885, 35,273 and 37,459 placed cells
+     - `release-1.8.1 <release-1.8.1.rst>`_

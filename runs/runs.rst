@@ -688,3 +688,13 @@ verdict of the DRC deck.
      - 0
      - 36,274, 36,885, 35,273 and 37,459 placed cells
      - `release-1.8.1 <release-1.8.1.rst>`_
+   * - release-1.8.1
+     - 98096c1
+     - release runs of the four levels after signoff-27, fourteen faults each
+     - +18.4, +20.0, +26.7, +27.8
+     - 0
+     - +9.4, +9.2, +6.8, +10.0
+     - 0
+     - 0
+     - 36,274, 36,885, 35,273 and 37,459 placed cells
+     - `release-1.8.1 <release-1.8.1.rst>`_

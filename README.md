@@ -14,69 +14,66 @@ smaller, and the low-leakage derivative `albula_dmr_lp`, a drop-in for the
 1.125 GHz grade with five wider memories instead of nine and a third less
 leakage for the always-on display mode.
 
-![the low-leakage derivative of release 1.8, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
+![the low-leakage derivative of release 1.8.1, cells coloured by unit, spare cells in magenta, the five macro clock gates ringed in yellow](runs/albula_dmr_lp.release.small.png)
 
-This is release 1.8 of `albula_dmr`. It makes `s_axi_bvalid` and
-`s_axi_rvalid` low at every `axi_clk` edge at which `axi_rst_n` is low, as
-the AXI reset rule asks of a slave. Their registers were cleared only
-through the pin's synchronizer, two edges late; both outputs are now gated
-by the pin itself (specification, section Clocks and resets; run reset-1).
-The change is in the RTL, so all four levels were synthesized and laid out
-anew on their floorplans, with the 1.125 GHz grade's leakage stage held to
-15 ps of setup in place of 25 ps to stay within its leakage limit. The
-release also answers the exception queue's surviving mutant with a test at
-the ports (run mutants-2) and corrects the interface specification on
-`BUSY`, `READY`, the status bits and accesses around the resets.
+This is release 1.8.1 of `albula_dmr`. Release 1.8 makes `s_axi_bvalid`
+and `s_axi_rvalid` low at every `axi_clk` edge at which `axi_rst_n` is low,
+as the AXI reset rule asks of a slave, by gating both outputs with the pin
+(specification, section Clocks and resets; run reset-1), and lays all four
+levels out anew. Release 1.8.1 keeps that RTL and feeds the low-leakage
+derivative's memory clock gates from the tree net that gives the macros'
+inputs 20 ps of hold at FF, since its macros take their write data from
+their own capture registers beside them (specification, section Macro clock
+gates; run lp-3). The derivative then needs no hold buffer on a macro pin
+and routes at 54.27%, inside the own floorplan check's band of 53% plus or
+minus 1.5 points. The other three levels keep their layouts of release 1.8
+bit for bit.
 
-Release 1.8 is commit 74f15ff. From a clean checkout of it, with release
-1.2 built from its commit for the frozen check, the four levels built in
-17 minutes to bit-identical copies of the development builds
+Release 1.8.1 is commit 98096c1. The commits after it add the tree stage's
+check of the final feeds (273d0dc, with which the derivative's database
+rebuilds bit for bit), the documents, the run records and the README.
+From a clean checkout of 98096c1, with release 1.2 built from its commit
+for the frozen check, the four levels built in 21 minutes
 (`20_finish.odb` c562c3da... for the 1.125 GHz grade, 6b24d190... at
-1.25 GHz, 21f527ee... compact and d5ce4621... low leakage). `make signoff`
-(run signoff-26, 84 minutes, with `--record`, which renewed
-runs/signoff.csv) gave SIGNOFF PASS at all four levels, and every own check
-passed but one: the low-leakage derivative's routed utilization is 54.74%,
-0.24 points over the own floorplan check's band of 53% plus or minus 1.5
-points, so that level is not signed off in release 1.8 and the miss stands
-in `tb/pending` (section State). `signoff run signoff/NAME.toml --release`,
-which also compares the record, plants the faults of each level and allows
-nothing open, passed for `albula_dmr`, `albula_dmr_1g25` and
-`albula_dmr_compact`, fourteen faults caught in each, and failed for
-`albula_dmr_lp` on one fault, whose own floorplan check fails without it
-on the same miss (run release-1.8). runs/release-1.8.rst
-records these runs. The commits after 74f15ff change the own tests' shared
-declarations, the README, the documents and run records only, but for one
-trial setting of the derivative that was taken back (commits d98b26b and
-5b3f837, run reset-1). Every figure below is from run signoff-26 on the
-layouts of release 1.8.
+1.25 GHz and 21f527ee... compact, as in release 1.8, and 956d2ea6... low
+leakage). `make signoff` (run signoff-27, 92 minutes, with `--record`, which
+renewed runs/signoff.csv) gave SIGNOFF PASS at all four levels, and every
+own check passed, so all four levels are signed off. `signoff run
+signoff/NAME.toml --release`, which also compares the record, plants the
+faults of each level and allows nothing open, passed for all four levels,
+fourteen faults caught in each (run release-1.8.1).
+runs/release-1.8.1.rst records these runs. No ECO script or metal patch
+applies to these layouts; the functional and metal-only ECOs of release 1.2
+run from its release commit 8357330 (`make release-1.2`). Every figure below
+is from run signoff-27.
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |
 |---|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +18.4 ps | +20.0 ps | +26.7 ps | +26.7 ps |
-| Hold, func, FF and SS | 8 ps uncertainty | +9.4 ps (FF), +28.5 ps (SS) | +9.2 ps (FF), +29.1 ps (SS) | +6.8 ps (FF), +28.2 ps (SS) | +9.2 ps (FF), +31.2 ps (SS) |
-| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,742.9 ps (SS), +9.4 ps (FF) | +1,809.9 ps (SS), +9.2 ps (FF) | +1,807.0 ps (SS), +2.0 ps (FF) | +1,788.5 ps (SS), +9.2 ps (FF) |
-| `scan_en` tree, shift | setup and hold at SS and FF | +1,724.4 ps setup (SS), +44.4 ps hold (FF) | +1,831.3 ps setup (SS), +32.4 ps hold (FF) | +1,858.0 ps setup (SS), +41.4 ps hold (FF) | +1,926.9 ps setup (SS), +82.2 ps hold (FF) |
+| Setup, func, SS 0.63 V 100 C | 888.889 or 800 ps, 27 ps uncertainty | +18.4 ps | +20.0 ps | +26.7 ps | +27.8 ps |
+| Hold, func, FF and SS | 8 ps uncertainty | +9.4 ps (FF), +28.5 ps (SS) | +9.2 ps (FF), +29.1 ps (SS) | +6.8 ps (FF), +28.2 ps (SS) | +10.0 ps (FF), +31.9 ps (SS) |
+| Setup and hold, shift at 200 MHz | `scan_en` switching, resets timed | +1,742.9 ps (SS), +9.4 ps (FF) | +1,809.9 ps (SS), +9.2 ps (FF) | +1,807.0 ps (SS), +2.0 ps (FF) | +1,786.3 ps (SS), +10.0 ps (FF) |
+| `scan_en` tree, shift | setup and hold at SS and FF | +1,724.4 ps setup (SS), +44.4 ps hold (FF) | +1,831.3 ps setup (SS), +32.4 ps hold (FF) | +1,858.0 ps setup (SS), +41.4 ps hold (FF) | +1,922.9 ps setup (SS), +84.5 ps hold (FF) |
 | Pixel throughput | 1 pixel a cycle | 1.0 in the sustained workload | 1.0 | 1.0 | 1.0 |
 | Pixel latency | at most 13 cycles, equal for all | 13 in every run, spread 0 | 13, spread 0 | 13, spread 0 | 13, spread 0 |
 | Bit-exact output | against the model | every output cycle of eleven runs | the same runs | the same runs | the same runs |
-| Power on the workload | at most 30.0 mW | 17.43 mW, an estimate (typical-only macro views) | 19.57 mW, an estimate | 16.63 mW, an estimate | 16.93 mW, an estimate |
-| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.487 mW, of which the macros 1.160 mW | 1.476 mW, of which the macros 1.160 mW | 1.428 mW, of which the macros 1.160 mW | 0.953 mW (limit 1.00 mW), of which the macros 0.645 mW |
-| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 6.31% of 36,274 | 4.49% of 36,885 | 3.67% of 35,273 | 5.22% of 39,304 |
-| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.42%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.69%, VSS 1.39% (2.78 and 3.33 mW) | VDD 1.44%, VSS 1.35% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.64%, VSS 1.32% (5.0 and 3 mW), feed points on the M8 crossings |
+| Power on the workload | at most 30.0 mW | 17.43 mW, an estimate (typical-only macro views) | 19.57 mW, an estimate | 16.63 mW, an estimate | 16.83 mW, an estimate |
+| Leakage at SS | at most 1.50 mW, 2.00 mW at 1.25 GHz and 1.00 mW in the low-leakage derivative | 1.487 mW, of which the macros 1.160 mW | 1.476 mW, of which the macros 1.160 mW | 1.428 mW, of which the macros 1.160 mW | 0.936 mW (limit 1.00 mW), of which the macros 0.645 mW |
+| SLVT share | at most 25%, and 17.6% at 1.125 GHz | 6.31% of 36,274 | 4.49% of 36,885 | 3.67% of 35,273 | 4.30% of 37,459 |
+| Static IR drop | 3% per rail, each macro at its specification figure | VDD 2.42%, VSS 1.34% (2.5 and 3 mW a macro) | VDD 2.69%, VSS 1.39% (2.78 and 3.33 mW) | VDD 1.44%, VSS 1.35% (2.5 and 3 mW), feed points on the M8 crossings | VDD 1.62%, VSS 1.33% (5.0 and 3 mW), feed points on the M8 crossings |
 | Outline | 2:1 at 53% starting utilization; the compact derivative 3:2 (1.49 to 1.51), at most 30,700 um2 | 268.920 by 134.460 um (36,159 um2), as release 1.2, 53.26% starting utilization | the same outline, 53.41% | 214.272 by 142.830 um (30,604.5 um2), width 1.5002 x height, 62.99% starting utilization | 268.920 by 134.460 um (36,159 um2), as the 1.125 GHz grade, 53.39% starting utilization |
-| Routed utilization, own floorplan check | 53% plus or minus 1.5 points, the compact derivative 63% | 54.21% | 54.52%, reported without judging | 63.93% | 54.74%, FAIL: 0.24 points over the band |
+| Routed utilization, own floorplan check | 53% plus or minus 1.5 points, the compact derivative 63% | 54.21% | 54.52%, reported without judging | 63.93% | 54.27% |
 | Frozen against release 1.2 | ports, pins, pin order, outline; the compact derivative ports and pin order | 0 changes on each | 0 changes on each | 0 changes on ports and pin order | 0 changes on each |
 | Slot deviation | 1.5 um after routing | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers | 0.000 um, 4,587 registers |
 | Pin order | slice bit order, west and east | matches | matches | matches | matches |
 | Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Port register skew | sign-off's bound; 30 ps in the own check, every port register of both modes | 11.2 ps func, 17.0 ps shift (sign-off), 15.8 ps (own check) | 10.5 ps func, 11.0 ps shift (sign-off), 10.8 ps (own check) | 11.3 ps func, 11.6 ps shift (sign-off), 11.8 ps (own check) | 12.8 ps func, 13.8 ps shift (sign-off), 14.1 ps (own check) |
-| Clock pin slew | 60 ps at TT | 41.5 ps | 39.9 ps | 49.1 ps | 47.1 ps |
+| Port register skew | sign-off's bound; 30 ps in the own check, every port register of both modes | 11.2 ps func, 17.0 ps shift (sign-off), 15.8 ps (own check) | 10.5 ps func, 11.0 ps shift (sign-off), 10.8 ps (own check) | 11.3 ps func, 11.6 ps shift (sign-off), 11.8 ps (own check) | 10.7 ps func, 12.1 ps shift (sign-off), 13.8 ps (own check) |
+| Clock pin slew | 60 ps at TT | 41.5 ps | 39.9 ps | 49.1 ps | 40.5 ps |
 | Scan | eight chains, balanced | four of 940 and four of 939, each against the stitch record; memories unchanged | the same | the same | four of 936 and four of 935, each against the stitch record; memories unchanged |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20 |
-| Cells | ceiling 67,000 | 30,641 synthesized, 36,274 placed | 30,950 synthesized, 36,885 placed | 30,641 synthesized, 35,273 placed | 32,165 synthesized, 39,304 placed |
-| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.7 ps at SS and FF | within 1.9 ps at SS and FF | within 1.3 ps at SS and FF |
+| Cells | ceiling 67,000 | 30,641 synthesized, 36,274 placed | 30,950 synthesized, 36,885 placed | 30,641 synthesized, 35,273 placed | 32,165 synthesized, 37,459 placed |
+| Hand-off views | model port slack equal to flat timing within 5 ps | within 1.3 ps at SS and FF | within 1.7 ps at SS and FF | within 1.9 ps at SS and FF | within 0.9 ps at SS and FF |
 
 All figures are sign-off's on the final layout of each level, but the
 `scan_en` tree, the own port register check, the SLVT share, the slots, the
@@ -271,7 +268,7 @@ the same registers against the larger figure (40 ps at 800 ps, 44.4 ps at
 888.889 ps, 250 ps in `shift`). The 1.25 GHz grade's tree builder has 15 ps
 of skew limit and balances its gated and leaf groups (run clock-1); the
 other levels keep 30 ps and no balancing, and their new layouts stay within
-the limit. The figures are those of run signoff-26, at the worst of SS, TT
+the limit. The figures are those of run signoff-27, at the worst of SS, TT
 and FF.
 
 | Level | Sign-off, func | Sign-off, shift | Own check, both modes |
@@ -279,7 +276,7 @@ and FF.
 | 1.125 GHz | 11.2 ps | 17.0 ps | 15.8 ps, PASS |
 | 1.25 GHz | 10.5 ps | 11.0 ps | 10.8 ps, PASS |
 | Compact | 11.3 ps | 11.6 ps | 11.8 ps, PASS |
-| Low leakage | 12.8 ps | 13.8 ps | 14.1 ps, PASS |
+| Low leakage | 10.7 ps | 12.1 ps | 13.8 ps, PASS |
 
 The own check reads the views' parasitics and sign-off its own extraction.
 
@@ -296,28 +293,12 @@ synthesis, the flow to GDS with its spare cells, leakage recovery and
 post-route ECO in both modes, the clock tree with the port register rule
 met in both modes at every level, the own checks, the hand-off views of all
 four levels with their own read-back check, the integration notes, and
-sign-off with SIGNOFF PASS at all four levels. `make signoff` passes at
-three levels; at the low-leakage derivative the own floorplan check fails
-(first item below).
+sign-off with SIGNOFF PASS at all four levels. `make signoff` passes at all
+four levels, every own check included (run signoff-27), so the design is
+signed off.
 
 Open and noted:
 
-- The low-leakage derivative is not signed off in release 1.8. The own
-  floorplan check holds it, in the 1.125 GHz grade's outline, to 53%
-  utilization plus or minus 1.5 points, and its routed layout reads 54.74%
-  (cells 6,121.5 um2 and macros 12,728.1 um2 over the 34,435.0 um2 core),
-  0.24 points over; release 1.7's read 54.26%. It places 39,304 cells
-  against 37,642 in release 1.7. At the tree stage 263 macro input pins lie
-  under the 10 ps hold margin at FF (worst -16.5 ps), against 24 in the
-  1.125 GHz grade, and the hold repair after the tree and after global
-  routing puts in 2,534 buffers. One trial with a
-  hold margin of 5 ps read 54.72% and was taken back (run reset-1). The
-  miss stands in `tb/pending`. Sign-off itself passes at that level, but
-  its release run fails on the fault `pixel_pin_east`, which the same own
-  check judges and so cannot see while it fails on a clean copy. The
-  1.125 GHz grade reads 54.21% and the 1.25 GHz grade 54.52%, which the
-  check reports without judging, since that grade's limits fix its outline
-  as the 1.125 GHz grade's.
 - No level at three or four gray nodes is released. Their trials stop at
   global routing: there, after the stage's repair, N = 3 has six hold
   buffers with slews of 323 to 402 ps against the 320 ps limit, and both
@@ -382,15 +363,22 @@ Open and noted:
   accepts either and still requires the effect.
 - The 1.25 GHz grade alone takes the tighter tree and the balancing of its
   register groups. The other levels keep the builder's tree, whose routed
-  port registers lie within 15.8 ps of the mean in release 1.8; a later
+  port registers lie within 15.8 ps of the mean in release 1.8.1; a later
   layout of any of them that leaves the port limit fails the own clock
   check (review R86).
+- The low-leakage derivative's memory clock gates are fed for the macros'
+  input hold on placement wires. Their clock pins are held to the tree's
+  80 ps of slew there alone; after routing only the Liberty limit of 320 ps
+  bounds them, and they read 29 to 68 ps (review R106, run lp-3). The other
+  levels keep the feed two levels above the nearest register leaf, and the
+  1.125 GHz grade's layout has 258 hold buffers on macro pins, 194 of them
+  on the line buffer's data pins.
 - The tree stage's group moves do not promise that every group ends within
   6 ps of the mean (review R88, run clock-1).
 - The tightest hold at FF is +6.8 ps in `func` and +2.0 ps in `shift` in the
   compact derivative, from `s_axi_araddr[6]` to its register and from
   `rst_n` to its synchronizer's first stage, +9.4 ps in the 1.125 GHz grade
-  (`s_axi_araddr[15]`), and +9.2 ps in the 1.25 GHz grade and the
+  (`s_axi_araddr[15]`), +9.2 ps in the 1.25 GHz grade and +10.0 ps in the
   low-leakage derivative.
 - The own `scan_en` check reads less setup than sign-off on the same path,
   from the extraction, as in release 1.2 (specification, section Modes).
@@ -407,7 +395,7 @@ Open and noted:
   since it runs before repair and the clock tree add theirs.
 - Sign-off's RTL check proves the netlist against the RTL but for 1,096 of
   24,015 compare points, the memory access unit's read lane among them,
-  which it covers by 64 random runs of 20,000 cycles (run signoff-26, the
+  which it covers by 64 random runs of 20,000 cycles (run signoff-27, the
   1.125 GHz grade). Equivalence of the final netlist with the synthesized
   one is a full proof.
 - The design is flat, so flat timing across a hierarchy does not apply.

@@ -43,8 +43,9 @@ signoff/NAME.toml --release`, which also compares the record, plants the
 faults of each level and allows nothing open, passed for all four levels,
 fourteen faults caught in each (run release-1.8.1).
 runs/release-1.8.1.rst records these runs. No ECO script or metal patch
-applies to these layouts; the functional and metal-only ECOs of release 1.2
-run from its release commit 8357330 (`make release-1.2`). Every figure below
+applies to these layouts; the functional ECO of release 1.1 and the
+metal-only ECO of release 1.2 run from their release commits, d304040 and
+8357330 (`make release-1.2` builds both). Every figure below
 is from run signoff-27.
 
 | Target | Limit | 1.125 GHz (`albula_dmr`) | 1.25 GHz (`albula_dmr_1g25`) | Compact (`albula_dmr_compact`) | Low leakage (`albula_dmr_lp`) |

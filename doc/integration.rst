@@ -8,21 +8,23 @@ chip's MCU over AXI4-Lite on its north side. Its ports and registers are
 specified in the Albula-DMR interface specification, and its floorplan and
 clocking in the Albula-DMR specification.
 
-This is release 1.8, which comes in four levels from one RTL. The two speed
+This is release 1.8.1, which comes in four levels from one RTL. The two speed
 grades are ``albula_dmr`` at 1.125 GHz and ``albula_dmr_1g25`` at 1.25 GHz, for
 the panel modes up to 240 Hz (Albula-DMR specification, section Speed grades).
 The compact derivative ``albula_dmr_compact`` is the 1.125 GHz grade in a
-smaller outline of 3:2, for a chip with less room for the block, and it is
-not pin-compatible with the grades (section Compact derivative). The
-low-leakage derivative ``albula_dmr_lp`` is the 1.125 GHz grade with five
-wider memories instead of nine, a drop-in for that grade with a third less
-leakage (section Low-leakage derivative). Release 1.6 built and tested three
-and four gray nodes, from which a derivative for a panel calibrated at fewer
-gray levels would start (section Three and four gray nodes). Release 1.8
-gates ``s_axi_bvalid`` and ``s_axi_rvalid`` with ``axi_rst_n``, so that both
-are low throughout an AXI reset (section Resets), and all four levels are
-laid out anew from that RTL on their floorplans of release 1.7. Both
-grades have the function, the ports, the pins and their order, the outline and the ID
+smaller outline of 3:2, for a chip with less room for the block, and it is not
+pin-compatible with the grades (section Compact derivative). The low-leakage
+derivative ``albula_dmr_lp`` is the 1.125 GHz grade with five wider memories
+instead of nine, a drop-in for that grade with a third less leakage (section
+Low-leakage derivative). Release 1.6 built and tested three and four gray
+nodes, from which a derivative for a panel calibrated at fewer gray levels
+would start (section Three and four gray nodes). Release 1.8 gates
+``s_axi_bvalid`` and ``s_axi_rvalid`` with ``axi_rst_n``, so that both are low
+throughout an AXI reset (section Resets), and all four levels are laid out anew
+from that RTL on their floorplans of release 1.7. Release 1.8.1 keeps the RTL
+of release 1.8 and lays the low-leakage derivative out again from its clock
+tree on, and its other three levels are those of release 1.8. Both grades have
+the function, the ports, the pins and their order, the outline and the ID
 (0xD3A1_0012) of releases 1.2 and 1.2.1, and both are laid out anew on the
 floorplan of release 1.2, so they are pin-compatible with each other and with
 release 1.2. The frozen check of sign-off found the ports, the pin shapes, the
@@ -40,10 +42,11 @@ it takes. The 1.125 GHz views are built in ``build/views/``, the 1.25 GHz
 views in ``build/1g25/views/`` and those of the derivatives in
 ``build/compact/views/`` and ``build/lp/views/``.
 
-Every figure below names the run that made it. Run signoff-26 is the
+Every figure below names the run that made it. Run signoff-27 is the
+``make signoff`` of release 1.8.1, all four levels. Run signoff-26 is the
 ``make signoff`` of release 1.8, all four levels, and runs reset-1 and
-release-1.8 hold its figures. Figures of runs before it are those of the
-layouts of releases 1.3 to 1.7, which release 1.8 replaces cell for cell;
+release-1.8 hold its figures. Figures of runs before signoff-26 are those of
+the layouts of releases 1.3 to 1.7, which release 1.8 replaces cell for cell;
 the ports, pins, budgets and chains that they describe are unchanged, and
 the README gives the sign-off figures of the new layouts. Run signoff-17 is the
 ``make signoff`` of release 1.3, both grades, with the views check, the
@@ -712,7 +715,7 @@ a low pulse shorter than the minimum is not allowed.
 ``axi_rst_n`` also gates ``s_axi_bvalid`` and ``s_axi_rvalid`` (Albula-DMR
 specification, section Clocks and resets). The Liberty models carry this arc
 from the pin to both outputs, with the late delays below at the budgets'
-drive and load (``make report-port-arcs``, release 1.8). The pin's rise never
+drive and load (``make report-port-arcs``, release 1.8.1). The pin's rise never
 changes the outputs, since both registers hold 0 until the synchronizer
 releases, so the chip level times the fall alone: a false path on the rising
 transition, and on the falling one a maximum delay of one ``axi_clk`` period
@@ -738,8 +741,8 @@ that the reset drops.
      - 176.5 to 187.6 ps
      - 84.8 to 90.1 ps
    * - ``albula_dmr_lp``
-     - 184.0 to 203.5 ps
-     - 87.7 to 97.6 ps
+     - 190.1 to 210.5 ps
+     - 91.5 to 102.2 ps
 
 Scan
 ----
